@@ -1,0 +1,470 @@
+Flow counter and meter engine
+=============================
+
+The flow counter and meter engine (``fcm_engine``) counts bytes and packets
+for 4,096 flows and polices traffic with 2,048 two-rate three-color meters,
+color-aware as in RFC 2698 (A Two Rate Three Color Marker, section 4). It
+accepts one update per core cycle at 850 MHz and returns the color of every
+update exactly 12 cycles after it was accepted. Eight identical slices
+(``fcm_slice``, instances ``u_slice0`` to ``u_slice7``) hold all counter and
+meter state. The top steers each update to its slice, merges the results,
+streams counter snapshots to the host-ring DMA over AXI4-Stream and carries
+the APB configuration port on its own clock.
+
+The slice is hardened once and placed eight times, so it has one layout, one
+abstract and one constraint set. Ports, registers and the outcome of every
+collision are listed in the interface description (``doc/interface.rst``).
+This document gives the formats, the arithmetic, the pipelines, the
+floorplan, the clocking and the budgets.
+
+Levels and names
+----------------
+
+========== ================= ===================== =========== =====================
+Level      Module            Instances             Cells       Macros
+========== ================= ===================== =========== =====================
+Top        ``fcm_engine``    1                     14,000 own  none of its own
+Partition  ``fcm_slice``     ``u_slice0..7``       24,000      12 ``fakeregfile_128x64``
+========== ================= ===================== =========== =====================
+
+Slice *s* owns the flows whose index has ``flow[2:0] = s``, at local index
+``flow[11:3]`` (512 flows), and the meters with ``meter[2:0] = s``, at local
+index ``meter[10:3]`` (256 meters). ``u_slice0`` to ``u_slice3`` form the
+north row and ``u_slice4`` to ``u_slice7`` the south row, each numbered from
+west to east.
+
+Clocks and modes
+----------------
+
+============ ============ ===================== ========
+SDC clock    Port         Mode func             Mode shift
+============ ============ ===================== ========
+``core_clk`` ``clk``      1176 ps (850 MHz)     10 ns
+``apb_clk``  ``apb_pclk`` 8 ns, asynchronous    10 ns
+============ ============ ===================== ========
+
+The slice has ``core_clk`` only. Uncertainty is 35 ps for setup and 8 ps for
+hold in both modes. Cell and net delays are derated by 5% early and late, and
+the SRAM macros by 10%, because their Liberty view is typical only. Timing is
+signed off for setup at SS (0.63 V, 100 C) and for hold at SS and FF. Constraint
+files are written in ps and fF.
+
+Request and result
+------------------
+
+A request is one 64-bit word on ``req_data``, transferred when ``req_valid``
+and ``req_ready`` are both high at a rising edge of ``clk``.
+
+========= ======== ======================================================
+Bits      Field    Meaning
+========= ======== ======================================================
+[11:0]    flow     flow index, 0 to 4,095
+[22:12]   meter    meter index, 0 to 2,047
+[23]      meter_en the update is metered
+[39:24]   bytes    packet length in bytes, 0 to 65,535
+[41:40]   color    input color: green 0, yellow 1, red 2, uncolored 3
+[63:42]   tag      returned unchanged with the result
+========= ======== ======================================================
+
+A result is one 24-bit word on ``res_data``, valid for the single cycle in
+which ``res_valid`` is high. There is no ready: the receiver must take every
+result.
+
+========= ======== ======================================================
+Bits      Field    Meaning
+========= ======== ======================================================
+[1:0]     color    green 0, yellow 1, red 2 (never 3)
+[23:2]    tag      the request's tag
+========= ======== ======================================================
+
+Every accepted request increments its flow's byte count by ``bytes`` and its
+packet count by one. Both counts are 64 bits wide and wrap. The color is then
+chosen as follows.
+
+* With ``meter_en`` low the input color is returned, with uncolored returned
+  as green.
+* With ``meter_en`` high and ``meter[2:0]`` different from ``flow[2:0]`` the
+  meter lies in another slice. The request is counted but not metered, the
+  result is red, and the misrouted-meter counter (32 bits, saturating) is
+  incremented.
+* Otherwise the meter decides, as described under `Meter arithmetic`_.
+
+Latency
+-------
+
+A request accepted in cycle *a* (``req_valid`` and ``req_ready`` high at the
+edge that ends cycle *a*) has its result on ``res_valid`` and ``res_data`` in
+cycle *a* + 12. Results leave in the order in which requests were accepted,
+one per cycle at most.
+
+===== =============================================
+Cycle Stage
+===== =============================================
+a+1   request register
+a+2   distributor
+a+3   station, toward the slice
+a+4   slice S0 and C0, port registers
+a+5   slice S1 and C1
+a+6   slice S2 and C2
+a+7   slice S3 and C3
+a+8   slice S4 and C4
+a+9   slice S5, color register
+a+10  station, toward the top
+a+11  merge
+a+12  result register
+===== =============================================
+
+Four cycles of the 16-cycle bound are kept in reserve for refill stages or
+wire stations that later placement may call for.
+
+Engine time
+-----------
+
+The engine time is a 64-bit count of core cycles. It is 0 in the first cycle
+in which ``req_ready`` is high after a core reset and increases by one in
+every cycle after that. The top keeps the count, and each slice keeps a copy
+that equals it in every cycle. The copies are cleared by the slices'
+synchronous reset, which reaches every slice in the same cycle through equal
+station delays, so no copy needs to be corrected later.
+
+Meter arithmetic
+----------------
+
+Formats
+~~~~~~~
+
+Each meter has a 64-bit configuration word and a 64-bit state word.
+
+========= ============= =====================================================
+Bits      Field         Meaning
+========= ============= =====================================================
+[15:0]    cir           committed rate, bytes per time unit
+[31:16]   pir           peak rate, bytes per time unit
+[46:32]   cbs           committed burst size, in units of 64 bytes
+[61:47]   pbs           peak burst size, in units of 64 bytes
+[62]      color_aware   1: the input color is honoured; 0: color-blind
+[63]      reserved      stored and read back as written, no effect
+========= ============= =====================================================
+
+========= ============= =====================================================
+Bits      Field         Meaning
+========= ============= =====================================================
+[20:0]    tc            committed bucket level, bytes
+[41:21]   tp            peak bucket level, bytes
+[63:42]   last          meter time of the last update, time units
+========= ============= =====================================================
+
+The reserved bit fills the configuration word to the macro's 64 bits.
+
+Time unit and age
+~~~~~~~~~~~~~~~~~
+
+The time unit is 1,024 core cycles (1.205 us at 850 MHz), so rates run from
+6.6 Mbit/s to 435 Gbit/s in steps of 6.6 Mbit/s. An update's meter time is
+bits [31:10] of the engine time in its S2 cycle (cycle *a* + 6). The
+``last`` field therefore wraps after 2\ :sup:`22` units, and its half range
+*H* is 2\ :sup:`21` units (2\ :sup:`31` cycles, about 2.5 s). The longest
+fill time that a configuration can express is a full burst of
+32,767 x 64 = 2,097,088 bytes at one byte per unit, which is below *H*
+(2,097,152 units).
+
+Each meter has a two-bit age in flip-flops. An age tick occurs in every cycle
+in which bits [30:0] of the engine time are zero, and every age below 3 then
+advances by one. The age is sampled with the meter time, in S2. An update that
+writes its state in S6 sets the age to the number of ticks that occurred
+after its S2 cycle, up to and including its S6 cycle (0 or 1 in practice). If
+a tick and an S6 write meet in one cycle, that tick is counted by the write
+and not added on top. The age is therefore the number of ticks since the
+meter time of the stored state was sampled, saturated at 3. With an age of 0
+or 1 the true elapsed time is below 2\ *H*, so the modular difference of two
+22-bit meter times is exact. An age of 2 or more proves more than *H* of idle
+time, which fills both buckets.
+
+A configuration write sets the age to 2. A core reset sets every age to 2.
+
+Update rule
+~~~~~~~~~~~
+
+Let *B* be the update's byte count, *now* its meter time and *c* its input
+color. The base state (*tc*, *tp*, *last*) and configuration of the update are
+found in this order of precedence.
+
+1. Forwarded: an earlier update to the same meter is still in the pipeline
+   (it was accepted one to five cycles before) and may forward to this one
+   (see `Configuration writes and marks`_). The newest such update gives its
+   result state and its configuration.
+2. Full: the age sampled in S2 is 2 or more. The base is *tc* = 64 x cbs,
+   *tp* = 64 x pbs, with the configuration read in S1.
+3. Stored: the state and configuration words read in S1.
+
+Then, with *e* = (*now* - *last*) mod 2\ :sup:`22`:
+
+* *tc'* = min(64 x cbs, *tc* + cir x *e*)
+* *tp'* = min(64 x pbs, *tp* + pir x *e*)
+
+For the full case *e* is not used. The effective color *c'* is *c* when
+color_aware is 1, with uncolored taken as green, and green otherwise.
+
+* If *c'* is red or *tp'* < *B*: the result is red and the new state is
+  (*tc'*, *tp'*, *now*).
+* Else if *c'* is yellow or *tc'* < *B*: the result is yellow and the new
+  state is (*tc'*, *tp'* - *B*, *now*).
+* Else the result is green and the new state is (*tc'* - *B*, *tp'* - *B*,
+  *now*).
+
+The new state is written back in S6 by every metered update.
+
+Configuration writes and marks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration write to meter *M* is applied in one slice cycle *W*. In that
+cycle the configuration macro row is written, the age of *M* is set to 2 at
+the edge that ends *W*, and every update to *M* that is in S2 to S6 during *W*
+is marked. Updates that are in S1 during *W*, or reach S1 later, are unmarked
+and use the new configuration (S1 takes the write data when its address
+matches).
+
+* A marked update is colored under the old configuration. It forwards its
+  result and configuration only to other marked updates. It writes its state
+  in S6 but leaves the age unchanged.
+* An unmarked update never takes forwarded state from a marked one. The first
+  unmarked update after a write therefore samples an age of 2 in S2 and starts
+  from full buckets under the new configuration.
+
+A configuration write is applied a fixed number of core cycles after the
+command reaches the core side, and always before the APB status shows the
+command as finished. An update to *M* accepted while the command is in
+progress may see either configuration; an update accepted after ``busy`` has
+been read as 0 sees the new one.
+
+Counters and coalescing window
+------------------------------
+
+Each slice counts its 512 flows in eight macros: four byte banks and four
+packet banks, with bank = local ``flow[1:0]`` and row = local ``flow[8:2]``.
+Counts that were updated recently sit in the coalescing window, a write-back
+buffer of ``WINDOW_DEPTH`` entries (*W*, the sizing parameter, 6 to 12). Each
+entry holds a local flow index and both 64-bit counts.
+
+======= ============================================================
+Stage   Work
+======= ============================================================
+C0      port register
+C1      look the flow up in the window and among updates in C2 to C4;
+        read the byte and packet banks only on a miss
+C2      read data
+C3      select the newest value (previous C3 result, then C4, then the
+        window, then the macro) and add *B* and one, 64 bits each
+C4      write the result into the window entry found by flow index, or
+        allocate one and evict the victim to its banks' write ports
+======= ============================================================
+
+An entry that an update in C1 to C3 or a scanner lookup has matched is held
+and is never evicted. The victim is the oldest entry that is not held. At most
+four entries are held at once, so a window of six or more always has a
+victim. Each update evicts at most one entry, so throughput does not depend
+on *W*.
+
+Snapshot scanner
+----------------
+
+While scanning is enabled (register ``CTRL``), the top starts a pass over all
+4,096 flows, and each slice walks its 512 local flows in ascending order. In a
+cycle in which the bank of its next flow has an idle read port, the scanner
+looks the flow up (the lookup cycle *L*), takes its counts from the window,
+from updates in flight or from the banks, and sends a snapshot to its
+station. A record whose time field is *T* holds exactly the requests to that
+flow accepted in cycles whose engine time is less than *T* - 5, where *T* is
+the engine time of the lookup cycle.
+
+Under a flood of bank misses to one bank the scan waits for that bank. The
+scanner starts a lookup only while it holds two credits from its station
+(one a beat), so no snapshot is ever dropped.
+
+When all 4,096 records of a pass have left on the record stream, the next
+pass starts if scanning is still enabled. Clearing ``scan_enable`` lets the
+current pass finish. The pass number is 0 for the first pass after a core
+reset and increases by one for each pass.
+
+Record format
+~~~~~~~~~~~~~
+
+========== ============= ===================================================
+Bits       Field         Meaning
+========== ============= ===================================================
+[63:0]     bytes         byte count
+[127:64]   packets       packet count
+[191:128]  time          engine time of the lookup cycle
+[203:192]  flow          flow index, 0 to 4,095
+[235:204]  pass          scan pass number, wraps
+[255:236]  reserved      zero
+========== ============= ===================================================
+
+The reserved field fills the record to one 256-bit beat. ``rec_tlast`` is
+high on the last record of each pass. The order of records within a pass is
+free across slices; within one slice it is ascending local index.
+
+Memories
+--------
+
+============= ====== =========================================== ====================== =========================
+Role          Macros Organization                                Written by             Read by
+============= ====== =========================================== ====================== =========================
+Byte counts   4      bank = local flow[1:0], row = local flow[8:2] window evictions       window misses, scanner
+Packet counts 4      same address as the byte bank               window evictions       window misses, scanner
+Configuration 2      bank = local meter[0], row = local meter[7:1] configuration writes   metered updates, APB reads
+Meter state   2      same address as configuration               every metered update   metered updates, APB reads
+============= ====== =========================================== ====================== =========================
+
+Every macro sits behind ``sram_128x64_1r1w`` on ``core_clk``. Read data comes
+one cycle after the read (218 ps after the edge, 240 ps with the 10% derate).
+The simulation model of ``fakeregfile_128x64`` returns unknown data for a read
+of the row that is written in the same cycle, and after a cycle without a
+read. The wrapper compares its write row with its read row in each cycle and,
+on a match, returns the write data in the next cycle, so the design never
+depends on the collision.
+
+Configuration and status
+------------------------
+
+APB reaches meters indirectly, through an index register, two data registers
+and a command register with a busy bit, so every APB transfer completes at
+once. The registers are listed in the interface description. A command
+crosses to ``core_clk`` through a four-phase request and acknowledge handshake
+with two-flop synchronizers, while the index and data registers are held.
+
+======= ============================ ==========================================
+Code    Command                      Result
+======= ============================ ==========================================
+1       write configuration          DATA_HI:DATA_LO written to meter INDEX
+2       read configuration           configuration word into DATA_HI:DATA_LO
+3       read state                   state word into DATA_HI:DATA_LO
+4       read misrouted-meter counter count into DATA_LO, DATA_HI zero
+5       read engine time             engine time into DATA_HI:DATA_LO
+======= ============================ ==========================================
+
+A read of configuration or state takes the first idle read slot of its bank
+within 64 core cycles. It returns the word as committed at that slot
+(configuration writes that have finished, and state written by updates that
+have passed S6). If no slot is idle in 64 cycles, the command ends with
+``STATUS.retry`` set and the data registers unchanged. Updates to one meter
+that forward to each other skip the macro reads, so a single hot flow never
+blocks a read.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``apb_presetn`` the APB domain. Each is
+asserted asynchronously at its pin and released through a two-flop
+synchronizer in its own domain. Functional flip-flops use synchronous resets.
+
+Core reset
+~~~~~~~~~~
+
+``req_ready`` falls as soon as ``rst_n`` is asserted. The synchronized reset
+travels to the slices through the stations. After it is released each slice
+clears its counters, meter state, configuration and ages in 128 cycles, and
+``req_ready`` stays low until every slice has finished. ``res_valid`` and
+``rec_tvalid`` are low from the cycle after the synchronized reset reaches
+them until new traffic produces a result or a record. A record that was
+half sent is lost. ``rst_n`` must stay low for at least 4 cycles of ``clk``.
+
+While the core domain is in reset, an APB command waits with ``busy`` high and
+is carried out once the clear has finished. The APB side keeps working.
+
+APB reset
+~~~~~~~~~
+
+``pready`` is low while the APB domain is in reset, so no APB transfer
+completes then. ``apb_presetn`` must stay low for at least 4 cycles of
+``apb_pclk``. A command in progress is dropped: the APB side lowers its
+request, and the core side abandons the command when its synchronized request
+falls. A configuration write that had already been applied stays applied.
+After the reset ``busy`` is 0 and every APB register holds its reset value.
+The core domain keeps counting and metering throughout.
+
+A transfer that starts in the first cycle after ``apb_presetn`` rises may see
+the domain still in reset. It then waits in its access phase with ``pready``
+low, and ``prdata`` and ``pslverr`` are loaded while it waits, so the transfer
+completes with correct data once ``pready`` rises.
+
+Test
+----
+
+Both levels have full scan and clock gating. Scan flip-flops have no
+asynchronous reset, which is why functional flip-flops reset synchronously.
+Clock gates sit behind ``clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``) with
+``scan_en`` on the test enable, so every gated clock runs during shift. Synchronizers sit behind ``sync_2ff``; they
+are left out of the scan chains.
+
+The slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all on
+``core_clk``. The top has five: chains 0 to 3 run through the top's own
+core-clock flip-flops and then through chain *i* of ``u_slice0`` to
+``u_slice7``, and chain 4 holds the APB domain. In shift mode ``test_mode``
+is high, which also takes both reset synchronizers out of the path.
+
+Floorplan
+---------
+
+The top is a rectangle with the slices in two rows of four. The south row is
+flipped about the x axis (orientation MX), so that every slice faces the
+center channel, which holds one station for each slice. The west end holds
+the request register, the distributor, the tag pipe, the result merge, the
+timestamp, the scanner control and the APB block. The east end merges the
+two rows of snapshot beats and drives the record stream.
+
+The slice is an odd multiple of 4.32 um high and a multiple of 0.432 um wide,
+so that a flipped copy keeps its M6 tracks (64 nm pitch) and rows (270 nm) on
+the top's grid. Slices are placed at x a multiple of 0.432 um and y a multiple
+of 8.64 um. The planned slice is 164.16 by 82.08 um (19 x 4.32 um high) at
+54% starting utilization. Its twelve macros stand upright in one row along the
+north edge, in back-to-back pairs so that each gap takes the pins of two
+macros, with the meter macros in the middle. Its ports are on M5 along the
+south edge. The south third of the slice (27.36 um, 427 M6 tracks) carries no
+M6 of its own: that band belongs to the top's east-west buses.
+
+The plain channels between slices are 11.664 um wide. The center channel is
+12.96 um wide, the nearest width that the grid rule allows above the 4.32 um
+that would leave no room for the stations.
+
+The partition routes on M1 to M6, the top on M1 to M7. M8 and M9 carry the
+top's power mesh, which reaches the slices' M6 power pins through M7 straps.
+
+Budgets
+-------
+
+The top's signals along one row, counted against the M6 band, are 37 for
+updates, 43 for commands, 34 for read data, 12 for results, 108 for snapshot
+beats and credits, and 4 for reset and scan control: 238 in all, 56% of the
+427 tracks.
+
+============================================ ========================================
+Budget                                        Value
+============================================ ========================================
+Setup at SS, hold at SS and FF                met flat in all eight contexts
+Static IR drop per rail                       1.0% in the slice, 2.0% in the top
+Top signals per row in the M6 band            at most 60% of 427 tracks
+SLVT share                                    at most 35% of cells at each level
+Result latency                                12 cycles, at most 16
+Throughput                                    one update per cycle
+============================================ ========================================
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every slice input is driven from a station register and every slice output is
+captured by one, with a short wire of the same length for every slice. The
+first budget splits the 1,176 ps period between the top's part (station
+register clock-to-output and wire, or wire and station setup) and the slice's
+part.
+
+================================ ==================== =====================
+Path                             Top part             Slice part
+================================ ==================== =====================
+station register to slice input  input delay 350 ps   826 ps
+slice output to station register output delay 350 ps 826 ps
+================================ ==================== =====================
+
+The slice registers every input and drives every output from a register, so
+its part needs less than half of what it is given. The single rebudget, from
+flat timing, is recorded beside this first version in the constraints.
