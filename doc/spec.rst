@@ -170,7 +170,8 @@ fill time that a configuration can express is a full burst of
 
 Each meter has a two-bit age in flip-flops. An age tick occurs in every cycle
 in which bits [30:0] of the engine time are zero, and every age below 3 then
-advances by one. The age is sampled with the meter time, in S2. An update that
+advances by one. The age is sampled with the meter time, in S2, and a tick in that same
+cycle is part of the sample. An update that
 writes its state in S6 sets the age to the number of ticks that occurred
 after its S2 cycle, up to and including its S6 cycle (0 or 1 in practice). If
 a tick and an S6 write meet in one cycle, that tick is counted by the write
@@ -180,7 +181,10 @@ or 1 the true elapsed time is below 2\ *H*, so the modular difference of two
 22-bit meter times is exact. An age of 2 or more proves more than *H* of idle
 time, which fills both buckets.
 
-A configuration write sets the age to 2. A core reset sets every age to 2.
+A configuration write sets the age to 2. A core reset sets every age to 2
+and clears every configuration word, so a meter that was never configured has
+burst sizes of zero: it colors an update of zero bytes by its input color and
+any longer one red.
 
 Update rule
 ~~~~~~~~~~~
@@ -343,6 +347,8 @@ Code    Command                      Result
 5       read engine time             engine time into DATA_HI:DATA_LO
 ======= ============================ ==========================================
 
+Commands 4 and 5 return the value in the cycle in which the core side
+serves them, so read them with traffic stopped when you need an exact figure.
 A read of configuration or state takes the first idle read slot of its bank
 within 64 core cycles. It returns the word as committed at that slot
 (configuration writes that have finished, and state written by updates that

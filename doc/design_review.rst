@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had only the
+requirements and the plan. Each finding below was worked through as a
+concrete failing case, and the plan was fixed as stated. A second reading of
+the plan and the requirements added rows N1 to N3. The last column gives the
+state of each row in the current design: which test or run covers it and
+whether that test passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and state
+   * - R1
+     - A full window evicts the entry that an update hitting in C1 needs three
+       cycles later. The update finds no copy of its flow, the counts are
+       lost, and its C4 write lands in a slot that another flow now holds.
+     - serious
+     - Entries matched by updates in C1 to C3 or by a scanner lookup are held
+       and never evicted. The victim is the oldest unheld entry, and C4 finds
+       its entry by flow index. A window of six or more always has a victim.
+     - Counter Murphi model with seven flows and six entries; engine bench
+       run ``window``; counter unit test; mutants on the hold logic. State:
+       see `Results`_.
+   * - R2
+     - Two updates to one meter two cycles apart. The second sees neither a
+       finished state in S4 nor a result in S5, uses its stale read, and its
+       write-back undoes the first one's debit. Distances 2, 3 and 5 fail alike.
+     - serious
+     - Distance 1 forwards inside the S5 loop. Distances 2 to 5 take their
+       base state in S4 from the S5 result register and its delayed copies.
+     - Meter Murphi model with every distance; engine bench run ``distances``
+       and the model's vectors (run ``vectors``); meter unit test.
+   * - R3
+     - All slices scan while the record stream is drained every other cycle.
+       A refused beat is seen one cycle late, and up to three records are
+       lost, so the pass never reaches ``rec_tlast``.
+     - serious
+     - Credit-based link from each slice to its station, with a station FIFO
+       as deep as the credits. The scanner starts only with two credits.
+     - Engine bench run ``stalls``: 4,096 records and one ``rec_tlast`` per
+       pass under a toggling and stalled ``rec_tready``.
+   * - R4
+     - A configuration write meets an update's read of the same row, or an APB
+       state read meets the S6 write of the same row. The macro leaves the
+       collision undefined.
+     - serious
+     - Every wrapper compares its write row with its read row and returns the
+       write data on a match. The macro model returns unknown data on a
+       collision, so any reliance on it shows in simulation.
+     - Engine bench run ``reconfigure``; meter unit test; the macro model's
+       collision behaviour.
+   * - R5
+     - A configuration write under steady traffic. An update already past S1
+       writes back state from the old bursts and clears the age, and later
+       updates forward it, so the new configuration does not start full.
+     - serious
+     - The write sets the age to 2 and marks every update in flight to that
+       meter. Marked updates keep their colors and neither forward to
+       unmarked ones nor write the age.
+     - Meter Murphi model; engine bench run ``reconfigure``; meter unit test.
+   * - R6
+     - Updates at *H* + 1 and 3\ *H* + 1 with age ticks at 2\ *H* and 3\ *H*
+       give an age of 2 and a modular elapsed time of 0, so the meter gets no
+       refill after 2\ *H* of idle time.
+     - serious
+     - An age of 2 or more fills both buckets.
+     - Meter unit test at a reduced time width with idle times of *H*,
+       2\ *H* and 3\ *H*; reference model tests.
+   * - R7
+     - A one-flow flood keeps a meter bank busy, so an APB read never
+       completes, an APB reset cannot end the handshake, and a late
+       acknowledge completes the next command. Commands during the
+       post-reset clear are overwritten by it.
+     - serious
+     - Four-phase handshake, dropped by the core side when its synchronized
+       request falls; no command before the clear has finished; reads take an
+       idle slot within 64 cycles or end with retry; forwarded updates skip
+       the macro reads.
+     - Engine bench run ``apb``: APB reset during a command, both resets
+       together, reads under a one-flow and a one-bank flood.
+   * - R8
+     - ``rst_n`` falls inside a cycle with ``req_valid`` high, and a
+       registered ``req_ready`` completes a transfer that the reset then drops.
+       APB completes accesses during its reset.
+     - serious
+     - ``req_ready`` is gated by the reset synchronizer's output, and
+       ``pready`` is low while the APB domain is in reset.
+     - Engine bench run ``resets``: each reset in mid-traffic, an access in
+       the first cycle after each reset, both resets at minimum length.
+   * - R9
+     - With the flipped row on the grid, a 12 um cap on the center channel
+       forces 4.32 um, and the stations would fill half of it.
+     - serious
+     - The center channel is 12.96 um; plain channels stay 11.664 um.
+     - Top floorplan check and the placed utilization of the center channel.
+   * - R10
+     - The top's signals along one row need 82% of the M6 band's tracks.
+     - serious
+     - Snapshots leave as two beats; commands and read data cross 32 bits at
+       a time; the budget is at most 60% of the band.
+     - The signal count in the specification (Budgets), then the top's global
+       route congestion over the band.
+   * - R11
+     - The SRAM's Liberty is typical only, so read data at SS arrives at
+       240 ps with the 10% derate, and its 50 ps hold needs about 1,500 hold
+       buffers per slice.
+     - minor
+     - The constraints derate the macro by 10%, and the slice budgets the
+       hold buffers.
+     - The slice constraints under sign-off's sdc check; slow-corner read
+       paths and hold buffer counts in the run records.
+   * - R12
+     - With 4 ns of input and output delay on an 8 ns APB clock, a read mux
+       from ``paddr`` to ``prdata`` in the access phase misses by 35 ps.
+     - minor
+     - ``prdata`` and ``pslverr`` are registered in the setup phase, and
+       ``pready`` comes from a flip-flop.
+     - Top timing in func at SS on the APB ports.
+   * - N1
+     - The last-update field wraps at 2\ *H*. An update samples time *H* - 1
+       and the tick at *H* follows; its age clear four cycles later erases
+       that tick. The age is then 1 at 3\ *H* - 1 where 2\ *H* has passed,
+       the modular difference is 0, and the next update is red where it
+       should find full buckets.
+     - serious
+     - An update that writes its state sets the age to the number of ticks
+       since it sampled its time, and the age is sampled in the same cycle as
+       the time (specification, Time unit and age).
+     - Meter unit test case ``late_clear``; reference model test.
+   * - N2
+     - A configuration write marks two updates to one meter, the younger of
+       which skipped its reads because the older would forward. Marked
+       updates did not forward, so the younger one had no base state. An
+       update in S1 during the write took the new configuration but the old
+       age.
+     - serious
+     - Marked updates forward to marked updates only. An update in S1 during
+       the write is unmarked and samples the age of 2 in S2.
+     - Meter Murphi model; meter unit test; engine bench run
+       ``reconfigure``.
+   * - N3
+     - An APB read that starts in the first cycle after ``apb_presetn`` rises
+       sees its setup phase while ``prdata`` is held in reset, and completes
+       with reset data and no error.
+     - serious
+     - ``prdata`` and ``pslverr`` are also loaded while ``psel`` is high and
+       ``pready`` low, and ``pready`` rises one cycle after the domain leaves
+       reset.
+     - Engine bench run ``resets``: a read of ID (nonzero) and of an unmapped
+       address in the first cycle after the APB reset.
+
+Results
+-------
+
+The state of each row is filled in from the runs listed in the run records.
