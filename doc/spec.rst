@@ -439,10 +439,10 @@ top's power mesh, which reaches the slices' M6 power pins through M7 straps.
 Budgets
 -------
 
-The top's signals along one row, counted against the M6 band, are 37 for
-updates, 43 for commands, 34 for read data, 12 for results, 108 for snapshot
-beats and credits, and 4 for reset and scan control: 238 in all, 56% of the
-427 tracks.
+The top's signals along one row, counted against the M6 band, are 40 for
+updates (each slice has its own valid), 46 for commands, 34 for read data, 12
+for results, 111 for snapshot beats and credits, and 4 for reset and scan
+control: 247 in all, 58% of the 427 tracks.
 
 ============================================ ========================================
 Budget                                        Value

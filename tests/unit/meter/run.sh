@@ -1,0 +1,33 @@
+#!/bin/sh
+# Meter pipeline unit test
+set -u
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+out="$root/build/unit/meter"
+mkdir -p "$out"
+
+sources="$root/rtl/common/sram_128x64_1r1w.sv $root/rtl/common/clock_gate.sv \
+  $root/tb/models/fakeregfile_128x64.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv \
+  $root/rtl/slice/fcm_meter_product.sv $root/rtl/slice/fcm_meter_bound.sv \
+  $root/rtl/slice/fcm_meter_bucket.sv $root/rtl/slice/fcm_meter_decide.sv \
+  $root/rtl/slice/fcm_meter_age.sv $root/rtl/slice/fcm_meter_cmd.sv \
+  $root/rtl/slice/fcm_meter_pipe.sv"
+
+echo "build fcm_meter_pipe at TIME_SHIFT=2 LAST_BITS=8"
+if ! verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
+     --x-assign unique --x-initial unique \
+     -GTIME_SHIFT=2 -GLAST_BITS=8 --top-module fcm_meter_pipe \
+     --Mdir "$out/obj" -o sim $sources "$root/tests/unit/meter/meter_tb.cpp" \
+     > "$out/build.log" 2>&1; then
+  echo "build failed, see $out/build.log"
+  echo "FAIL"
+  exit 1
+fi
+
+echo "run"
+"$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+7 | tee "$out/run.log"
+if tail -n 1 "$out/run.log" | grep -q '^PASS$'; then
+  exit 0
+fi
+echo "FAIL"
+exit 1
