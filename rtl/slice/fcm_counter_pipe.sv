@@ -1,7 +1,7 @@
 // Counter pipeline
 
 module fcm_counter_pipe #(
-  parameter int WINDOW_DEPTH = 8,
+  parameter int WINDOW_DEPTH = 6,
   parameter int CREDITS = 4
 ) (
   input  logic        clk,

@@ -1,7 +1,7 @@
 // Flow counter and meter slice
 
 module fcm_slice #(
-  parameter int WINDOW_DEPTH = 8
+  parameter int WINDOW_DEPTH = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
