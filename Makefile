@@ -1,0 +1,40 @@
+# Flow counter and meter engine
+
+SHELL := /bin/bash
+export TMPDIR := /tmp
+SIGNOFF := signoff run -j 4
+
+include flow/slice.mk
+include flow/top.mk
+-include model/model.mk
+
+.PHONY: all place ci ci-function ci-flow unit bench fourstate scan-sim
+
+all: place
+
+# Both levels through placement
+place: slice-place slice-views top-place
+
+# Unit tests of the pipelines and the top plumbing
+unit:
+	bash tests/unit/meter/run.sh
+	bash tests/unit/counter/run.sh
+	bash tests/unit/top/run.sh
+	cd model && python3 -m unittest -q test_fcm_model
+
+# Both benches outside sign-off
+bench:
+	bash tb/run.sh
+
+# Sign-off of sources and benches at both levels
+ci-function:
+	$(SIGNOFF) signoff/fcm_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) signoff/fcm_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine_function
+
+# Slice through global placement, early sign-off on both levels
+ci-flow: slice-ci
+	$(SIGNOFF) signoff/fcm_slice.toml --early build/fcm_slice/4_1_global.odb --out build/signoff/ci_slice_early
+	$(MAKE) top-synth
+	$(SIGNOFF) signoff/fcm_engine.toml --early build/fcm_engine/1_synth.v --out build/signoff/ci_engine_early
+
+ci: unit ci-function ci-flow

@@ -1,0 +1,67 @@
+# Slice functional mode
+
+# core_clk
+create_clock -name core_clk -period 1176 [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The SRAM Liberty is typical only, so its delays carry 10% each way.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# Port drivers and loads
+# The timing views are written with sdc_for_models set, because a driving
+# cell on clk would be counted into every arc of the model.
+if {![info exists ::sdc_for_models] || !$::sdc_for_models} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# Port budgets
+# Version 1 splits the period: the station register and wire take 350 ps on
+# each side, the slice keeps 826 ps. The rebudget from flat timing is added
+# beside it and selected here.
+set budget_v1_input 350
+set budget_v1_output 350
+set input_budget $budget_v1_input
+set output_budget $budget_v1_output
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Reset and ready
+set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_output_delay {*}$outside -max $output_budget [get_ports slice_ready]
+set_output_delay {*}$outside -min 0 [get_ports slice_ready]
+
+# Update and result
+set_input_delay {*}$outside -max $input_budget [get_ports upd_*]
+set_input_delay {*}$outside -min 0 [get_ports upd_*]
+set_output_delay {*}$outside -max $output_budget [get_ports res_*]
+set_output_delay {*}$outside -min 0 [get_ports res_*]
+
+# Command and response
+set_input_delay {*}$outside -max $input_budget [get_ports cmd_*]
+set_input_delay {*}$outside -min 0 [get_ports cmd_*]
+set_output_delay {*}$outside -max $output_budget [get_ports rsp_*]
+set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+
+# Snapshot stream
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_start snap_credit}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_start snap_credit}]
+set_output_delay {*}$outside -max $output_budget [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
+
+# Scan
+# scan_en stays free here so that the flow also repairs shift paths.
+set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
+set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

@@ -1,0 +1,68 @@
+# ASAP7 platform setup
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set platform_lib_dir $platform_dir/lib/NLDM
+
+# Technology and sites
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set place_site asap7sc7p5t
+set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
+set layer_rc_tcl $platform_dir/setRC.tcl
+
+# Threshold flavours
+# The first gives the flip-flops. SLVT joins only where timing needs it.
+set vt_flavours {RVT LVT}
+set vt_tags [dict create RVT R LVT L SLVT SL]
+
+# Corners and their Liberty tags
+set corner_tags [dict create ss SS tt TT ff FF]
+
+# SRAM macro
+set macro_master fakeregfile_128x64
+set macro_lef $platform_dir/lef/fakeregfile_128x64.lef
+set macro_lib $platform_lib_dir/fakeregfile_128x64.lib
+
+# Standard-cell LEF of one flavour
+proc cell_lef {vt} {
+    set tag [dict get $::vt_tags $vt]
+    return $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Standard-cell Liberty files of one corner and flavour
+proc cell_libs {corner vt} {
+    set c [dict get $::corner_tags $corner]
+    set dir $::platform_lib_dir
+    return [list \
+        $dir/asap7sc7p5t_AO_${vt}_${c}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_INVBUF_${vt}_${c}_nldm_220122.lib.gz \
+        $dir/asap7sc7p5t_OA_${vt}_${c}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SIMPLE_${vt}_${c}_nldm_211120.lib.gz \
+        $dir/asap7sc7p5t_SEQ_${vt}_${c}_nldm_220123.lib]
+}
+
+# Cells kept out of synthesis and repair
+# DFFHQx4 and DFFLQx4 have no scan twin. Scan flops and clock gates come in
+# by swap or by instance only.
+set dont_use_cells {
+    *x1p*_ASAP7*
+    *xp*_ASAP7*
+    DFFHQx4_ASAP7*
+    DFFLQx4_ASAP7*
+}
+set synth_dont_use_cells [concat $dont_use_cells {SDF*_ASAP7* ICG*_ASAP7*}]
+
+# Tap and tie cells
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_low_cell TIELOx1_ASAP7_75t_R
+set tie_high_cell TIEHIx1_ASAP7_75t_R
+
+# Read the Liberty of one corner
+# Cell libraries go first so that the session works in ps and fF.
+proc read_corner_libraries {corner} {
+    foreach vt $::vt_flavours {
+        foreach lib [cell_libs $corner $vt] {
+            read_liberty $lib
+        }
+    }
+    read_liberty $::macro_lib
+}

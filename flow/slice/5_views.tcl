@@ -1,0 +1,78 @@
+# Slice abstract and timing views
+
+source flow/common/platform.tcl
+source flow/slice/settings.tcl
+source flow/common/checks.tcl
+set_thread_count 4
+set view $::env(VIEW)
+set view_dir $build_dir/views
+file mkdir $view_dir
+puts "views: $design, $view"
+
+# Read the placed slice
+read_db $build_dir/4_place.odb
+
+# Write the abstract
+# write_abstract_lef covers every used layer whole, M6 included, so the M6
+# obstruction is cut back to the rows above the band that the top routes in.
+if {$view eq "lef"} {
+    set full_lef $view_dir/fcm_slice.full.lef
+    write_abstract_lef -bloat_occupied_layers $full_lef
+    set band_top [format "%.3f" $m6_band_height]
+    set channel [open $full_lef]
+    set lines [split [read $channel] \n]
+    close $channel
+    set output {}
+    set layer ""
+    set in_obstruction 0
+    set cut 0
+    foreach line $lines {
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        }
+        if {$in_obstruction && $layer eq "M6" &&
+            [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+            if {$y2 <= $band_top} {
+                incr cut
+                continue
+            }
+            if {$y1 < $band_top} {
+                set line "$indent$x1 $band_top $x2 $y2 ;"
+                incr cut
+            }
+        }
+        if {[regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+        }
+        lappend output $line
+
+        # Allow the flipped copies of the south row
+        if {[regexp {^\s*SIZE\s} $line]} {
+            lappend output "  SYMMETRY X Y ;"
+        }
+    }
+    if {$cut == 0} {
+        error "views: found no M6 obstruction over the band in $full_lef"
+    }
+    set channel [open $view_dir/fcm_slice.lef w]
+    puts -nonewline $channel [join $output \n]
+    close $channel
+    file delete $full_lef
+    puts "views: wrote $view_dir/fcm_slice.lef, M6 open below $band_top um ($cut shapes cut)"
+    exit
+}
+
+# Read one corner only
+# With several corners loaded the fast model takes the slow clock-to-output.
+read_corner_libraries $view
+source $layer_rc_tcl
+set ::sdc_for_models 1
+read_constraints $func_sdc
+estimate_parasitics -placement
+
+# Write the timing model
+# The clocks are still ideal, so the model carries no insertion delay yet.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name fcm_slice_$view -cell_name $design $view_dir/fcm_slice_$view.lib
+puts "views: wrote $view_dir/fcm_slice_$view.lib"

@@ -1,0 +1,35 @@
+# Slice settings
+
+set design fcm_slice
+set build_dir build/$design
+set report_dir $build_dir/reports
+set func_sdc constraints/$design/func.sdc
+
+# Floorplan
+# The height is an odd multiple of 4.32 um and the width a multiple of
+# 0.432 um, so that a flipped copy stays on the top's M6 and row grid.
+set die_width 164.16
+set die_height 82.08
+set core_margin_x 0.432
+set core_margin_y 0.54
+set m6_band_height [expr {$die_height / 3.0}]
+set macro_halo_x 1.08
+set macro_halo_y 0.54
+set tap_distance 25
+set port_layer M5
+set port_pitch 0.432
+set min_route_layer M2
+set max_route_layer M6
+
+# Power grid
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 4.32
+set m5_strap_offset 2.016
+set m6_strap_width 0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch 5.12
+
+# Placement
+set place_density 0.62
+set scan_chain_count 4

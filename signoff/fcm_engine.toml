@@ -1,0 +1,43 @@
+# Engine top sign-off
+include = "signoff/fcm_engine.limits.toml"
+design = "design.json"
+patience = 8
+
+[files]
+synth = "build/fcm_engine/1_synth.v"
+odb = "build/fcm_engine/final.odb"
+gds = "build/fcm_engine/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fcm_engine/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fcm_engine/shift.sdc"]
+
+# Macro model with the real pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# Hardened slice, placed eight times
+[[macro]]
+name = "fcm_slice"
+lef = "build/fcm_slice/views/fcm_slice.lef"
+gds = "build/fcm_slice/final.gds"
+lib = { slow = "build/fcm_slice/views/fcm_slice_ss.lib", typical = "build/fcm_slice/views/fcm_slice_tt.lib", fast = "build/fcm_slice/views/fcm_slice_ff.lib" }
+
+# Scan added by the flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and chains stitched after floorplan and global placement"
+
+# Outside pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "apb_presetn"]
+modes = ["func"]
+reason = "each reset is asserted at its pin and released through a two-flop synchronizer in its own domain"
