@@ -16,6 +16,20 @@ sdc = ["constraints/fcm_engine/func.sdc"]
 name = "shift"
 sdc = ["constraints/fcm_engine/shift.sdc"]
 
+# Scan ports in func: the west-edge budget of the core clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# Every port in shift: 3 ns of the 10 ns shift clock outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 # Macro model with the real pins
 [[macro]]
 name = "fakeregfile_128x64"

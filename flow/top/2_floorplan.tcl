@@ -1,0 +1,216 @@
+# Engine floorplan
+
+source flow/top/setup.tcl
+puts "floorplan: $design"
+
+# Read the netlist and constraints
+read_physical_views
+read_timing_views
+read_verilog $build_dir/1_synth.v
+link_design $design
+read_constraints constraints/$design/func.sdc
+
+# Measure the slice abstract
+set slice_master [[ord::get_db] findMaster fcm_slice]
+set unit [[ord::get_db_block] getDbUnitsPerMicron]
+set slice_width [expr {[$slice_master getWidth] / double($unit)}]
+set slice_height [expr {[$slice_master getHeight] / double($unit)}]
+puts [format "floorplan: slice %.3f x %.3f um" $slice_width $slice_height]
+
+# Grid of the flipped row
+# A slice at x on 0.432 um and y on 8.64 um keeps its M5 and M6 tracks and its
+# rows on the top's grid in both orientations.
+set grid_x 0.432
+set grid_y 8.64
+set plain_channel 11.664
+set center_channel 12.96
+set edge_margin 8.64
+set die_height [expr {2 * $slice_height + $center_channel + 2 * $edge_margin}]
+
+# Swap flops for scan flops
+# Swapped flops are rebuilt, so this comes before any fence takes them.
+set scan_enable_port scan_en
+set scan_exclude {*_sync*}
+source flow/scan/swap_scan_flops.tcl
+
+# Sum cell area by end
+# Stations go in the center channel, the record path east and the rest west.
+set east_pattern {^u_(record_builder|skid_buffer)/}
+set station_pattern {^u_station(\d+)/}
+set west_area 0.0
+set east_area 0.0
+set station_area 0.0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($unit * $unit)}]
+  set name [$inst getName]
+  if {[regexp $station_pattern $name]} {
+    set station_area [expr {$station_area + $area}]
+  } elseif {[regexp $east_pattern $name]} {
+    set east_area [expr {$east_area + $area}]
+  } else {
+    set west_area [expr {$west_area + $area}]
+  }
+}
+puts [format "floorplan: cell area west %.1f, stations %.1f, east %.1f um2" $west_area $station_area $east_area]
+
+# Size each end for half utilization
+# Half of the area stays free for repair buffers and hold cells. An end never
+# drops below 10.368 um (24 grid steps), because a thinner strip stretches its
+# logic over the whole height and leaves no room for the buses' buffers.
+set end_utilization 0.5
+set minimum_end 10.368
+set west_width [expr {max($minimum_end, ceil($west_area / $end_utilization / $die_height / $grid_x) * $grid_x)}]
+set east_width [expr {max($minimum_end, ceil($east_area / $end_utilization / $die_height / $grid_x) * $grid_x)}]
+set row_span [expr {4 * $slice_width + 3 * $plain_channel}]
+set die_width [expr {$west_width + $row_span + $east_width}]
+puts [format "floorplan: west end %.3f um, slices %.3f um, east end %.3f um" $west_width $row_span $east_width]
+puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
+
+# Record the geometry
+set geometry [open $report_dir/2_floorplan.geometry.rpt w]
+puts $geometry [format "slice            %8.3f x %.3f um" $slice_width $slice_height]
+puts $geometry [format "west end         %8.3f um for %.1f um2 of cells" $west_width $west_area]
+puts $geometry [format "east end         %8.3f um for %.1f um2 of cells" $east_width $east_area]
+puts $geometry [format "stations         %8.1f um2 of cells" $station_area]
+puts $geometry [format "plain channel    %8.3f um" $plain_channel]
+puts $geometry [format "center channel   %8.3f um" $center_channel]
+puts $geometry [format "edge margin      %8.3f um" $edge_margin]
+puts $geometry [format "die              %8.3f x %.3f um" $die_width $die_height]
+close $geometry
+
+# Create the die and rows
+# The rows stop 1.08 um (four rows) inside the die, so the grid's stripes end
+# clear of the pins on the edges.
+set core_inset 1.08
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_inset $core_inset [expr {$die_width - $core_inset}] [expr {$die_height - $core_inset}]] \
+  -site $place_site
+source $tracks_tcl
+
+# Place the slices
+# u_slice0..3 face south in the north row, u_slice4..7 are flipped to face north.
+set south_y $edge_margin
+set north_y [expr {$edge_margin + $slice_height + $center_channel}]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> index
+  set column [expr {$index % 4}]
+  set x [expr {$west_width + $column * ($slice_width + $plain_channel)}]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location [list $x $north_y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $south_y] -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: %s at %.3f %.3f [$inst getOrient]" [$inst getName] $x [expr {$index < 4 ? $north_y : $south_y}]]
+}
+check_slices floorplan
+
+# Cut rows around the slices
+cut_rows -endcap_master $tap_master -halo_width_x 0.864 -halo_width_y 0.54
+
+# Fence each station beside its slice's ports
+# The fence takes the half of the center channel next to the slice and the
+# span of its pins, so the gaps between fences stay free for buffers.
+set channel_bottom [expr {$edge_margin + $slice_height}]
+set channel_middle [expr {$channel_bottom + $center_channel / 2}]
+set channel_top [expr {$channel_bottom + $center_channel}]
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  regexp {(\d+)$} [$inst getName] -> index
+  set low_x 1e9
+  set high_x -1e9
+  foreach term [$inst getITerms] {
+    if {[[$term getMTerm] getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} {
+      continue
+    }
+    set box [$term getBBox]
+    set low_x [expr {min($low_x, [$box xMin] / double($unit))}]
+    set high_x [expr {max($high_x, [$box xMax] / double($unit))}]
+  }
+  if {$index < 4} {
+    set fence [list $low_x $channel_middle $high_x $channel_top]
+  } else {
+    set fence [list $low_x $channel_bottom $high_x $channel_middle]
+  }
+  set region [odb::dbRegion_create $block station$index]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region {*}[lmap value $fence {expr {round($value * $unit)}}]
+  set group [odb::dbGroup_create $region station$index]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[regexp $station_pattern [$cell getName] -> owner] && $owner == $index} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  puts [format "floorplan: station%d fence %.3f %.3f %.3f %.3f, %d cells" $index {*}$fence $members]
+}
+
+# Keep each end's blocks in its end
+# The regions are inclusive, so repair buffers may still use the ends.
+set core [$block getCoreArea]
+set west_box [list [$core xMin] [$core yMin] [expr {round($west_width * $unit)}] [$core yMax]]
+set east_box [list [expr {round(($west_width + $row_span) * $unit)}] [$core yMin] [$core xMax] [$core yMax]]
+foreach {name box pattern} [list west_end $west_box {^u_(?!station|record_builder|skid_buffer)[a-z_]+/} \
+    east_end $east_box $east_pattern] {
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach cell [$block getInsts] {
+    if {[regexp $pattern [$cell getName]]} {
+      $group addInst $cell
+      incr members
+    }
+  }
+  puts "floorplan: $name region, $members cells"
+}
+
+# Place clock and reset at the center channel
+set clock_y [expr {round(($channel_middle) / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.024 0.024} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M4 -location [list 0 [expr {$clock_y + 1.92}]] -pin_size {0.024 0.024} -force_to_die_boundary
+
+# Place scan_en mid-way along the north edge, since it reaches every flop
+# and every slice
+set middle_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
+place_pin -pin_name scan_en -layer M5 -location [list $middle_x $die_height] -pin_size {0.024 0.024} -force_to_die_boundary
+
+# Place the other pins by edge
+# test_mode joins the APB pins above the west end, where the reset control is.
+set west_pins [get_ports {req_* res_*}]
+set east_pins [get_ports {rec_*}]
+set apb_pins [get_ports {apb_* test_mode}]
+set test_pins [get_ports {scan_in* scan_out*}]
+set apb_end [expr {$west_width + $slice_width}]
+set_io_pin_constraint -pin_names $west_pins -region left:*
+set_io_pin_constraint -pin_names $east_pins -region right:*
+set_io_pin_constraint -pin_names $apb_pins -region top:0-$apb_end
+set_io_pin_constraint -pin_names $test_pins -region top:*
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Insert taps
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master
+
+# Connect supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_supply_pins floorplan
+
+# Check and save
+check_constraints floorplan
+report_design_area
+write_db $build_dir/2_floorplan.odb
+puts "floorplan: wrote $build_dir/2_floorplan.odb"

@@ -1,0 +1,189 @@
+# Engine placement
+
+source flow/top/setup.tcl
+puts "place: $design"
+
+read_physical_views
+read_timing_views
+
+# Global placement and stitching make a checkpoint of their own, which CI
+# stops at.
+set step finish
+if {[info exists ::env(PLACE_STEP)]} {
+  set step $::env(PLACE_STEP)
+}
+
+# Wire parasitics and cell choice
+# A fanout cap makes repair_design build trees for scan_en and the resets,
+# which otherwise come out as long chains of buffers.
+proc set_place_parasitics {} {
+  source $::layer_rc_tcl
+  set_dont_use $::dont_use_cells
+  set_max_fanout 24 [current_design]
+}
+
+# Fence new buffers with the station they land in
+# Repair buffers join no group, and one left inside an exclusive fence can't
+# be legalized, so each is handed to the fence that holds it.
+proc join_fences {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
+    }
+  }
+  puts "place: $joined new cells joined station fences"
+}
+
+if {$step eq "global"} {
+  read_db $build_dir/3_pdn.odb
+  read_constraints constraints/$design/func.sdc
+  set_place_parasitics
+
+  # Give every tie load its own tie cell
+  # Constant inputs of the stations and the reserved record bits share one
+  # tie cell per value after synthesis, which would span the die.
+  repair_tie_fanout $tie_low_cell/L
+  repair_tie_fanout $tie_high_cell/H
+
+  # Place globally
+  # Each cell gets a site of padding on both sides for pin access.
+  global_placement -density 0.60 -pad_left 1 -pad_right 1 -skip_io
+  puts "place: global placement done"
+
+  # Stitch the top's scan chains by location
+  source flow/top/stitch_scan.tcl
+
+  # Check and save
+  estimate_parasitics -placement
+  check_slices global
+  check_constraints global
+  report_worst_slack -max -digits 1
+  write_db $build_dir/4_1_global.odb
+  puts "place: wrote $build_dir/4_1_global.odb"
+  exit
+}
+
+read_db $build_dir/4_1_global.odb
+read_constraints constraints/$design/func.sdc
+set_place_parasitics
+estimate_parasitics -placement
+
+# Buffer long wires and fix slew and load
+repair_design
+report_design_area
+
+# Legalize
+join_fences
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+
+# Repair setup at the slow corner
+repair_timing -setup -repair_tns 100
+join_fences
+detailed_placement -max_displacement {2000 400}
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Connect new cells to the supplies
+global_connect
+check_supply_pins place
+check_slices place
+check_constraints place
+
+# Report timing per clock
+set timing_report [open $report_dir/4_place.timing.rpt w]
+foreach clock {core_clk apb_clk} {
+  set worst [find_timing_paths -path_group $clock -group_path_count 1]
+  set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+  set tns 0.0
+  foreach path [find_timing_paths -path_group $clock -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set tns [expr {$tns + [get_property $path slack]}]
+  }
+  puts $timing_report [format "%-8s WNS %8.1f ps  TNS %10.1f ps" $clock $wns $tns]
+  puts [format "place: %s WNS %.1f ps, TNS %.1f ps" $clock $wns $tns]
+}
+close $timing_report
+report_checks -path_delay max -path_group core_clk -group_path_count 20 -endpoint_path_count 1 -format end > $report_dir/4_place.paths.rpt
+report_checks -path_delay max -path_group core_clk -group_path_count 20 -fields {slew cap fanout} -digits 1 >> $report_dir/4_place.paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $report_dir/4_place.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/4_place.drv.rpt
+check_setup -verbose > $report_dir/4_place.check_setup.rpt
+
+# Report cells and utilization by area of the floorplan
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set west [$core xMax]
+set east [$core xMin]
+set channel_bottom [$core yMin]
+set channel_top [$core yMax]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set west [expr {min($west, [$box xMin])}]
+  set east [expr {max($east, [$box xMax])}]
+  if {[$box yMax] <= $middle} {
+    set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+  } else {
+    set channel_top [expr {min($channel_top, [$box yMin])}]
+  }
+}
+set areas [dict create \
+  west_end [list [$core xMin] [$core yMin] $west [$core yMax]] \
+  center_channel [list $west $channel_bottom $east $channel_top] \
+  east_end [list $east [$core yMin] [$core xMax] [$core yMax]]]
+set used [dict create west_end 0 center_channel 0 east_end 0 elsewhere 0]
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cells
+  lassign [$inst getLocation] x y
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  set where elsewhere
+  dict for {name box} $areas {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set where $name
+    }
+  }
+  dict incr used $where $area
+}
+set cell_report [open $report_dir/4_place.cells.rpt w]
+puts $cell_report "placed cells         $cells"
+dict for {name box} $areas {
+  lassign $box x0 y0 x1 y1
+  set region_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  set line [format "%-16s %8.1f um2 of %9.1f um2  %5.1f%%" $name \
+    [expr {[dict get $used $name] / double($unit * $unit)}] [expr {$region_area / ($unit * $unit)}] \
+    [expr {100.0 * [dict get $used $name] / $region_area}]]
+  puts $cell_report $line
+  puts "place: $line"
+}
+puts $cell_report [format "%-16s %8.1f um2" elsewhere [expr {[dict get $used elsewhere] / double($unit * $unit)}]]
+close $cell_report
+report_design_area
+puts "place: $cells placed cells"
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+write_verilog $build_dir/4_place.v
+puts "place: wrote $build_dir/4_place.odb"

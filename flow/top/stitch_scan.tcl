@@ -1,0 +1,110 @@
+# Engine scan stitching
+
+# Chains 0 to 3 run from scan_in[i] through a share of the top's core-clock
+# flops into the first slice on that chain. Chain 4 runs from scan_in[4]
+# through the APB-domain flops to scan_out[4]. Each chain keeps one clock.
+set block [ord::get_db_block]
+
+# Sort scan flops by clock
+set core_flops {}
+set apb_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] {get_name $clock}]
+  lassign [$inst getLocation] x y
+  switch -- $clocks {
+    core_clk { lappend core_flops [list $x $y $inst] }
+    apb_clk { lappend apb_flops [list $x $y $inst] }
+    default { error "scan: [$inst getName] is clocked by '$clocks'" }
+  }
+}
+puts "scan: [llength $core_flops] core flops, [llength $apb_flops] APB flops"
+
+# Order flops along a strip
+# The strip is walked north in its west half and south in its east half, in
+# bands of 2 um, so both ends of a chain lie at the same side of the die.
+proc order_strip {flops} {
+  set band [ord::microns_to_dbu 2.0]
+  set flops [lsort -integer -index 0 $flops]
+  set middle [expr {[llength $flops] / 2}]
+  set order {}
+  foreach half [list [lrange $flops 0 [expr {$middle - 1}]] [lrange $flops $middle end]] direction {up down} {
+    set keyed {}
+    foreach flop $half {
+      lassign $flop x y inst
+      set row [expr {$y / $band}]
+      lappend keyed [list [expr {$direction eq "up" ? $row : -$row}] [expr {$row % 2 ? -$x : $x}] $inst]
+    }
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $flop 2]
+    }
+  }
+  return $order
+}
+
+# Thread SI from a net through the flops, returning the last QN net
+proc thread_chain {net order} {
+  foreach inst $order {
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      error "scan: [$inst getName]/SI is already connected"
+    }
+    $si connect $net
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+      $qn connect $net
+    }
+  }
+  return $net
+}
+
+# Stitch the core chains ahead of the slices
+set report [open $report_dir/scan_chains.rpt w]
+set core_flops [lsort -integer -index 0 $core_flops]
+set count [llength $core_flops]
+for {set chain 0} {$chain < 4} {incr chain} {
+  set order [order_strip [lrange $core_flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]]
+  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set slice_term {}
+  foreach term [$port_net getITerms] {
+    if {[[[$term getInst] getMaster] isBlock]} {
+      set slice_term $term
+    }
+  }
+  if {$slice_term eq ""} {
+    error "scan: scan_in\[$chain\] reaches no slice"
+  }
+  $slice_term disconnect
+  $slice_term connect [thread_chain $port_net $order]
+  set slice [[$slice_term getInst] getName]
+  puts $report [format "chain %d  %4d top flops  first %s  last %s  then %s" $chain [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName] $slice]
+  puts "scan: chain $chain has [llength $order] top flops ahead of $slice"
+}
+
+# Stitch the APB chain
+# The RTL ties scan_out[4] low, so its tie cell goes once it drives nothing.
+set order [order_strip $apb_flops]
+set in_term [$block findBTerm "scan_in\[4\]"]
+set net [$in_term getNet]
+if {$net eq "NULL"} {
+  set net [odb::dbNet_create $block "scan_in\[4\]"]
+  $in_term connect $net
+}
+set last [thread_chain $net $order]
+set out_term [$block findBTerm "scan_out\[4\]"]
+set tie_net [$out_term getNet]
+$out_term disconnect
+$out_term connect $last
+if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+  odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+  odb::dbNet_destroy $tie_net
+}
+puts $report [format "chain 4  %4d top flops  first %s  last %s" [llength $order] \
+  [[lindex $order 0] getName] [[lindex $order end] getName]]
+puts "scan: chain 4 has [llength $order] APB flops"
+close $report
