@@ -146,8 +146,11 @@ Same flow, any distance                       Counts are exact; the window, forw
                                               banks give the newest value.
 Same meter, distance 1 to 5 cycles            The later update takes the earlier one's result
                                               state by forwarding.
-Same meter, distance 6 or more                The later update reads the state macro; a same-row
-                                              read and write is bypassed by the wrapper.
+Same meter, distance 6 or more                The later update reads the state macro after the
+                                              earlier one's write-back.
+Same meter, distance 5, forward blocked       The read meets the write-back of the same row; the
+by a mark                                     update starts full, and the wrapper bypass keeps the
+                                              read defined.
 Window full, miss on a new flow               The oldest entry not held is evicted to its banks.
 Update hits the entry being evicted           The entry is held by the update and not evicted.
 Scanner lookup against an update, same flow   The record holds the updates that entered C1 before

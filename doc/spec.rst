@@ -231,7 +231,9 @@ matches).
 * A marked update is colored under the old configuration. It forwards its
   result and configuration only to other marked updates. It writes its state
   in S6 but leaves the age unchanged.
-* An unmarked update never takes forwarded state from a marked one. The first
+* An unmarked update never takes forwarded state from a marked one.
+* The forwarding source is chosen once, in S1, and travels with the update,
+  so a second write to the same meter never changes it. The first
   unmarked update after a write therefore samples an age of 2 in S2 and starts
   from full buckets under the new configuration.
 
@@ -264,9 +266,12 @@ C4      write the result into the window entry found by flow index, or
 ======= ============================================================
 
 An entry that an update in C1 to C3 or a scanner lookup has matched is held
-and is never evicted. The victim is the oldest entry that is not held. At most
-four entries are held at once, so a window of six or more always has a
-victim. Each update evicts at most one entry, so throughput does not depend
+and is never evicted. The victim is the oldest entry by allocation that is not
+held, and a hit does not renew an entry. The scanner starts its lookups at
+least two cycles apart and holds one entry at a time, so at most four entries
+are held at once and a window of six always has a victim. Even a scanner with
+two lookups in flight would hold five, which six entries still serve (see
+`Pipeline models`_). Each update evicts at most one entry, so throughput does not depend
 on *W*.
 
 Snapshot scanner
@@ -474,3 +479,13 @@ slice output to station register output delay 350 ps 826 ps
 The slice registers every input and drives every output from a register, so
 its part needs less than half of what it is given. The single rebudget, from
 flat timing, is recorded beside this first version in the constraints.
+
+Verification
+------------
+
+The Python reference model (``model/fcm_model.py``) is the executable form of
+this document at the transaction level. Its unit tests hold it to hand-worked
+cases, and ``model/gen_vectors.py`` writes the meter vectors that the engine
+testbench replays cycle by cycle.
+
+.. include:: ../model/murphi/models.rst
