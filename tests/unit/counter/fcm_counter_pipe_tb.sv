@@ -147,9 +147,15 @@ module fcm_counter_pipe_tb;
     scan_start = 1'b0;
   endtask
 
-  // Station model, frees held beats at a random rate
-  int station_used = 0;
-  int station_free_percent = 50;
+  // Station model, frees held beats at a random rate or in planned cycles
+  int   station_used = 0;
+  int   station_free_percent = 50;
+  logic manual_credits = 1'b0;
+  logic credit_plan [64];
+
+  initial
+    for (int i = 0; i < 64; i++)
+      credit_plan[i] = 1'b0;
 
   always @(negedge clk) begin
     if (!rst_n) begin
@@ -160,7 +166,18 @@ module fcm_counter_pipe_tb;
         station_used++;
       if (station_used > CREDITS)
         fail($sformatf("station holds %0d beats with %0d credits", station_used, CREDITS));
-      if (station_used > 0 && $urandom_range(99) < station_free_percent) begin
+      if (manual_credits) begin
+        snap_credit = 1'b0;
+        if (credit_plan[cycle % 64]) begin
+          credit_plan[cycle % 64] = 1'b0;
+          if (station_used == 0) begin
+            fail("credit planned with no beat in the station");
+          end else begin
+            station_used--;
+            snap_credit = 1'b1;
+          end
+        end
+      end else if (station_used > 0 && $urandom_range(99) < station_free_percent) begin
         station_used--;
         snap_credit = 1'b1;
       end else begin
@@ -299,6 +316,192 @@ module fcm_counter_pipe_tb;
       fail($sformatf("pass ended with %0d snapshots", pass_snapshots));
   endtask
 
+  // Directed cases from the pipeline models
+  // The station returns credits only in planned cycles, so the scanner waits
+  // on its credits at a known flow and looks it up in the cycle that the case
+  // chooses. Cycles are those of C0, in which drive() presents an update.
+  int case_errors;
+  int cases_passed = 0;
+  int snapshots_before;
+
+  task automatic begin_case(input string name, input string trace);
+    $display("  case %s (%s)", name, trace);
+    case_errors = errors;
+  endtask
+
+  task automatic end_case(input string name);
+    if (errors == case_errors) begin
+      cases_passed++;
+      $display("  case %s: passed", name);
+    end else begin
+      $display("  case %s: FAILED", name);
+    end
+  endtask
+
+  // Return two credits just before lookup cycle L
+  task automatic plan_lookup(input int lookup_cycle);
+    if (lookup_cycle - 2 <= cycle)
+      fail("lookup planned too late");
+    credit_plan[(lookup_cycle - 2) % 64] = 1'b1;
+    credit_plan[(lookup_cycle - 1) % 64] = 1'b1;
+  endtask
+
+  task automatic expect_lookup(input int flow);
+    if (!dut.u_scanner.lookup || int'(dut.u_scanner.window_flow) != flow)
+      fail($sformatf("scanner did not look up flow %0d in this cycle", flow));
+  endtask
+
+  // Compare the one stored copy of a flow with the reference
+  task automatic check_stored(input int flow);
+    int copies = 0;
+    logic [63:0] bytes;
+    logic [63:0] packets;
+    for (int i = 0; i < WINDOW_DEPTH; i++) begin
+      if (dut.u_window.entry_valid[i] && int'(dut.u_window.entry_flow[i]) == flow) begin
+        copies++;
+        bytes = dut.u_window.entry_bytes[i];
+        packets = dut.u_window.entry_packets[i];
+      end
+    end
+    if (copies > 1)
+      fail($sformatf("flow %0d has %0d window entries", flow, copies));
+    if (copies == 0) begin
+      case (flow % 4)
+        0: begin bytes = dut.u_bytes_bank0.u_macro.memory[flow / 4]; packets = dut.u_packets_bank0.u_macro.memory[flow / 4]; end
+        1: begin bytes = dut.u_bytes_bank1.u_macro.memory[flow / 4]; packets = dut.u_packets_bank1.u_macro.memory[flow / 4]; end
+        2: begin bytes = dut.u_bytes_bank2.u_macro.memory[flow / 4]; packets = dut.u_packets_bank2.u_macro.memory[flow / 4]; end
+        default: begin bytes = dut.u_bytes_bank3.u_macro.memory[flow / 4]; packets = dut.u_packets_bank3.u_macro.memory[flow / 4]; end
+      endcase
+    end
+    if (bytes !== total_bytes(flow, cycle) || packets !== total_packets(flow, cycle))
+      fail($sformatf("flow %0d stores bytes %0h packets %0h, expected %0h %0h (%s)", flow, bytes, packets,
+                     total_bytes(flow, cycle), total_packets(flow, cycle), copies ? "window" : "bank"));
+  endtask
+
+  int window_order [16];
+
+  // Allocate the window in a known order, oldest first
+  task automatic fill_window(input int count);
+    for (int i = 0; i < count; i++)
+      drive(1'b1, window_order[i], 10 + i);
+    idle(6);
+    for (int i = 0; i < count; i++)
+      if (!in_window(window_order[i]))
+        fail($sformatf("flow %0d missing after the fill", window_order[i]));
+  endtask
+
+  // Window full, hits in three consecutive cycles, and a miss in C4 (victim
+  // ignores holds, scanner lookups hold nothing, window of five entries). The
+  // model lets the scanner look up in the last two of those cycles and so
+  // holds five entries. This scanner starts its lookups at least two cycles
+  // apart and copies the window in its lookup cycle, so it holds at most the
+  // one entry that it is about to look up. With lookups in X-2 and X, four
+  // entries are held in X and the lookup from X-2 must not need its entry.
+  task automatic full_window_case(input int first_lookup_flow, input int lookup_gap, input int base_flow);
+    string name;
+    int    x;
+    int    victim;
+    name = lookup_gap == 2 ? "full window, lookups 2 cycles before and with the miss"
+                           : "full window, lookup 1 cycle before the miss";
+    begin_case(name, "victim ignores holds; scanner lookups hold nothing; window of five entries");
+
+    // The entry looked up in X is held, the one looked up earlier is the victim
+    for (int i = 0; i < 3; i++)
+      window_order[i] = base_flow + i;
+    window_order[3] = lookup_gap == 2 ? first_lookup_flow + 1 : first_lookup_flow;
+    window_order[4] = lookup_gap == 2 ? first_lookup_flow : first_lookup_flow + 1;
+    for (int i = 5; i < WINDOW_DEPTH; i++)
+      window_order[i] = base_flow + 40 + i;
+    fill_window(WINDOW_DEPTH);
+    victim = lookup_gap == 2 ? (WINDOW_DEPTH > 4 ? first_lookup_flow : -1) : first_lookup_flow;
+
+    x = cycle + 8;
+    if (lookup_gap == 2) begin
+      plan_lookup(x - 2);
+      plan_lookup(x);
+    end else begin
+      plan_lookup(x - 1);
+    end
+    while (cycle < x - 5)
+      idle(1);
+    drive(1'b1, base_flow + 100, 77);
+    drive(1'b1, base_flow, 1);
+    drive(1'b1, base_flow + 1, 2);
+    if (lookup_gap == 2)
+      expect_lookup(first_lookup_flow);
+    drive(1'b1, base_flow + 2, 3);
+    if (lookup_gap == 1)
+      expect_lookup(first_lookup_flow);
+    idle(1);
+    if (lookup_gap == 2)
+      expect_lookup(first_lookup_flow + 1);
+    if (!dut.c4_valid || int'(dut.c4_flow) != base_flow + 100)
+      fail("the miss is not in C4 in the cycle of the holds");
+    if ($countones(dut.u_window.held) != (lookup_gap == 2 ? 4 : 3))
+      fail($sformatf("%0d entries held in the cycle of the miss", $countones(dut.u_window.held)));
+    idle(1);
+    if (!dut.evict_valid)
+      fail("no victim for the miss");
+    else if (int'(dut.evict_flow) != victim)
+      fail($sformatf("evicted flow %0d, expected %0d", dut.evict_flow, victim));
+    else if (dut.evict_bytes !== total_bytes(victim, cycle) || dut.evict_packets !== total_packets(victim, cycle))
+      fail($sformatf("victim %0d evicted with bytes %0h packets %0h, expected %0h %0h", victim,
+                     dut.evict_bytes, dut.evict_packets, total_bytes(victim, cycle), total_packets(victim, cycle)));
+    if (!in_window(base_flow + 100))
+      fail("the miss found no entry");
+    idle(8);
+    for (int i = 0; i < WINDOW_DEPTH; i++)
+      check_stored(window_order[i]);
+    check_stored(base_flow + 100);
+    end_case(name);
+  endtask
+
+  // Scanner lookup with an update to the same flow in C4, C3 or C2 (C3 prefers
+  // the window to C4). The flow has a window entry that is one update behind.
+  // A second update enters C1 in the lookup cycle: it must take the first
+  // from C4 too, and the snapshot must leave it out.
+  task automatic snapshot_against_c4_case(input int flow, input int stage);
+    string name;
+    int    lookup_cycle;
+    name = $sformatf("snapshot with the update in C%0d", stage);
+    begin_case(name, "C3 prefers the window to C4");
+    drive(1'b1, flow, 500);
+    idle(6);
+    if (!in_window(flow))
+      fail($sformatf("flow %0d has no window entry", flow));
+    lookup_cycle = cycle + 8;
+    plan_lookup(lookup_cycle);
+    while (cycle < lookup_cycle - stage - 1)
+      idle(1);
+    drive(1'b1, flow, 1000 + stage);
+    while (cycle < lookup_cycle - 2)
+      idle(1);
+    drive(1'b1, flow, 3);
+    idle(1);
+    expect_lookup(flow);
+    idle(8);
+    if (snapshots != snapshots_before + 1)
+      fail("no snapshot left for the lookup");
+    check_stored(flow);
+    end_case(name);
+  endtask
+
+  task automatic model_cases();
+    manual_credits = 1'b1;
+    start_pass();
+    idle(12);
+    if (int'(dut.u_scanner.next_flow) != 2 || dut.u_scanner.credits != 0)
+      fail("scanner is not waiting at flow 2 without credits");
+    full_window_case(2, 2, 300);
+    full_window_case(4, 1, 320);
+    for (int stage = 4; stage >= 2; stage--) begin
+      snapshots_before = snapshots;
+      snapshot_against_c4_case(9 - stage, stage);
+    end
+    manual_credits = 1'b0;
+    wait_pass(4000);
+  endtask
+
   int hot_flows [16];
   int seed = SEED;
   int flood_snapshots;
@@ -320,6 +523,9 @@ module fcm_counter_pipe_tb;
     $display("  held entry against eviction");
     r1_case(16);
     r1_case(33);
+
+    $display("  directed cases from the pipeline models");
+    model_cases();
 
     // Forward at every distance
     $display("  same flow at distances 1 to 6");
@@ -399,6 +605,8 @@ module fcm_counter_pipe_tb;
       fail("R1 cases not all checked");
     if (evictions < 1000)
       fail("too few evictions to exercise the window");
+    if (cases_passed != 5)
+      fail($sformatf("%0d of 5 directed cases passed", cases_passed));
     if (errors == 0)
       $display("PASS");
     else

@@ -3,12 +3,14 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/unit/counter"
+# RTL_DIR and OUT_DIR let a modified copy of the RTL run against this bench
+rtl="${RTL_DIR:-$root/rtl}"
+out="${OUT_DIR:-$root/build/unit/counter}"
 mkdir -p "$out"
 
-sources="$root/rtl/common/sram_128x64_1r1w.sv $root/rtl/common/clock_gate.sv \
+sources="$rtl/common/sram_128x64_1r1w.sv $rtl/common/clock_gate.sv \
   $root/tb/models/fakeregfile_128x64.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv \
-  $root/rtl/slice/fcm_window.sv $root/rtl/slice/fcm_scanner.sv $root/rtl/slice/fcm_counter_pipe.sv \
+  $rtl/slice/fcm_window.sv $rtl/slice/fcm_scanner.sv $rtl/slice/fcm_counter_pipe.sv \
   $root/tests/unit/counter/fcm_counter_pipe_tb.sv"
 
 status=0

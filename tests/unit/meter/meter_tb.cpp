@@ -175,6 +175,8 @@ struct Step {
   int command_meter = 0;
   uint32_t data = 0;
   std::string note;
+  int update_case = -1;
+  int command_case = -1;
 };
 
 struct Expected {
@@ -182,6 +184,7 @@ struct Expected {
   int color;
   int meter;
   std::string note;
+  int case_id = -1;
 };
 
 struct PendingRead {
@@ -191,13 +194,61 @@ struct PendingRead {
   int beats_seen = 0;
   int64_t slot = -1;
   std::string note;
+  int case_id = -1;
+};
+
+// Directed case, with the checks that it owns
+struct DirectedCase {
+  std::string name;
+  std::string trace;
+  int64_t first_cycle = -1;
+  int64_t last_cycle = -1;
+  int checks = 0;
+  int failures = 0;
+};
+
+// Path that the reference must take for one update of a directed case
+struct Shape {
+  int64_t cycle;
+  int case_id;
+  bool full;
+  bool forwarded;
+  bool marked;
 };
 
 class Bench {
  public:
   std::vector<Step> plan;
+  std::vector<DirectedCase> cases;
+  std::vector<Shape> shapes;
+  int current_case = -1;
   int failures = 0;
   int checks = 0;
+
+  void begin_case(const std::string& name, const std::string& trace) {
+    cases.push_back({name, trace});
+    current_case = int(cases.size()) - 1;
+  }
+
+  void end_case() { current_case = -1; }
+
+  void expect_shape(int64_t cycle, bool full, bool forwarded, bool marked) {
+    shapes.push_back({cycle, current_case, full, forwarded, marked});
+  }
+
+  void count_check(int case_id) {
+    checks++;
+    if (case_id >= 0) cases[case_id].checks++;
+  }
+
+  void fail(const std::string& message, int case_id = -1) {
+    failures++;
+    if (case_id >= 0) cases[case_id].failures++;
+    std::string text = case_id >= 0 ? "[" + cases[case_id].name + "] " + message : message;
+    if (failures <= 20) std::printf("  mismatch: %s\n", text.c_str());
+  }
+
+  void check_shapes();
 
   Step& at(int64_t cycle) {
     if (cycle >= int64_t(plan.size())) plan.resize(cycle + 1);
@@ -213,6 +264,8 @@ class Bench {
     step.bytes = bytes;
     step.color = color;
     step.note = note;
+    step.update_case = current_case;
+    mark_case(cycle);
   }
 
   void unmetered(int64_t cycle, int meter, int color) {
@@ -233,6 +286,15 @@ class Bench {
     step.command_meter = meter;
     step.data = data;
     step.note = note;
+    step.command_case = current_case;
+    mark_case(cycle);
+  }
+
+  void mark_case(int64_t cycle) {
+    if (current_case < 0) return;
+    DirectedCase& record = cases[current_case];
+    if (record.first_cycle < 0 || cycle < record.first_cycle) record.first_cycle = cycle;
+    if (cycle > record.last_cycle) record.last_cycle = cycle;
   }
 
   void write_config(int64_t cycle, int meter, uint64_t word) {
@@ -260,11 +322,6 @@ class Bench {
   [[noreturn]] static void die(const char* message) {
     std::printf("FAIL: %s\n", message);
     std::exit(1);
-  }
-
-  void fail(const std::string& message) {
-    failures++;
-    if (failures <= 20) std::printf("  mismatch: %s\n", message.c_str());
   }
 
   void check_response(int64_t cycle, bool valid, bool retry, uint32_t data, int64_t time_offset);
@@ -325,6 +382,10 @@ void Bench::run(VerilatedContext* context, int64_t time_at_start) {
       std::printf("  cycle %lld, %d checks so far\n", (long long)cycle, checks);
       next_report += 2000;
     }
+    for (const DirectedCase& record : cases)
+      if (record.first_cycle == cycle)
+        std::printf("  case %s: cycles %lld to %lld\n", record.name.c_str(), (long long)record.first_cycle,
+                    (long long)record.last_cycle);
 
     // The write carried by a code-1 beat in this cycle applies in the next one
     int epoch_before = step.update ? model.meters[step.meter].epoch : 0;
@@ -341,6 +402,7 @@ void Bench::run(VerilatedContext* context, int64_t time_at_start) {
       read.op = step.op;
       read.meter = step.command_meter;
       read.note = step.note;
+      read.case_id = step.command_case;
       reads.push_back(read);
     }
 
@@ -367,7 +429,7 @@ void Bench::run(VerilatedContext* context, int64_t time_at_start) {
       } else {
         color = step.color == UNCOLORED ? GREEN : step.color;
       }
-      expected.push_back({cycle + 5, color, step.meter, step.note});
+      expected.push_back({cycle + 5, color, step.meter, step.note, step.update_case});
     }
 
     // Check the registered outputs of this cycle
@@ -377,20 +439,22 @@ void Bench::run(VerilatedContext* context, int64_t time_at_start) {
 
     bool result_valid = dut->res_valid;
     if (result_valid) {
-      checks++;
       if (expected.empty() || expected.front().cycle != cycle) {
+        count_check(-1);
         fail("unexpected result in cycle " + std::to_string(cycle));
       } else {
         const Expected& want = expected.front();
+        count_check(want.case_id);
         colors_seen.push_back(dut->res_color);
         if (dut->res_color != want.color)
           fail("cycle " + std::to_string(cycle) + " meter " + std::to_string(want.meter) + " color " +
                std::to_string(dut->res_color) + " expected " + std::to_string(want.color) +
-               (want.note.empty() ? "" : " (" + want.note + ")"));
+               (want.note.empty() ? "" : " (" + want.note + ")"),
+               want.case_id);
         expected.pop_front();
       }
     } else if (!expected.empty() && expected.front().cycle == cycle) {
-      fail("missing result in cycle " + std::to_string(cycle));
+      fail("missing result in cycle " + std::to_string(cycle), expected.front().case_id);
       expected.pop_front();
     }
 
@@ -402,7 +466,30 @@ void Bench::run(VerilatedContext* context, int64_t time_at_start) {
 
   if (!expected.empty()) fail("results still outstanding at the end");
   for (const PendingRead& read : reads)
-    if (read.beats_seen == 0) fail("read issued in cycle " + std::to_string(read.issued) + " got no response");
+    if (read.beats_seen == 0)
+      fail("read issued in cycle " + std::to_string(read.issued) + " got no response", read.case_id);
+}
+
+// Make sure each directed update took the path that its case is about
+void Bench::check_shapes() {
+  for (const Shape& shape : shapes) {
+    const Outcome* found = nullptr;
+    for (const auto& entry : outcomes)
+      if (entry.first == shape.cycle) found = &entry.second;
+    count_check(shape.case_id);
+    if (!found) {
+      fail("no update in cycle " + std::to_string(shape.cycle), shape.case_id);
+      continue;
+    }
+    if (found->full != shape.full || found->forwarded != shape.forwarded || found->marked != shape.marked) {
+      char text[200];
+      std::snprintf(text, sizeof text,
+                    "update in cycle %lld took full %d forwarded %d marked %d, the case needs %d %d %d",
+                    (long long)shape.cycle, found->full, found->forwarded, found->marked, shape.full,
+                    shape.forwarded, shape.marked);
+      fail(text, shape.case_id);
+    }
+  }
 }
 
 // A read issued in cycle p takes the first cycle s in p+1..p+64 in which no
@@ -429,19 +516,20 @@ void Bench::check_response(int64_t cycle, bool valid, bool retry, uint32_t data,
 
   int64_t first_beat = slot >= 0 ? slot + 2 : read->issued + 65;
   if (cycle < first_beat) {
-    if (valid) fail("early response in cycle " + std::to_string(cycle) + " " + read->note);
+    if (valid) fail("early response in cycle " + std::to_string(cycle) + " " + read->note, read->case_id);
     return;
   }
 
-  checks++;
+  count_check(read->case_id);
   if (!valid) {
-    fail("no response beat in cycle " + std::to_string(cycle) + " " + read->note);
+    fail("no response beat in cycle " + std::to_string(cycle) + " " + read->note, read->case_id);
     read->beats_seen = 2;
     return;
   }
 
   if (slot < 0) {
-    if (!retry || data != 0) fail("expected a retry in cycle " + std::to_string(cycle) + " " + read->note);
+    if (!retry || data != 0)
+      fail("expected a retry in cycle " + std::to_string(cycle) + " " + read->note, read->case_id);
     read->beats_seen = 2;
     read->slot = -2;
     return;
@@ -455,7 +543,7 @@ void Bench::check_response(int64_t cycle, bool valid, bool retry, uint32_t data,
     char text[200];
     std::snprintf(text, sizeof text, "read beat %d in cycle %lld: 0x%08x retry %d, expected 0x%08x (%s)",
                   read->beats_seen, (long long)cycle, data, retry, want, read->note.c_str());
-    fail(text);
+    fail(text, read->case_id);
   }
   read->slot = slot;
   read->beats_seen++;
@@ -491,6 +579,165 @@ int main(int argc, char** argv) {
   bench.command(t + 2, 2, 1, 0, "configuration of meter 1");
   bench.command(t + 8, 2, 40, 0, "configuration of meter 40");
   t += 16;
+
+  // Directed cases from the pipeline models
+  // Cycles are those of S0, in which the S1 compare and the macro reads take
+  // place. A configuration write is planned by the cycle W in which it is
+  // applied, so its two beats are in W-2 and W-1. Every case runs on meters of
+  // its own, with rates of zero so that elapsed time never matters: a meter
+  // drained by one update stays drained, and only a full start refills it.
+  std::printf("plan: directed cases from the pipeline models\n");
+  const uint64_t narrow = pack_config(0, 0, 1, 1, false);
+  const uint64_t wide = pack_config(0, 0, 4, 4, false);
+  const uint64_t middle = pack_config(0, 0, 2, 2, false);
+  const uint64_t closed = pack_config(0, 0, 0, 0, false);
+
+  auto apply_config = [&](int64_t applied, int meter, uint64_t word) { bench.write_config(applied - 2, meter, word); };
+  auto read_state = [&](int64_t cycle, int meter) { bench.command(cycle, 3, meter, 0, "state read after the case"); };
+
+  // Two writes two cycles apart, younger update forwarding at distance 1 or 2
+  // (marks compared again in S4 and S5). The first write marks the older
+  // update and leaves the younger one in S1, where it drops its forward and
+  // takes the new configuration. The second write marks the younger one too.
+  // It must still start full, not take the older update's drained state.
+  for (int distance = 1; distance <= 2; distance++) {
+    int meter = 48 + 2 * (distance - 1);
+    bench.begin_case("two writes, distance " + std::to_string(distance), "marks compared again in S4 and S5");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "older update, drains the meter");
+    bench.update(c + distance, meter, 60, GREEN, "younger update, starts full");
+    apply_config(c + distance + 1, meter, wide);
+    apply_config(c + distance + 3, meter, middle);
+    bench.expect_shape(c, true, false, true);
+    bench.expect_shape(c + distance, true, false, true);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
+
+  // Update in S1 during the write, older update in S3 (S1 compare ignores a
+  // write in the same cycle). The younger update chose to forward from the
+  // older one in S0, before the write. The write marks the older update, so the
+  // younger one must drop that forward and start full under the new word.
+  {
+    const int meter = 52;
+    bench.begin_case("update in S1 during a write", "S1 compare ignores a write in the same cycle");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "older update, marked in S3");
+    bench.update(c + 2, meter, 60, GREEN, "update in S1 during the write");
+    apply_config(c + 3, meter, wide);
+    bench.expect_shape(c, true, false, true);
+    bench.expect_shape(c + 2, true, false, false);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
+
+  // Update in S0 during the write, older update in S2 (S1 compare ignores a
+  // write in the same cycle). The compare must see the mark that the write
+  // puts on the older update in this very cycle.
+  {
+    const int meter = 54;
+    bench.begin_case("update in S0 during a write", "S1 compare ignores a write in the same cycle");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "older update, marked in S2");
+    bench.update(c + 2, meter, 60, GREEN, "update in S0 during the write");
+    apply_config(c + 2, meter, wide);
+    bench.expect_shape(c, true, false, true);
+    bench.expect_shape(c + 2, true, false, false);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
+
+  // Update one cycle after the write, marked update in S3 ahead of it (marked
+  // update forwards to an unmarked one)
+  {
+    const int meter = 56;
+    bench.begin_case("marked update ahead", "marked update forwards to an unmarked one");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "older update, marked in S2");
+    apply_config(c + 2, meter, wide);
+    bench.update(c + 3, meter, 60, GREEN, "unmarked update behind a marked one");
+    bench.expect_shape(c, true, false, true);
+    bench.expect_shape(c + 3, true, false, false);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
+
+  // Update in S5 during the write, younger update in S0 at distance 5 (S5
+  // update not marked by a write). The younger update must not forward, and
+  // the mark must reach S6 so that the older write-back leaves the age at 2.
+  {
+    const int meter = 58;
+    bench.begin_case("update in S5 during a write", "S5 update not marked by a write");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "older update, marked in S5");
+    apply_config(c + 5, meter, wide);
+    bench.update(c + 5, meter, 60, GREEN, "younger update at distance 5");
+    bench.expect_shape(c, true, false, true);
+    bench.expect_shape(c + 5, true, false, false);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
+
+  // Marked update writes back before the next update samples the age (marked
+  // update clears the age). At distance 5 the next update reads the row before
+  // the write-back, at distance 7 after it. Either way it must start full.
+  for (int distance = 5; distance <= 7; distance += 2) {
+    int meter = 60 + (distance - 5);
+    bench.begin_case("marked write-back, distance " + std::to_string(distance), "marked update clears the age");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "older update, marked in S2");
+    apply_config(c + 2, meter, wide);
+    bench.update(c + distance, meter, 60, GREEN, "first update after the marked write-back");
+    bench.expect_shape(c, true, false, true);
+    bench.expect_shape(c + distance, true, false, false);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
+
+  // State read in the cycle of an S6 write-back of its row (no state bypass
+  // for an APB read). The read is issued in c+5 and takes its slot in c+6,
+  // when the update from c writes the row.
+  {
+    const int meter = 44;
+    bench.begin_case("state read against write-back", "no state bypass for an APB read");
+    apply_config(t, meter, narrow);
+    int64_t c = t + 8;
+    bench.update(c, meter, 60, GREEN, "update written back in the read slot");
+    bench.command(c + 5, 3, meter, 0, "state read against write-back");
+    bench.expect_shape(c, true, false, false);
+    bench.end_case();
+    t = c + 30;
+  }
+
+  // Configuration bypass into S1 (no configuration bypass into S1). An update
+  // in S1 during the write read the old word a cycle earlier and must take the
+  // write data instead. An update in S0 during the write reads the row that is
+  // being written and must get the new word from the wrapper.
+  for (int offset = 1; offset >= 0; offset--) {
+    int meter = 64 + 2 * (1 - offset);
+    bench.begin_case(offset ? "update in S1 during a write, new word" : "update in S0 during a write, new word",
+                     "no configuration bypass into S1");
+    apply_config(t, meter, closed);
+    int64_t c = t + 8;
+    apply_config(c + offset, meter, wide);
+    bench.update(c, meter, 60, GREEN, "update under the new word");
+    bench.expect_shape(c, true, false, false);
+    read_state(c + 20, meter);
+    bench.end_case();
+    t = c + 40;
+  }
 
   // Forwarding at every distance from 1 to 6 on one meter
   std::printf("plan: forwarding distances 1 to 6\n");
@@ -615,6 +862,12 @@ int main(int argc, char** argv) {
 
   std::printf("run: %zu planned cycles\n", bench.plan.size());
   bench.run(context.get(), time_at_start);
+  bench.check_shapes();
+
+  // Report the directed cases
+  for (const DirectedCase& record : bench.cases)
+    std::printf("case %s (%s): %d checks, %s\n", record.name.c_str(), record.trace.c_str(), record.checks,
+                record.failures ? "FAILED" : "passed");
 
   // Make sure the directed cases exercised what they were meant to
   int forwarded = 0;

@@ -3,15 +3,17 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-out="$root/build/unit/meter"
+# RTL_DIR and OUT_DIR let a modified copy of the RTL run against this bench
+rtl="${RTL_DIR:-$root/rtl}"
+out="${OUT_DIR:-$root/build/unit/meter}"
 mkdir -p "$out"
 
-sources="$root/rtl/common/sram_128x64_1r1w.sv $root/rtl/common/clock_gate.sv \
+sources="$rtl/common/sram_128x64_1r1w.sv $rtl/common/clock_gate.sv \
   $root/tb/models/fakeregfile_128x64.sv $root/tb/models/ICGx1_ASAP7_75t_R.sv \
-  $root/rtl/slice/fcm_meter_product.sv $root/rtl/slice/fcm_meter_bound.sv \
-  $root/rtl/slice/fcm_meter_bucket.sv $root/rtl/slice/fcm_meter_decide.sv \
-  $root/rtl/slice/fcm_meter_age.sv $root/rtl/slice/fcm_meter_cmd.sv \
-  $root/rtl/slice/fcm_meter_pipe.sv"
+  $rtl/slice/fcm_meter_product.sv $rtl/slice/fcm_meter_bound.sv \
+  $rtl/slice/fcm_meter_bucket.sv $rtl/slice/fcm_meter_decide.sv \
+  $rtl/slice/fcm_meter_age.sv $rtl/slice/fcm_meter_cmd.sv \
+  $rtl/slice/fcm_meter_pipe.sv"
 
 echo "build fcm_meter_pipe at TIME_SHIFT=2 LAST_BITS=8"
 if ! verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
