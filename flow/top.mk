@@ -2,11 +2,11 @@
 
 TOP_DIR := build/fcm_engine
 TOP_LOGS := $(TOP_DIR)/logs
-TOP_VIEWS := build/fcm_slice/views
+TOP_VIEWS ?= build/fcm_slice/views
 TOP_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv)
 TOP_COMMON := flow/common/platform.tcl flow/top/setup.tcl
 TOP_SDC := constraints/fcm_engine/func.sdc constraints/fcm_engine/shift.sdc
-TOP_OPENROAD := openroad -no_init -no_splash -exit -threads 4
+TOP_OPENROAD := SLICE_VIEWS=$(TOP_VIEWS) openroad -no_init -no_splash -exit -threads 4
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-ci top-check
 
@@ -20,7 +20,7 @@ top-ci: $(TOP_DIR)/4_1_global.odb
 
 $(TOP_DIR)/1_synth.v: $(TOP_RTL) flow/top/1_synth.tcl flow/common/platform.tcl $(TOP_VIEWS)/fcm_slice_ss.lib
 	mkdir -p $(TOP_LOGS)
-	yosys -c flow/top/1_synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 || (tail -20 $(TOP_LOGS)/1_synth.log; false)
+	SLICE_VIEWS=$(TOP_VIEWS) yosys -c flow/top/1_synth.tcl > $(TOP_LOGS)/1_synth.log 2>&1 || (tail -20 $(TOP_LOGS)/1_synth.log; false)
 	grep -E '^synth: ' $(TOP_LOGS)/1_synth.log
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v flow/top/2_floorplan.tcl flow/scan/swap_scan_flops.tcl \
@@ -49,3 +49,48 @@ top-check: $(TOP_DIR)/4_place.odb checks/top_floorplan_check.py
 	python3 checks/top_floorplan_check.py --def $(TOP_DIR)/4_place.def --lef $(TOP_VIEWS)/fcm_slice.lef \
 		> $(TOP_LOGS)/top_floorplan_check.log 2>&1 || (cat $(TOP_LOGS)/top_floorplan_check.log; false)
 	cat $(TOP_LOGS)/top_floorplan_check.log
+
+# Back end
+# TOP_VIEWS may name other slice views for a trial, for example views
+# written from the slice's clock tree before its routed views exist.
+.PHONY: top-cts top-route top-finish top-gds
+
+top-cts: $(TOP_DIR)/5_cts.odb
+top-route: $(TOP_DIR)/6_route.odb
+top-finish: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/7_final.png
+top-gds: $(TOP_DIR)/final.gds
+
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/top/5_cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_VIEWS)/fcm_slice_ff.lib
+	$(TOP_OPENROAD) flow/top/5_cts.tcl > $(TOP_LOGS)/5_cts.log 2>&1 || (tail -30 $(TOP_LOGS)/5_cts.log; false)
+	grep -E '^[a-z]+: ' $(TOP_LOGS)/5_cts.log
+
+$(TOP_DIR)/6_1_global.odb: $(TOP_DIR)/5_cts.odb flow/top/6_route.tcl $(TOP_COMMON) $(TOP_SDC)
+	ROUTE_STEP=global $(TOP_OPENROAD) flow/top/6_route.tcl > $(TOP_LOGS)/6_1_global.log 2>&1 || (tail -30 $(TOP_LOGS)/6_1_global.log; false)
+	grep -E '^[a-z]+: ' $(TOP_LOGS)/6_1_global.log
+
+$(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_global.odb
+	$(TOP_OPENROAD) flow/top/6_route.tcl > $(TOP_LOGS)/6_route.log 2>&1 || (tail -30 $(TOP_LOGS)/6_route.log; false)
+	grep -E '^[a-z]+: ' $(TOP_LOGS)/6_route.log
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_route.odb flow/top/7_finish.tcl $(TOP_COMMON) $(TOP_SDC)
+	$(TOP_OPENROAD) flow/top/7_finish.tcl > $(TOP_LOGS)/7_finish.log 2>&1 || (tail -30 $(TOP_LOGS)/7_finish.log; false)
+	grep -E '^[a-z]+: ' $(TOP_LOGS)/7_finish.log
+
+$(TOP_DIR)/reports/7_final.png: $(TOP_DIR)/final.odb flow/top/save_final_image.tcl
+	DESIGN_DB=$(TOP_DIR)/final.odb IMAGE=$@ QT_QPA_PLATFORM=offscreen $(TOP_OPENROAD) flow/top/save_final_image.tcl \
+		> $(TOP_LOGS)/7_final_image.log 2>&1 || (tail -30 $(TOP_LOGS)/7_final_image.log; false)
+	grep -E '^[a-z]+: ' $(TOP_LOGS)/7_final_image.log
+
+# The stream takes the kit's cells in both flavours and the slice's own GDS
+TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/fcm_slice.lef
+TOP_GDS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	build/fcm_slice/final.gds
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/top/stream_gds.py build/fcm_slice/final.gds
+	klayout -zz -rd design=fcm_engine -rd def_file=$(TOP_DIR)/final.def -rd out_file=$@ \
+		-rd tech_file=$(TOP_PLATFORM)/KLayout/asap7.lyt -rd lef_files="$(abspath $(TOP_LEFS))" \
+		-rd gds_files="$(TOP_GDS)" -rd allow_empty='fakeregfile.*' \
+		-r flow/top/stream_gds.py > $(TOP_LOGS)/7_gds.log 2>&1 || (tail -30 $(TOP_LOGS)/7_gds.log; false)
+	grep -E '^gds: ' $(TOP_LOGS)/7_gds.log

@@ -59,8 +59,10 @@ set_output_delay {*}$core_outside -max 470 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # Scan enable, north edge
-# scan_en gets the west-edge budget like the other test inputs. It stays
-# timed so that the flow repairs hold on the shift paths.
+# Hold scan_en low because it changes only around shift, which the shift
+# mode times at the 10 ns shift clock. Without this its 7,000 loads would be
+# timed as a single-cycle path at 850 MHz, which never occurs.
+set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 

@@ -22,30 +22,6 @@ proc set_place_parasitics {} {
   set_max_fanout 24 [current_design]
 }
 
-# Fence new buffers with the station they land in
-# Repair buffers join no group, and one left inside an exclusive fence can't
-# be legalized, so each is handed to the fence that holds it.
-proc join_fences {} {
-  set block [ord::get_db_block]
-  set joined 0
-  foreach region [$block getRegions] {
-    set group [lindex [$region getGroups] 0]
-    foreach box [$region getBoundaries] {
-      foreach inst [$block getInsts] {
-        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
-          continue
-        }
-        lassign [$inst getLocation] x y
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          $group addInst $inst
-          incr joined
-        }
-      }
-    }
-  }
-  puts "place: $joined new cells joined station fences"
-}
-
 if {$step eq "global"} {
   read_db $build_dir/3_pdn.odb
   read_constraints constraints/$design/func.sdc
@@ -85,13 +61,13 @@ repair_design
 report_design_area
 
 # Legalize
-join_fences
+join_fences place
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
 
 # Repair setup at the slow corner
 repair_timing -setup -repair_tns 100
-join_fences
+join_fences place
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
@@ -123,65 +99,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 check_setup -verbose > $report_dir/4_place.check_setup.rpt
 
 # Report cells and utilization by area of the floorplan
-set block [ord::get_db_block]
-set unit [$block getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set west [$core xMax]
-set east [$core xMin]
-set channel_bottom [$core yMin]
-set channel_top [$core yMax]
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  set west [expr {min($west, [$box xMin])}]
-  set east [expr {max($east, [$box xMax])}]
-  if {[$box yMax] <= $middle} {
-    set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
-  } else {
-    set channel_top [expr {min($channel_top, [$box yMin])}]
-  }
-}
-set areas [dict create \
-  west_end [list [$core xMin] [$core yMin] $west [$core yMax]] \
-  center_channel [list $west $channel_bottom $east $channel_top] \
-  east_end [list $east [$core yMin] [$core xMax] [$core yMax]]]
-set used [dict create west_end 0 center_channel 0 east_end 0 elsewhere 0]
-set cells 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  incr cells
-  lassign [$inst getLocation] x y
-  set area [expr {[$master getWidth] * [$master getHeight]}]
-  set where elsewhere
-  dict for {name box} $areas {
-    lassign $box x0 y0 x1 y1
-    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
-      set where $name
-    }
-  }
-  dict incr used $where $area
-}
-set cell_report [open $report_dir/4_place.cells.rpt w]
-puts $cell_report "placed cells         $cells"
-dict for {name box} $areas {
-  lassign $box x0 y0 x1 y1
-  set region_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-  set line [format "%-16s %8.1f um2 of %9.1f um2  %5.1f%%" $name \
-    [expr {[dict get $used $name] / double($unit * $unit)}] [expr {$region_area / ($unit * $unit)}] \
-    [expr {100.0 * [dict get $used $name] / $region_area}]]
-  puts $cell_report $line
-  puts "place: $line"
-}
-puts $cell_report [format "%-16s %8.1f um2" elsewhere [expr {[dict get $used elsewhere] / double($unit * $unit)}]]
-close $cell_report
-report_design_area
-puts "place: $cells placed cells"
+report_cell_areas place $report_dir/4_place.cells.rpt
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def

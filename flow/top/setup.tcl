@@ -23,14 +23,106 @@ proc read_physical_views {} {
   read_lef $::slice_views/fcm_slice.lef
 }
 
-# Read the slow-corner Liberty
-proc read_timing_views {} {
-  foreach vt $::vt_flavours {
-    foreach lib [cell_libs ss $vt] {
-      read_liberty $lib
+# Read the Liberty of the cells and the slice
+# With more than one corner named, each becomes a timing corner of its own.
+proc read_timing_views {{corners ss}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set corner_args {}
+    if {[llength $corners] > 1} {
+      set corner_args [list -corner $corner]
+    }
+    foreach vt $::vt_flavours {
+      foreach lib [cell_libs $corner $vt] {
+        read_liberty {*}$corner_args $lib
+      }
+    }
+    read_liberty {*}$corner_args $::slice_views/fcm_slice_$corner.lib
+  }
+}
+
+# Read the slice's clock latency from its timing model
+# The model gives the earliest and latest clock arrival at the slice's own
+# registers as min and max clock_tree_path arcs on clk. Their midpoint for a
+# rising edge is the insertion delay that the top's tree must allow for. A
+# model whose every clock-to-output arc is shorter than that latency was
+# written with an ideal clock and carries no usable latency.
+proc slice_insertion {corner} {
+  set channel [open $::slice_views/fcm_slice_$corner.lib]
+  set text [read $channel]
+  close $channel
+  set tree {}
+  foreach side {min max} {
+    set pattern [string map [list SIDE $side] {timing_type : SIDE_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)}]
+    if {![regexp $pattern $text -> value]} {
+      error "slice_insertion: fcm_slice_$corner.lib has no ${side}_clock_tree_path on clk"
+    }
+    dict set tree $side $value
+  }
+  set earliest_output 1e9
+  foreach {match value} [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(template_\d+\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text] {
+    set earliest_output [expr {min($earliest_output, $value)}]
+  }
+  set insertion [expr {([dict get $tree min] + [dict get $tree max]) / 2.0}]
+  if {$earliest_output <= [dict get $tree max]} {
+    error [format "slice_insertion: fcm_slice_%s.lib has clock-to-output arcs from %.1f ps under its %.1f ps clock tree, so it was written with an ideal clock" \
+      $corner $earliest_output [dict get $tree max]]
+  }
+  return [list $insertion [dict get $tree min] [dict get $tree max] $earliest_output]
+}
+
+# Fence new buffers with the station they land in
+# Repair and clock buffers join no group, and one left inside an exclusive
+# fence can't be legalized, so each is handed to the fence that holds it.
+proc join_fences {stage} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach region [$block getRegions] {
+    set group [lindex [$region getGroups] 0]
+    foreach box [$region getBoundaries] {
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lassign [$inst getLocation] x y
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          $group addInst $inst
+          incr joined
+        }
+      }
     }
   }
-  read_liberty $::slice_views/fcm_slice_ss.lib
+  puts "$stage: $joined new cells joined station fences"
+}
+
+# Summarize slack per clock at one corner
+# Each line gives WNS, TNS and the failing endpoints of one clock.
+proc clock_slack {stage corner path_delay} {
+  set lines {}
+  set check [expr {$path_delay eq "max" ? "setup" : "hold"}]
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    set worst [find_timing_paths -path_group $name -path_delay $path_delay -scenes $corner -group_path_count 1]
+    if {![llength $worst]} {
+      lappend lines [format "%-3s %-5s %-8s no paths" $corner $check $name]
+      continue
+    }
+    set wns [get_property [lindex $worst 0] slack]
+    set tns 0.0
+    set failing 0
+    foreach path [find_timing_paths -path_group $name -path_delay $path_delay -scenes $corner -slack_max 0 \
+        -group_path_count 100000 -endpoint_path_count 1] {
+      set tns [expr {$tns + [get_property $path slack]}]
+      incr failing
+    }
+    lappend lines [format "%-3s %-5s %-8s WNS %8.1f ps  TNS %10.1f ps  %5d failing" $corner $check $name $wns $tns $failing]
+  }
+  foreach line $lines {
+    puts "$stage: $line"
+  }
+  return $lines
 }
 
 # Read an SDC, failing on any name that matches nothing
@@ -153,4 +245,77 @@ proc check_supply_pins {stage} {
     error "$stage: [llength $open] supply pins unconnected, first [lrange $open 0 4]"
   }
   puts "$stage: every supply pin connected"
+}
+
+# Report cells and utilization by area of the floorplan
+# Filler cells are left out, so the figures stay those of the logic.
+proc report_cell_areas {stage report_file} {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set west [$core xMax]
+  set east [$core xMin]
+  set channel_bottom [$core yMin]
+  set channel_top [$core yMax]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set slice_area 0.0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set slice_area [expr {$slice_area + double([$box getDX]) * [$box getDY]}]
+    set west [expr {min($west, [$box xMin])}]
+    set east [expr {max($east, [$box xMax])}]
+    if {[$box yMax] <= $middle} {
+      set channel_bottom [expr {max($channel_bottom, [$box yMax])}]
+    } else {
+      set channel_top [expr {min($channel_top, [$box yMin])}]
+    }
+  }
+  set areas [dict create \
+    west_end [list [$core xMin] [$core yMin] $west [$core yMax]] \
+    center_channel [list $west $channel_bottom $east $channel_top] \
+    east_end [list $east [$core yMin] [$core xMax] [$core yMax]]]
+  set used [dict create west_end 0 center_channel 0 east_end 0 elsewhere 0]
+  set cells 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    incr cells
+    lassign [$inst getLocation] x y
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set where elsewhere
+    dict for {name box} $areas {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        set where $name
+      }
+    }
+    dict incr used $where $area
+  }
+  set total 0.0
+  dict for {name area} $used {
+    set total [expr {$total + $area}]
+  }
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  set cell_report [open $report_file w]
+  set lines [list [format "%-16s %8d" "placed cells" $cells]]
+  dict for {name box} $areas {
+    lassign $box x0 y0 x1 y1
+    set region_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
+    lappend lines [format "%-16s %8.1f um2 of %9.1f um2  %5.1f%%" $name \
+      [expr {[dict get $used $name] / double($unit * $unit)}] [expr {$region_area / ($unit * $unit)}] \
+      [expr {100.0 * [dict get $used $name] / $region_area}]]
+  }
+  lappend lines [format "%-16s %8.1f um2" elsewhere [expr {[dict get $used elsewhere] / double($unit * $unit)}]]
+  lappend lines [format "%-16s %8.1f um2, %.1f%% of the core with the slices" "cell area" \
+    [expr {$total / ($unit * $unit)}] [expr {100.0 * ($total + $slice_area) / $core_area}]]
+  foreach line $lines {
+    puts $cell_report $line
+    puts "$stage: $line"
+  }
+  close $cell_report
 }

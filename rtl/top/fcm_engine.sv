@@ -994,15 +994,19 @@ module fcm_engine (
     .scan_out     (slice_scan_out[7])
   );
 
-  // Chain each core scan chain through the slices in order. Chain 4 is left
-  // low here because the top's own flops are stitched in by the scan flow.
+  // Chain each core scan chain east along the north row and back west along
+  // the south row, so that no link crosses the die. Chain 4 is left low here
+  // because the top's own flops are stitched in by the scan flow.
   assign slice_scan_in[0] = scan_in[3:0];
+  assign slice_scan_in[1] = slice_scan_out[0];
+  assign slice_scan_in[2] = slice_scan_out[1];
+  assign slice_scan_in[3] = slice_scan_out[2];
+  assign slice_scan_in[7] = slice_scan_out[3];
+  assign slice_scan_in[6] = slice_scan_out[7];
+  assign slice_scan_in[5] = slice_scan_out[6];
+  assign slice_scan_in[4] = slice_scan_out[5];
 
-  for (genvar k = 1; k < 8; k++) begin : g_scan_link
-    assign slice_scan_in[k] = slice_scan_out[k-1];
-  end
-
-  assign scan_out = {1'b0, slice_scan_out[7]};
+  assign scan_out = {1'b0, slice_scan_out[4]};
 
   // East end
   fcm_record_builder u_record_builder (

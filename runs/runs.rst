@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is in ps at
+SS (setup) and at the worst of SS and FF (hold); ``n/a`` marks a figure that
+the stage does not produce yet. Area is standard-cell area without macros.
+The record named in the last column gives the cause and the fix.
+
+=============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
+Level           Stage        WNS        TNS       Hold WNS   Overflow   DRC      Cells     Area um2   Record
+=============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
+fcm_slice       synthesis    n/a        n/a       n/a        n/a        n/a      28,460    3,721      `slice-window-depth`_ (W 8)
+fcm_slice       synthesis    n/a        n/a       n/a        n/a        n/a      27,203    3,523      `slice-window-depth`_ (W 6)
+fcm_slice       global place -11.1      -67.8     n/a        n/a        n/a      n/a       n/a        `slice-placement`_
+fcm_slice       placement    +24.8      0         -6.9       n/a        n/a      30,446    3,980      `slice-placement`_
+fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
+fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
+fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
+fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a      n/a       n/a        `engine-placement`_
+=============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
+
+.. include:: slice-window-depth.rst
+.. include:: slice-placement.rst
+.. include:: engine-placement.rst
