@@ -2,6 +2,8 @@
 
 SHELL := /bin/bash
 export TMPDIR := /tmp
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 SIGNOFF := signoff run -j 4
 
 include flow/slice.mk
