@@ -286,7 +286,10 @@ station. A record whose time field is *T* holds exactly the requests to that
 flow accepted in cycles whose engine time is less than *T* - 5, where *T* is
 the engine time of the lookup cycle.
 
-Under a flood of bank misses to one bank the scan waits for that bank. The
+Under a flood of bank misses to one bank the scan waits for that bank. A
+pass that a slice is told to start during its post-reset clear makes no
+lookup before the clear has finished, so its records hold the cleared
+counts. A new start during a pass begins the pass again at local flow 0. The
 scanner starts a lookup only while it holds two credits from its station
 (one a beat), so no snapshot is ever dropped.
 
