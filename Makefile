@@ -10,12 +10,13 @@ include flow/slice.mk
 include flow/top.mk
 -include model/model.mk
 
-.PHONY: all place ci ci-function ci-flow unit bench fourstate scan-sim
+.PHONY: all place ci ci-function ci-flow unit bench
 
 all: place
 
-# Both levels through placement
-place: slice-place slice-views top-place
+# Both levels through placement, the top on the slice's placed views
+place: slice-place slice-placed-views
+	$(MAKE) top-place TOP_VIEWS=build/fcm_slice/views_4_place
 
 # Unit tests of the pipelines and the top plumbing
 unit:
@@ -33,10 +34,14 @@ ci-function:
 	$(SIGNOFF) signoff/fcm_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
 	$(SIGNOFF) signoff/fcm_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine_function
 
-# Slice through global placement, early sign-off on both levels
+# Slice through global placement, top through global placement on the
+# slice's placed views, early sign-off on both levels
+CI_VIEWS := build/fcm_slice/views_4_place
 ci-flow: slice-ci
 	$(SIGNOFF) signoff/fcm_slice.toml --early build/fcm_slice/4_1_global.odb --out build/signoff/ci_slice_early
-	$(MAKE) top-synth
-	$(SIGNOFF) signoff/fcm_engine.toml --early build/fcm_engine/1_synth.v --out build/signoff/ci_engine_early
+	$(MAKE) slice-placed-views
+	$(MAKE) top-ci TOP_VIEWS=$(CI_VIEWS)
+	$(SIGNOFF) signoff/fcm_engine.toml -D slice_views=$(CI_VIEWS) --early build/fcm_engine/4_1_global.odb \
+		--out build/signoff/ci_engine_early
 
 ci: unit ci-function ci-flow

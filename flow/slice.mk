@@ -14,8 +14,7 @@ slice-synth: $(SLICE_DIR)/1_synth.v
 slice-floorplan: $(SLICE_DIR)/2_floorplan.odb
 slice-pdn: $(SLICE_DIR)/3_pdn.odb
 slice-place: $(SLICE_DIR)/4_place.odb $(SLICE_DIR)/reports/4_place.png slice-check
-slice-views: $(SLICE_VIEWS)/fcm_slice.lef $(SLICE_VIEWS)/fcm_slice_ss.lib \
-	$(SLICE_VIEWS)/fcm_slice_tt.lib $(SLICE_VIEWS)/fcm_slice_ff.lib
+slice-views: slice-final-views
 
 # CI stops after global placement and checks the result there
 slice-ci: $(SLICE_DIR)/4_1_global.odb checks/floorplan_check.py
@@ -59,13 +58,99 @@ slice-check: $(SLICE_DIR)/4_place.odb checks/floorplan_check.py
 		> $(SLICE_LOGS)/floorplan_check.log 2>&1 || (grep FAIL $(SLICE_LOGS)/floorplan_check.log; false)
 	tail -1 $(SLICE_LOGS)/floorplan_check.log
 
-# Each timing view is written in a session that has only its own corner
-$(SLICE_VIEWS)/fcm_slice_%.lib: $(SLICE_DIR)/4_place.odb flow/slice/5_views.tcl $(SLICE_COMMON) $(SLICE_SDC)
-	mkdir -p $(SLICE_VIEWS)
-	VIEW=$* $(OPENROAD_RUN) flow/slice/5_views.tcl > $(SLICE_LOGS)/5_views_$*.log 2>&1 || (tail -30 $(SLICE_LOGS)/5_views_$*.log; false)
-	grep -E '^[a-z]+: ' $(SLICE_LOGS)/5_views_$*.log
+# Back end
+.PHONY: slice-cts slice-route slice-finish slice-gds slice-final-views slice-clock-check
 
-$(SLICE_VIEWS)/fcm_slice.lef: $(SLICE_DIR)/4_place.odb flow/slice/5_views.tcl $(SLICE_COMMON)
+slice-cts: $(SLICE_DIR)/5_cts.odb
+slice-route: $(SLICE_DIR)/6_route.odb
+slice-finish: $(SLICE_DIR)/final.odb $(SLICE_DIR)/reports/7_final.png
+slice-gds: $(SLICE_DIR)/final.gds
+
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/slice/5_cts.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(OPENROAD_RUN) flow/slice/5_cts.tcl > $(SLICE_LOGS)/5_cts.log 2>&1 || (tail -30 $(SLICE_LOGS)/5_cts.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/5_cts.log | grep -v clkbuf_macro
+
+$(SLICE_DIR)/6_1_global.odb: $(SLICE_DIR)/5_cts.odb flow/slice/6_route.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	ROUTE_STEP=global $(OPENROAD_RUN) flow/slice/6_route.tcl > $(SLICE_LOGS)/6_1_global.log 2>&1 || (tail -30 $(SLICE_LOGS)/6_1_global.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/6_1_global.log
+
+$(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_1_global.odb
+	$(OPENROAD_RUN) flow/slice/6_route.tcl > $(SLICE_LOGS)/6_route.log 2>&1 || (tail -30 $(SLICE_LOGS)/6_route.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/6_route.log
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_route.odb flow/slice/7_finish.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(OPENROAD_RUN) flow/slice/7_finish.tcl > $(SLICE_LOGS)/7_finish.log 2>&1 || (tail -30 $(SLICE_LOGS)/7_finish.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/7_finish.log
+
+$(SLICE_DIR)/final.def $(SLICE_DIR)/final.v $(SLICE_DIR)/final_ss.spef $(SLICE_DIR)/final_tt.spef \
+	$(SLICE_DIR)/final_ff.spef: $(SLICE_DIR)/final.odb
+
+$(SLICE_DIR)/reports/7_final.png: $(SLICE_DIR)/final.odb flow/common/save_image.tcl
+	DESIGN_DB=$(SLICE_DIR)/final.odb IMAGE=$@ HIDE_SUPPLY=1 QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) \
+		flow/common/save_image.tcl > $(SLICE_LOGS)/7_final_image.log 2>&1 || (tail -30 $(SLICE_LOGS)/7_final_image.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/7_final_image.log
+
+# Stream-out inputs
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SLICE_CELL_GDS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The SRAM ships no layout, so its cell is allowed to stay empty
+$(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/stream_gds.py
+	klayout -zz -r flow/common/stream_gds.py -rd design=fcm_slice -rd def_file=$(SLICE_DIR)/final.def \
+		-rd lef_files="$(SLICE_LEFS)" -rd gds_files="$(SLICE_CELL_GDS)" \
+		-rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd out_file=$@ -rd allow_empty='fakeregfile_.*' \
+		> $(SLICE_LOGS)/7_gds.log 2>&1 || (tail -30 $(SLICE_LOGS)/7_gds.log; false)
+	grep -E '^gds: ' $(SLICE_LOGS)/7_gds.log | grep -v merged
+
+# Final views: each timing view in a session of its own corner
+slice-final-views: $(SLICE_VIEWS)/fcm_slice.lef $(SLICE_VIEWS)/fcm_slice_ss.lib $(SLICE_VIEWS)/fcm_slice_tt.lib \
+	$(SLICE_VIEWS)/fcm_slice_ff.lib $(SLICE_VIEWS)/fcm_slice.v $(SLICE_VIEWS)/fcm_slice_ss.spef \
+	$(SLICE_VIEWS)/fcm_slice_tt.spef $(SLICE_VIEWS)/fcm_slice_ff.spef $(SLICE_VIEWS)/fcm_slice.gds
+
+$(SLICE_VIEWS)/fcm_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/8_views.tcl $(SLICE_COMMON) $(SLICE_SDC)
 	mkdir -p $(SLICE_VIEWS)
-	VIEW=lef $(OPENROAD_RUN) flow/slice/5_views.tcl > $(SLICE_LOGS)/5_views_lef.log 2>&1 || (tail -30 $(SLICE_LOGS)/5_views_lef.log; false)
-	grep -E '^[a-z]+: ' $(SLICE_LOGS)/5_views_lef.log
+	VIEW=$* $(OPENROAD_RUN) flow/slice/8_views.tcl > $(SLICE_LOGS)/8_views_$*.log 2>&1 || (tail -30 $(SLICE_LOGS)/8_views_$*.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/8_views_$*.log
+
+$(SLICE_VIEWS)/fcm_slice.lef: $(SLICE_DIR)/final.odb flow/slice/8_views.tcl $(SLICE_COMMON)
+	mkdir -p $(SLICE_VIEWS)
+	VIEW=lef $(OPENROAD_RUN) flow/slice/8_views.tcl > $(SLICE_LOGS)/8_views_lef.log 2>&1 || (tail -30 $(SLICE_LOGS)/8_views_lef.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/8_views_lef.log
+
+$(SLICE_VIEWS)/fcm_slice.v: $(SLICE_DIR)/final.odb
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_DIR)/final.v $@
+
+$(SLICE_VIEWS)/fcm_slice_%.spef: $(SLICE_DIR)/final.odb
+	mkdir -p $(SLICE_VIEWS)
+	cp $(SLICE_DIR)/final_$*.spef $@
+
+$(SLICE_VIEWS)/fcm_slice.gds: $(SLICE_DIR)/final.gds
+	mkdir -p $(SLICE_VIEWS)
+	cp $< $@
+
+# Early views from the placed slice, for CI and first top trials
+.PHONY: slice-placed-views
+SLICE_PLACED_VIEWS := $(SLICE_DIR)/views_4_place
+slice-placed-views: $(SLICE_PLACED_VIEWS)/fcm_slice.lef $(SLICE_PLACED_VIEWS)/fcm_slice_ss.lib \
+	$(SLICE_PLACED_VIEWS)/fcm_slice_tt.lib $(SLICE_PLACED_VIEWS)/fcm_slice_ff.lib
+
+$(SLICE_PLACED_VIEWS)/fcm_slice_%.lib: $(SLICE_DIR)/4_place.odb flow/slice/8_views.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	VIEW=$* VIEW_STAGE=4_place $(OPENROAD_RUN) flow/slice/8_views.tcl > $(SLICE_LOGS)/8_views_4_place_$*.log 2>&1 \
+		|| (tail -30 $(SLICE_LOGS)/8_views_4_place_$*.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/8_views_4_place_$*.log
+
+$(SLICE_PLACED_VIEWS)/fcm_slice.lef: $(SLICE_DIR)/4_place.odb flow/slice/8_views.tcl $(SLICE_COMMON)
+	VIEW=lef VIEW_STAGE=4_place $(OPENROAD_RUN) flow/slice/8_views.tcl > $(SLICE_LOGS)/8_views_4_place_lef.log 2>&1 \
+		|| (tail -30 $(SLICE_LOGS)/8_views_4_place_lef.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/8_views_4_place_lef.log
+
+# Clock tree insertion, skew and slew on the finished slice
+slice-clock-check: $(SLICE_DIR)/final.odb checks/clock_tree.tcl
+	DESIGN_DB=$(SLICE_DIR)/final.odb SPEF_PREFIX=$(SLICE_DIR)/final $(OPENROAD_RUN) checks/clock_tree.tcl \
+		> $(SLICE_LOGS)/clock_tree.log 2>&1 || (grep -E 'FAIL|rror' $(SLICE_LOGS)/clock_tree.log; false)
+	grep -E '^clock: ' $(SLICE_LOGS)/clock_tree.log

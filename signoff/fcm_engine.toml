@@ -3,6 +3,10 @@ include = "signoff/fcm_engine.limits.toml"
 design = "design.json"
 patience = 8
 
+# Slice views: the final ones, or the placed ones in CI
+[vars]
+slice_views = "build/fcm_slice/views"
+
 [files]
 synth = "build/fcm_engine/1_synth.v"
 odb = "build/fcm_engine/final.odb"
@@ -38,9 +42,9 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # Hardened slice, placed eight times
 [[macro]]
 name = "fcm_slice"
-lef = "build/fcm_slice/views/fcm_slice.lef"
+lef = "$slice_views/fcm_slice.lef"
 gds = "build/fcm_slice/final.gds"
-lib = { slow = "build/fcm_slice/views/fcm_slice_ss.lib", typical = "build/fcm_slice/views/fcm_slice_tt.lib", fast = "build/fcm_slice/views/fcm_slice_ff.lib" }
+lib = { slow = "$slice_views/fcm_slice_ss.lib", typical = "$slice_views/fcm_slice_tt.lib", fast = "$slice_views/fcm_slice_ff.lib" }
 
 # Scan added by the flow
 [[inserted]]

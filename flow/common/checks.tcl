@@ -88,3 +88,28 @@ proc check_supply {{grid_only 0}} {
     }
     puts "check: supply pins connected, VDD and VSS grids whole"
 }
+
+# Summarize setup or hold slack of each clock at one corner
+proc slack_summary {corner path_delay} {
+    set lines {}
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        set worst [find_timing_paths -path_group $name -path_delay $path_delay -scenes $corner -group_path_count 1]
+        if {![llength $worst]} {
+            lappend lines [format "%-4s %-5s %-10s no paths" $corner $path_delay $name]
+            continue
+        }
+        # Take the slack now, because the next search frees the path
+        set wns [get_property $worst slack]
+        set tns 0.0
+        set failing 0
+        foreach path [find_timing_paths -path_group $name -path_delay $path_delay -scenes $corner -slack_max 0 \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set tns [expr {$tns + [get_property $path slack]}]
+            incr failing
+        }
+        lappend lines [format "%-4s %-5s %-10s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" \
+            $corner [expr {$path_delay eq "max" ? "setup" : "hold"}] $name $wns $tns $failing]
+    }
+    return $lines
+}

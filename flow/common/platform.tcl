@@ -57,12 +57,30 @@ set tie_low_cell TIELOx1_ASAP7_75t_R
 set tie_high_cell TIEHIx1_ASAP7_75t_R
 
 # Read the Liberty of one corner
-# Cell libraries go first so that the session works in ps and fF.
-proc read_corner_libraries {corner} {
+# Cell libraries go first so that the session works in ps and fF. With a
+# timing corner named, the files join that corner of a multi-corner session.
+proc read_corner_libraries {corner {timing_corner ""}} {
+    set corner_args {}
+    if {$timing_corner ne ""} {
+        set corner_args [list -corner $timing_corner]
+    }
     foreach vt $::vt_flavours {
         foreach lib [cell_libs $corner $vt] {
-            read_liberty $lib
+            read_liberty {*}$corner_args $lib
         }
     }
-    read_liberty $::macro_lib
+    read_liberty {*}$corner_args $::macro_lib
+}
+
+# Extraction rules and layer map
+set rcx_rules $platform_dir/rcx_patterns.rules
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+
+# Filler and decap cells of every flavour
+# Each gap takes the flavour of its neighbours' implant.
+set filler_masters {}
+foreach tag {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_masters ${cell}_ASAP7_75t_$tag
+    }
 }

@@ -33,3 +33,17 @@ set m6_strap_pitch 5.12
 # Placement
 set place_density 0.62
 set scan_chain_count 4
+
+# Clock tree
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set hold_margin 15
+
+# Routing
+# Clock nets keep to M4 and above, where the tree's wires were estimated.
+set min_clock_layer M4
+set route_layer_adjustment 0.15
+set route_threads 8
+set cts_macro_buffer BUFx12_ASAP7_75t_R
+set cts_trunk_buffer BUFx12_ASAP7_75t_R
+set macro_branch_skip 3

@@ -5,12 +5,21 @@ source flow/slice/settings.tcl
 source flow/common/checks.tcl
 set_thread_count 4
 set view $::env(VIEW)
+set view_stage final
+if {[info exists ::env(VIEW_STAGE)]} {
+    set view_stage $::env(VIEW_STAGE)
+}
 set view_dir $build_dir/views
+if {$view_stage ne "final"} {
+    set view_dir $build_dir/views_$view_stage
+}
 file mkdir $view_dir
-puts "views: $design, $view"
+puts "views: $design, $view from $view_stage"
 
-# Read the placed slice
-read_db $build_dir/4_place.odb
+# Read the slice at the chosen stage
+# CI writes early views from the placed database, with ideal clocks and
+# estimated wires, so that the top can be checked without the back end.
+read_db $build_dir/$view_stage.odb
 
 # Write the abstract
 # write_abstract_lef covers every used layer whole, M6 included, so the M6
@@ -67,12 +76,20 @@ if {$view eq "lef"} {
 # With several corners loaded the fast model takes the slow clock-to-output.
 read_corner_libraries $view
 source $layer_rc_tcl
+if {$view_stage eq "final"} {
+    read_spef $build_dir/final_$view.spef
+} else {
+    estimate_parasitics -placement
+}
+
+# Read the constraints, for the built tree when there is one
+# The model leaves out the port driving cell, which would add its delay to
+# every arc.
+set ::clock_tree_built [expr {$view_stage eq "final"}]
 set ::sdc_for_models 1
 read_constraints $func_sdc
-estimate_parasitics -placement
 
 # Write the timing model
-# The clocks are still ideal, so the model carries no insertion delay yet.
-set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name fcm_slice_$view -cell_name $design $view_dir/fcm_slice_$view.lib
-puts "views: wrote $view_dir/fcm_slice_$view.lib"
+puts [format "views: wrote %s/fcm_slice_%s.lib, mean clock arrival %.1f ps" $view_dir $view \
+    [mean_clock_arrival core_clk]]

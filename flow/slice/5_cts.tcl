@@ -1,0 +1,217 @@
+# Slice clock tree
+
+source flow/common/platform.tcl
+source flow/slice/settings.tcl
+source flow/common/checks.tcl
+set_thread_count 4
+puts "cts: $design"
+
+# Read the placement at SS and FF
+read_db $build_dir/4_place.odb
+define_corners ss ff
+read_corner_libraries ss ss
+read_corner_libraries ff ff
+set_dont_use $dont_use_cells
+source $layer_rc_tcl
+read_constraints $func_sdc
+
+# Estimate clock wires on M5
+# The platform's clock figure (51 ohm/um) is far above M5, where the tree's
+# trunks are routed.
+set_wire_rc -clock -layer M5
+
+# Take the macro clock pins off the clock net
+# The tree builder would give the SRAMs a tree of their own, balanced apart
+# from the registers, so they join the register tree after it is built.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set macro_clock_pins {}
+foreach iterm [$clock_net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+        lappend macro_clock_pins $iterm
+    }
+}
+foreach iterm $macro_clock_pins {
+    $iterm disconnect
+}
+puts "cts: took [llength $macro_clock_pins] macro clock pins off [$clock_net getName]"
+
+# Build the tree
+# Dummy loads are left out because the builder finds no master for its
+# chosen inverter when two corners are loaded (CTS-0118).
+set start [clock seconds]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
+
+# Walk the ungated tree by depth
+# The walk follows buffers only, so branches behind clock gates are skipped.
+set depth [dict create [$clock_net getName] 0]
+set tree_nets [list $clock_net]
+set leaf_depths {}
+for {set index 0} {$index < [llength $tree_nets]} {incr index} {
+    set net [lindex $tree_nets $index]
+    set level [dict get $depth [$net getName]]
+    set drives_flops 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+            set output [[$inst findITerm Y] getNet]
+            dict set depth [$output getName] [expr {$level + 1}]
+            lappend tree_nets $output
+        } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+            set drives_flops 1
+        }
+    }
+    if {$drives_flops} {
+        dict incr leaf_depths $level
+    }
+}
+set leaf_level [lindex [lsort -stride 2 -integer -index 1 -decreasing $leaf_depths] 0]
+puts "cts: register leaves at depth $leaf_level ([dict get $leaf_depths $leaf_level] nets)"
+
+# Build a macro branch for each half of the macro row
+# A trunk buffer near the macro row drives one leaf buffer for each macro.
+# It hangs one level higher than depth alone would put it, because the
+# wires to the macro row cost about one buffer stage. Long wires to the
+# macro row stay off the register branches.
+set macro_insts {}
+foreach iterm $macro_clock_pins {
+    if {[$iterm getInst] ni $macro_insts} {
+        lappend macro_insts [$iterm getInst]
+    }
+}
+set die [$block getDieArea]
+set middle_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set lowest_macro [$die yMax]
+foreach inst $macro_insts {
+    set lowest_macro [expr {min($lowest_macro, [[$inst getBBox] yMin])}]
+}
+set buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+foreach side {west east} {
+    set members {}
+    set sum_x 0
+    foreach inst $macro_insts {
+        set box [$inst getBBox]
+        set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {($center_x < $middle_x) == ($side eq "west")} {
+            lappend members $inst
+            incr sum_x $center_x
+        }
+    }
+    set trunk_x [expr {$sum_x / [llength $members]}]
+    set trunk_y [expr {$lowest_macro - [ord::microns_to_dbu 4.0]}]
+
+    # Find the nearest net at the trunk's level
+    set parent ""
+    set parent_distance 0
+    foreach net $tree_nets {
+        if {[dict get $depth [$net getName]] != $leaf_level - $macro_branch_skip} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
+        } else {
+            lassign [[$driver getInst] getLocation] x y
+        }
+        set distance [expr {abs($x - $trunk_x) + abs($y - $trunk_y)}]
+        if {$parent eq "" || $distance < $parent_distance} {
+            set parent $net
+            set parent_distance $distance
+        }
+    }
+
+    # Place the trunk buffer below the middle of its half
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $cts_trunk_buffer] clkbuf_macro_trunk_$side]
+    [$trunk findITerm A] connect $parent
+    set trunk_net [odb::dbNet_create $block clknet_macro_trunk_$side]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm Y] connect $trunk_net
+    $trunk setLocation $trunk_x $trunk_y
+    $trunk setPlacementStatus PLACED
+    puts [format "cts: %s trunk on %s, %.1f um from its driver" $side [$parent getName] \
+        [ord::dbu_to_microns $parent_distance]]
+
+    # Give each macro a leaf buffer beside its clock pins
+    foreach inst $members {
+        set name "clkbuf_macro_[string map {. _} [$inst getName]]"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        [$buffer findITerm A] connect $trunk_net
+        set leaf [odb::dbNet_create $block clknet_macro_[string map {. _} [$inst getName]]]
+        $leaf setSigType CLOCK
+        [$buffer findITerm Y] connect $leaf
+        foreach iterm $macro_clock_pins {
+            if {[$iterm getInst] eq $inst} {
+                $iterm connect $leaf
+                lassign [$iterm getAvgXY] found pin_x pin_y
+            }
+        }
+        set step [ord::microns_to_dbu 2.0]
+        $buffer setLocation [expr {[$inst getOrient] eq "R0" ? $pin_x - $step : $pin_x + $step}] $pin_y
+        $buffer setPlacementStatus PLACED
+    }
+}
+
+# Legalize the clock buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Time the built tree
+# The port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+check_timing_setup $report_dir/5_cts.check_setup.rpt
+report_clock_skew -setup -digits 1 > $report_dir/5_cts.skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/5_cts.skew.rpt
+report_clock_latency -digits 1 > $report_dir/5_cts.latency.rpt
+set before_repair [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
+foreach line $before_repair {
+    puts "cts: before repair $line"
+}
+
+# Repair setup
+set start [clock seconds]
+repair_timing -setup -skip_last_gasp
+puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
+
+# Repair hold at both corners
+# The margin covers the gap between estimated and extracted wires.
+set cells_before [llength [$block getInsts]]
+set start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
+puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers buffers"
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supply
+
+# Report timing, skew and insertion delay
+estimate_parasitics -placement
+check_timing_setup $report_dir/5_cts.check_setup.rpt
+report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+    > $report_dir/5_cts.paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $report_dir/5_cts.hold.rpt
+report_clock_skew -setup -digits 1 > $report_dir/5_cts.skew.rpt
+report_clock_skew -hold -digits 1 >> $report_dir/5_cts.skew.rpt
+report_clock_latency -digits 1 > $report_dir/5_cts.latency.rpt
+set summary [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
+lappend summary "hold buffers $hold_buffers"
+foreach corner {ss ff} {
+    lappend summary [format "mean clock arrival at %s %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
+}
+set report [open $report_dir/5_cts.timing.rpt w]
+foreach line $summary {
+    puts $report $line
+    puts "cts: $line"
+}
+close $report
+
+write_db $build_dir/5_cts.odb
+puts "cts: wrote $build_dir/5_cts.odb"

@@ -1,0 +1,99 @@
+# Slice routing
+
+source flow/common/platform.tcl
+source flow/slice/settings.tcl
+source flow/common/checks.tcl
+set_thread_count $route_threads
+
+# The stage runs as two sessions: global routing with its repair, judged
+# on overflow and timing, then detailed routing on a fresh read.
+set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "detail"}]
+puts "route: $design, step $route_step"
+
+if {$route_step eq "global"} {
+
+    # Read the clock tree at SS and FF
+    read_db $build_dir/5_cts.odb
+    define_corners ss ff
+    read_corner_libraries ss ss
+    read_corner_libraries ff ff
+    set_dont_use $dont_use_cells
+    source $layer_rc_tcl
+    set ::clock_tree_built 1
+    read_constraints $func_sdc
+    set_propagated_clock [all_clocks]
+
+    # Set the layers
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
+    set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_layer_adjustment
+
+    # Route globally
+    # global_route stops with an error on any overflow left after its
+    # congestion iterations.
+    set start [clock seconds]
+    pin_access
+    global_route -congestion_report_file $report_dir/6_1_global.congestion.rpt -verbose
+    puts "route: global route took [expr {[clock seconds] - $start}] s"
+
+    # Repair on routed wires
+    estimate_parasitics -global_routing
+    foreach line [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]] {
+        puts "route: before repair $line"
+    }
+    set block [ord::get_db_block]
+    set cells_before [llength [$block getInsts]]
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -skip_last_gasp
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt
+    puts "route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+    # Report timing at global route
+    estimate_parasitics -global_routing
+    check_placement -verbose
+    global_connect
+    check_supply
+    check_timing_setup $report_dir/6_1_global.check_setup.rpt
+    report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
+        > $report_dir/6_1_global.paths.rpt
+    set report [open $report_dir/6_1_global.timing.rpt w]
+    foreach line [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]] {
+        puts $report $line
+        puts "route: $line"
+    }
+    close $report
+
+    write_db $build_dir/6_1_global.odb
+    puts "route: wrote $build_dir/6_1_global.odb"
+    exit
+}
+
+# Read the global routes
+read_db $build_dir/6_1_global.odb
+read_corner_libraries ss
+set_dont_use $dont_use_cells
+source $layer_rc_tcl
+
+# Route in detail
+# The layers set before global routing are kept in the database.
+set start [clock seconds]
+detailed_route -output_drc $report_dir/6_route.drc.rpt -output_maze $build_dir/6_route.maze.log -verbose 1
+puts "route: detailed route took [expr {[clock seconds] - $start}] s"
+
+# Count the markers left by the router
+set markers 0
+if {[file exists $report_dir/6_route.drc.rpt]} {
+    set channel [open $report_dir/6_route.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "route: $markers DRC markers"
+if {$markers} {
+    write_db $build_dir/6_route.failed.odb
+    error "route: the router left $markers DRC markers, listed in $report_dir/6_route.drc.rpt"
+}
+
+write_db $build_dir/6_route.odb
+puts "route: wrote $build_dir/6_route.odb"
