@@ -26,7 +26,7 @@ whether that test passes.
        and never evicted. The victim is the oldest unheld entry, and C4 finds
        its entry by flow index. A window of six or more always has a victim.
      - Counter Murphi model with seven flows and six entries; engine bench
-       run ``window``; counter unit test; mutants on the hold logic. State:
+       run ``eviction``; counter unit test; mutants on the hold logic. State:
        see `Results`_.
    * - R2
      - Two updates to one meter two cycles apart. The second sees neither a
@@ -35,7 +35,7 @@ whether that test passes.
      - serious
      - Distance 1 forwards inside the S5 loop. Distances 2 to 5 take their
        base state in S4 from the S5 result register and its delayed copies.
-     - Meter Murphi model with every distance; engine bench run ``distances``
+     - Meter Murphi model with every distance; engine bench run ``distance``
        and the model's vectors (run ``vectors``); meter unit test.
    * - R3
      - All slices scan while the record stream is drained every other cycle.
@@ -44,7 +44,7 @@ whether that test passes.
      - serious
      - Credit-based link from each slice to its station, with a station FIFO
        as deep as the credits. The scanner starts only with two credits.
-     - Engine bench run ``stalls``: 4,096 records and one ``rec_tlast`` per
+     - Engine bench run ``records``: 4,096 records and one ``rec_tlast`` per
        pass under a toggling and stalled ``rec_tready``.
    * - R4
      - A configuration write meets an update's read of the same row, or an APB
@@ -54,7 +54,7 @@ whether that test passes.
      - Every wrapper compares its write row with its read row and returns the
        write data on a match. The macro model returns unknown data on a
        collision, so any reliance on it shows in simulation.
-     - Engine bench run ``reconfigure``; meter unit test; the macro model's
+     - Engine bench run ``collide``; meter unit test; the macro model's
        collision behaviour.
    * - R5
      - A configuration write under steady traffic. An update already past S1
@@ -64,7 +64,7 @@ whether that test passes.
      - The write sets the age to 2 and marks every update in flight to that
        meter. Marked updates keep their colors and neither forward to
        unmarked ones nor write the age.
-     - Meter Murphi model; engine bench run ``reconfigure``; meter unit test.
+     - Meter Murphi model; engine bench run ``collide``; meter unit test.
    * - R6
      - Updates at *H* + 1 and 3\ *H* + 1 with age ticks at 2\ *H* and 3\ *H*
        give an age of 2 and a modular elapsed time of 0, so the meter gets no
@@ -83,7 +83,7 @@ whether that test passes.
        request falls; no command before the clear has finished; reads take an
        idle slot within 64 cycles or end with retry; forwarded updates skip
        the macro reads.
-     - Engine bench run ``apb``: APB reset during a command, both resets
+     - Engine bench run ``apb_reset``: APB reset during a command, both resets
        together, reads under a one-flow and a one-bank flood.
    * - R8
      - ``rst_n`` falls inside a cycle with ``req_valid`` high, and a
@@ -133,7 +133,8 @@ whether that test passes.
      - An update that writes its state sets the age to the number of ticks
        since it sampled its time, and the age is sampled in the same cycle as
        the time (specification, Time unit and age).
-     - Meter unit test case ``late_clear``; reference model test.
+     - Meter unit test case ``late tick``; reference model test
+       ``test_late_clear``.
    * - N2
      - A configuration write marks two updates to one meter, the younger of
        which skipped its reads because the older would forward. Marked
@@ -144,7 +145,7 @@ whether that test passes.
      - Marked updates forward to marked updates only. An update in S1 during
        the write is unmarked and samples the age of 2 in S2.
      - Meter Murphi model; meter unit test; engine bench run
-       ``reconfigure``.
+       ``collide``.
    * - N3
      - An APB read that starts in the first cycle after ``apb_presetn`` rises
        sees its setup phase while ``prdata`` is held in reset, and completes
@@ -159,4 +160,29 @@ whether that test passes.
 Results
 -------
 
-The state of each row is filled in from the runs listed in the run records.
+These are the runs of the covering tests as they stand, with the command
+that gave each. The full sign-off runs and the routed layouts that rows R9
+to R12 call for have not been made yet.
+
+=== ========================================================================== ======
+Row Run                                                                        Result
+=== ========================================================================== ======
+R1  ``make model`` (counter model); engine run ``eviction``; counter unit test pass
+R2  ``make model`` (meter model); engine runs ``distance`` and ``vectors``     pass
+R3  engine run ``records``                                                     pass
+R4  engine run ``collide``; slice run ``commands``; meter unit test            pass
+R5  ``make model``; engine run ``collide``; slice run ``reconfigure``          pass
+R6  meter unit test; reference model tests                                     pass
+R7  engine run ``apb_reset``                                                   pass
+R8  engine run ``resets``                                                      pass
+R9  ``make top-place`` floorplan check; center channel 36% utilized            pass
+R10 signal count (Budgets): 247 of 427 tracks, 58%; top not routed yet         open
+R11 macro derate in the constraints; 3,737 hold buffers at global route        open
+R12 top placement at SS: apb_clk slack +3,214 ps                               pass
+N1  meter unit test case ``late tick``; reference model ``test_late_clear``    pass
+N2  ``make model``; meter unit test cases 1 to 3; engine run ``collide``       pass
+N3  engine run ``resets``: first-cycle reads of ID and an unmapped address     pass
+=== ========================================================================== ======
+
+R11's hold buffer count is two and a half times the plan's 1,500. The
+clock-tree record gives the cause once the slice is routed.

@@ -319,14 +319,14 @@ free across slices; within one slice it is ascending local index.
 Memories
 --------
 
-============= ====== =========================================== ====================== =========================
-Role          Macros Organization                                Written by             Read by
-============= ====== =========================================== ====================== =========================
-Byte counts   4      bank = local flow[1:0], row = local flow[8:2] window evictions       window misses, scanner
-Packet counts 4      same address as the byte bank               window evictions       window misses, scanner
-Configuration 2      bank = local meter[0], row = local meter[7:1] configuration writes   metered updates, APB reads
-Meter state   2      same address as configuration               every metered update   metered updates, APB reads
-============= ====== =========================================== ====================== =========================
+============= ====== ============================================= ==================== ==========================
+Role          Macros Organization                                  Written by           Read by
+============= ====== ============================================= ==================== ==========================
+Byte counts   4      bank = local flow[1:0], row = local flow[8:2] window evictions     window misses, scanner
+Packet counts 4      same address as the byte bank                 window evictions     window misses, scanner
+Configuration 2      bank = local meter[0], row = local meter[7:1] configuration writes metered updates, APB reads
+Meter state   2      same address as configuration                 every metered update metered updates, APB reads
+============= ====== ============================================= ==================== ==========================
 
 Every macro sits behind ``sram_128x64_1r1w`` on ``core_clk``. Read data comes
 one cycle after the read (218 ps after the edge, 240 ps with the 10% derate).
@@ -427,6 +427,15 @@ the request register, the distributor, the tag pipe, the result merge, the
 timestamp, the scanner control and the APB block. The east end merges the
 two rows of snapshot beats and drives the record stream.
 
+The first synthesis gave 27,203 slice cells with a window of six entries,
+the depth within the accepted range that comes nearest the planned 24,000
+(a window of eight gave 28,460). The planned slice size is therefore
+corrected to 27,200 cells; the meter pipeline alone takes about 16,000 of
+them. The top's own logic came to 20,090 cells against a plan of 14,000.
+On the planned outline below, cells, taps and macros fill 55.6% of the
+slice's core after placement (53.6% at the first synthesis), close enough to
+the 54% starting point that the outline stands.
+
 The slice is an odd multiple of 4.32 um high and a multiple of 0.432 um wide,
 so that a flipped copy keeps its M6 tracks (64 nm pitch) and rows (270 nm) on
 the top's grid. Slices are placed at x a multiple of 0.432 um and y a multiple
@@ -437,7 +446,10 @@ macros, with the meter macros in the middle. Its ports are on M5 along the
 south edge. The south third of the slice (27.36 um, 427 M6 tracks) carries no
 M6 of its own: that band belongs to the top's east-west buses.
 
-The plain channels between slices are 11.664 um wide. The center channel is
+The top's die is 712.368 by 194.4 um: west and east ends of 10.368 um
+each, four slices and three plain channels per row, two rows with the
+12.96 um center channel between them, and an 8.64 um margin at the north
+and south edges. The plain channels between slices are 11.664 um wide. The center channel is
 12.96 um wide, the nearest width that the grid rule allows above the 4.32 um
 that would leave no room for the stations.
 
@@ -472,12 +484,12 @@ first budget splits the 1,176 ps period between the top's part (station
 register clock-to-output and wire, or wire and station setup) and the slice's
 part.
 
-================================ ==================== =====================
-Path                             Top part             Slice part
-================================ ==================== =====================
-station register to slice input  input delay 350 ps   826 ps
-slice output to station register output delay 350 ps 826 ps
-================================ ==================== =====================
+================================ ===================== ==========
+Path                             Top part              Slice part
+================================ ===================== ==========
+station register to slice input  input delay 350 ps    826 ps
+slice output to station register output delay 350 ps   826 ps
+================================ ===================== ==========
 
 The slice registers every input and drives every output from a register, so
 its part needs less than half of what it is given. The single rebudget, from
