@@ -29,9 +29,12 @@ unit:
 bench:
 	bash tb/run.sh
 
-# Sign-off of sources and benches at both levels
-ci-function:
+# Sign-off of sources, benches and mutants at both levels
+.PHONY: ci-slice-function ci-engine-function
+ci-function: ci-slice-function ci-engine-function
+ci-slice-function:
 	$(SIGNOFF) signoff/fcm_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+ci-engine-function:
 	$(SIGNOFF) signoff/fcm_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine_function
 
 # Slice through global placement, top through global placement on the
@@ -44,4 +47,6 @@ ci-flow: slice-ci
 	$(SIGNOFF) signoff/fcm_engine.toml -D slice_views=$(CI_VIEWS) --early build/fcm_engine/4_1_global.odb \
 		--out build/signoff/ci_engine_early
 
-ci: unit ci-function ci-flow
+# The three parts run side by side, four cores each
+ci: unit
+	$(MAKE) -j 3 --output-sync=target ci-slice-function ci-engine-function ci-flow
