@@ -51,7 +51,8 @@
       "+test=collide",
       "+test=apb_reset",
       "+test=resets",
-      "+test=registers"
+      "+test=registers",
+      "+test=meters"
     ]
   },
   "spec": "doc/spec.rst",

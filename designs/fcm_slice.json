@@ -34,7 +34,10 @@
       "+test=scan",
       "+test=commands",
       "+test=reconfigure",
-      "+test=reset"
+      "+test=reset",
+      "+test=ages",
+      "+test=slots",
+      "+test=products"
     ]
   },
   "spec": "doc/spec.rst",
