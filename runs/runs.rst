@@ -13,6 +13,9 @@ fcm_slice       synthesis    n/a        n/a       n/a        n/a        n/a     
 fcm_slice       synthesis    n/a        n/a       n/a        n/a        n/a      27,203    3,523      `slice-window-depth`_ (W 6)
 fcm_slice       global place -11.1      -67.8     n/a        n/a        n/a      n/a       n/a        `slice-placement`_
 fcm_slice       placement    +24.8      0         -6.9       n/a        n/a      30,446    3,980      `slice-placement`_
+fcm_slice       clock tree   -88.6      -384      -62.1      n/a        n/a      n/a       n/a        `slice-clock-tree`_ (before repair)
+fcm_slice       clock tree   +3.6       0         +11.7      n/a        n/a      n/a       n/a        `slice-clock-tree`_
+fcm_slice       global route -11.8      -29.4     -6.3       0          n/a      n/a       n/a        `slice-clock-tree`_
 fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
 fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
 fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
@@ -22,3 +25,4 @@ fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a     
 .. include:: slice-window-depth.rst
 .. include:: slice-placement.rst
 .. include:: engine-placement.rst
+.. include:: slice-clock-tree.rst

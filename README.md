@@ -30,6 +30,9 @@ Status).
 | Top cells of its own | plan 14,000 | 20,090 at synthesis | `make top-synth` |
 | Slice utilization, placed | 54% planned | 55.6% on 164.16 x 82.08 um | `checks/utilization.py` |
 | Early sign-off, both levels | pass | PARTIAL, no failure | `signoff run --early` on each placed database |
+| Benches and mutants, slice | pass | bench pass; 26 of 30 and 15 of 20 mutants caught | `signoff run signoff/fcm_slice.toml --only lock,design,bench,mutants` |
+| Benches and mutants, engine | pass | bench pass; mutants pass (26 of 30) | `signoff run signoff/fcm_engine.toml --only lock,design,bench,mutants` |
+| Slice setup and hold after the clock tree | met | +3.6 ps setup at SS, +11.7 ps hold at FF, 3,088 hold buffers | `make slice-cts` |
 
 The figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, so timing through the macros is an estimate.
@@ -57,8 +60,12 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 
 Open items, each also listed in `signoff/pending` once the full runs exist:
 
-- Clock tree, routing, GDS and hand-off views of the slice are in progress;
-  the first detailed route of the slice has not finished.
+- The slice's clock tree meets setup and hold; after global routing it
+  misses setup by 11.8 ps and FF hold by 6.3 ps, and its detailed route has
+  not finished without markers yet, so it has no GDS or final views.
+- Nine mutants survive at the slice and four at the engine; most change only
+  what a meter age tick does, which no run shorter than 2^31 cycles reaches.
+  Three engine survivors are not diagnosed yet.
 - The top's clock tree runs but misses hold by up to 151 ps between gated and
   free branches, and its global route has not converged.
 - No full sign-off run has been made at either level, so flat timing,
