@@ -13,7 +13,7 @@ the APB configuration port on its own clock.
 
 The slice is hardened once and placed eight times, so it has one layout, one
 abstract and one constraint set. Ports, registers and the outcome of every
-collision are listed in the interface description (``doc/interface.rst``).
+collision are listed in the interface description (Interface).
 This document gives the formats, the arithmetic, the pipelines, the
 floorplan, the clocking and the budgets.
 

@@ -5,9 +5,9 @@ with 2,048 color-aware two-rate three-color meters, in ASAP7 at 850 MHz. It
 takes one update per cycle, returns each color 12 cycles later, streams
 counter snapshots over AXI4-Stream and is configured over APB on its own
 clock. Eight placed copies of one hardened slice, `fcm_slice`, hold all
-state in 96 register-file macros. The specification is `doc/spec.rst`, the
-ports and registers are in `doc/interface.rst`, and the review of the plan
-is `doc/design_review.rst`.
+state in 96 register-file macros. The specification (Flow counter and meter
+engine), the interface description (Interface) and the design review (Design
+review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 ![Placed engine: eight slices in two rows, stations in the center channel](runs/fcm_engine_place.png)
 
@@ -71,5 +71,5 @@ Open items, each also listed in `signoff/pending` once the full runs exist:
 - No full sign-off run has been made at either level, so flat timing,
   IR drop, power, DRC and LVS are not measured.
 - Both levels are above their planned sizes (27,203 against 24,000 for the
-  slice, 20,090 against 14,000 for the top); `runs/slice-window-depth.rst`
-  gives the causes.
+  slice, 20,090 against 14,000 for the top); the run records (Runs, Slice
+  window depth) give the causes.
