@@ -16,6 +16,9 @@ fcm_slice       placement    +24.8      0         -6.9       n/a        n/a     
 fcm_slice       clock tree   -88.6      -384      -62.1      n/a        n/a      n/a       n/a        `slice-clock-tree`_ (before repair)
 fcm_slice       clock tree   +3.6       0         +11.7      n/a        n/a      n/a       n/a        `slice-clock-tree`_
 fcm_slice       global route -11.8      -29.4     -6.3       0          n/a      n/a       n/a        `slice-clock-tree`_
+fcm_slice       detail route n/a        n/a       n/a        0          17       n/a       n/a        `slice-route`_ (first, stopped)
+fcm_slice       detail route n/a        n/a       n/a        0          0        n/a       n/a        `slice-route`_
+fcm_slice       extracted    +11.1      0         -8.5       0          0        34,959    4,415      `slice-route`_
 fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
 fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
 fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
@@ -26,3 +29,4 @@ fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a     
 .. include:: slice-placement.rst
 .. include:: engine-placement.rst
 .. include:: slice-clock-tree.rst
+.. include:: slice-route.rst

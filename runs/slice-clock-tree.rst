@@ -35,4 +35,5 @@ and the platform keeps its hold-buffer cells out of use.
 
 The first detailed route reached 17 markers on M2 to M4 (metal spacing 8,
 shorts 4, end-of-line keep-out 3, cut spacing 1, end of line 1) after six
-passes and was stopped without a saved database. It is being run again.
+passes and was stopped without a saved database. The next run is recorded
+under Slice route.
