@@ -11,9 +11,9 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 ![Placed engine: eight slices in two rows, stations in the center channel](runs/fcm_engine_place.png)
 
-The design is placed at both levels. It is not routed and not signed off:
-clock trees, routing, GDS and the full sign-off runs are still open (see
-Status).
+The design is placed at both levels and the slice is routed. It is not
+signed off: the top's clock tree and routing, the hold ECO of the slice and
+the full sign-off runs are still open (see Status).
 
 ## Targets and results
 
@@ -33,6 +33,7 @@ Status).
 | Benches and mutants, slice | pass | bench pass; 26 of 30 and 15 of 20 mutants caught | `signoff run signoff/fcm_slice.toml --only lock,design,bench,mutants` |
 | Benches and mutants, engine | pass | bench pass; mutants pass (26 of 30) | `signoff run signoff/fcm_engine.toml --only lock,design,bench,mutants` |
 | Slice setup and hold after the clock tree | met | +3.6 ps setup at SS, +11.7 ps hold at FF, 3,088 hold buffers | `make slice-cts` |
+| Slice routed, extracted | met | +11.1 ps setup at SS; hold -8.5 ps at FF (10 endpoints); 0 DRC markers | `make slice-finish`, `runs/` record Slice route |
 
 The figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, so timing through the macros is an estimate.
@@ -60,9 +61,10 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 
 Open items, each also listed in `signoff/pending` once the full runs exist:
 
-- The slice's clock tree meets setup and hold; after global routing it
-  misses setup by 11.8 ps and FF hold by 6.3 ps, and its detailed route has
-  not finished without markers yet, so it has no GDS or final views.
+- The slice is routed with no markers and streamed to GDS. With extracted
+  parasitics it meets setup at SS (+11.1 ps) and misses hold at FF by 8.5 ps
+  on ten endpoints; that ECO, the final views and its full sign-off run are
+  still open.
 - Nine mutants survive at the slice and four at the engine; most change only
   what a meter age tick does, which no run shorter than 2^31 cycles reaches.
   Three engine survivors are not diagnosed yet.
