@@ -30,3 +30,4 @@ fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a     
 .. include:: engine-placement.rst
 .. include:: slice-clock-tree.rst
 .. include:: slice-route.rst
+.. include:: slice-signoff-first.rst

@@ -28,8 +28,8 @@ SLVT share               0%
 ======================== ==========
 
 The ten hold misses at FF are left for a scripted ECO on the routed
-database. The full sign-off run on this layout had not finished when this
-record was written; its results are not recorded here.
+database. The full sign-off run on this layout is recorded under First full
+sign-off of the slice.
 
 .. image:: fcm_slice_route.png
    :width: 600

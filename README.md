@@ -63,8 +63,9 @@ Open items, each also listed in `signoff/pending` once the full runs exist:
 
 - The slice is routed with no markers and streamed to GDS. With extracted
   parasitics it meets setup at SS (+11.1 ps) and misses hold at FF by 8.5 ps
-  on ten endpoints; that ECO, the final views and its full sign-off run are
-  still open.
+  on ten endpoints. Its first full sign-off run passed 24 checks and failed
+  slack, electrical, IR drop and record, which stand in `signoff/pending`;
+  the ECO and the final views are still open.
 - Nine mutants survive at the slice and four at the engine; most change only
   what a meter age tick does, which no run shorter than 2^31 cycles reaches.
   Three engine survivors are not diagnosed yet.
