@@ -66,7 +66,7 @@ Open items, each also listed in `signoff/pending` once the full runs exist:
   on ten endpoints. Its first full sign-off run passed 24 checks and failed
   slack, electrical, IR drop and record, which stand in `signoff/pending`;
   the ECO and the final views are still open.
-- Nine mutants survive at the slice and four at the engine; most change only
+- Nine mutants survive at each level (within the bars); most change only
   what a meter age tick does, which no run shorter than 2^31 cycles reaches.
   Three engine survivors are not diagnosed yet.
 - The top's clock tree runs but misses hold by up to 151 ps between gated and
