@@ -8,6 +8,7 @@ SIGNOFF := signoff run -j 4
 
 include flow/slice.mk
 include flow/top.mk
+include checks/checks.mk
 -include model/model.mk
 
 .PHONY: all place ci ci-function ci-flow unit bench

@@ -77,6 +77,22 @@ fi
 [ -f "$slice_netlist" ] || fail "missing slice netlist $slice_netlist (SLICE_NETLIST names another)"
 [ -f "$top_netlist" ] || fail "missing engine netlist $top_netlist (TOP_NETLIST names another)"
 
+# Drop taps, fill and decap from the final netlists
+# The engine's finish stage writes them into its netlist, and with no Liberty
+# they would stop the link.
+if [ "$stage" = final ]; then
+  physical='^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_(R|L|SL) +[^ ]+ +\(\);$'
+  for level in slice top; do
+    source_netlist=${level}_netlist
+    copy=$work/${level}_logic.v
+    grep -E -v "$physical" "${!source_netlist}" > "$copy" || fail "could not copy ${!source_netlist}"
+    left=$(grep -c -E "^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9]*_ASAP7_75t_" "$copy")
+    [ "$left" -eq 0 ] || fail "$left tap, fill or decap cells left in $copy"
+    echo "flat timing: dropped $(($(wc -l < "${!source_netlist}") - $(wc -l < "$copy"))) tap, fill and decap cells from ${!source_netlist}"
+    printf -v "$source_netlist" '%s' "$copy"
+  done
+fi
+
 # Time each corner in its own session
 for corner in SS FF; do
   if [ "$stage" = placed ]; then

@@ -97,7 +97,7 @@ def main():
     parser.add_argument("--slice", default=LEVELS["fcm_slice"], help="slice database")
     parser.add_argument("--top", default=LEVELS["fcm_engine"], help="engine database")
     parser.add_argument("--max-percent", type=float,
-                        help="fail when any figure printed is above this")
+                        help="fail when a figure is above this, the engine's total with its slices aside")
     args = parser.parse_args(sys.argv[1:])
 
     results = []
@@ -111,8 +111,10 @@ def main():
         print(f"utilization: {level} core {figures['core'] / unit:.1f} um2, macros {figures['macro'] / unit:.1f} um2"
               f" ({len(macros)}), cells {figures['cell'] / unit:.1f} um2, taps {figures['tap'] / unit:.1f} um2,"
               f" fill and decap {figures['fill'] / unit:.1f} um2 (not counted)")
-        results.append((f"{level} cells, taps and macros over the core", 100.0 * (used + figures["macro"]) / figures["core"]))
-        results.append((f"{level} cells and taps over the core left by macros", 100.0 * used / free))
+        # The engine's macros are its slices, so its total is given without a limit.
+        results.append((f"{level} cells, taps and macros over the core", 100.0 * (used + figures["macro"]) / figures["core"],
+                        level == "fcm_slice"))
+        results.append((f"{level} cells and taps over the core left by macros", 100.0 * used / free, True))
 
         # Split the top by area of the floorplan
         if level == "fcm_engine":
@@ -122,15 +124,16 @@ def main():
                 inside = sum(overlap(box, region) for box in placed_cells)
                 print(f"utilization: {level} {name} {area(region) / unit:.1f} um2,"
                       f" cells and taps {inside / unit:.1f} um2")
-                results.append((f"{level} {name}, cells and taps over its area", 100.0 * inside / area(region)))
+                results.append((f"{level} {name}, cells and taps over its area", 100.0 * inside / area(region), True))
 
     print()
     print(f"{'figure':<58} {'percent':>8}")
     failures = 0
-    for name, percent in results:
-        over = args.max_percent is not None and percent > args.max_percent
+    for name, percent, limited in results:
+        over = limited and args.max_percent is not None and percent > args.max_percent
         failures += over
-        print(f"{name:<58} {percent:8.1f}{'  over ' + format(args.max_percent, 'g') if over else ''}")
+        note = "  over " + format(args.max_percent, "g") if over else "" if limited else "  no limit"
+        print(f"{name:<58} {percent:8.1f}{note}")
     print()
 
     if failures:

@@ -59,10 +59,11 @@ slice-check: $(SLICE_DIR)/4_place.odb checks/floorplan_check.py
 	tail -1 $(SLICE_LOGS)/floorplan_check.log
 
 # Back end
-.PHONY: slice-cts slice-route slice-finish slice-gds slice-final-views slice-clock-check
+.PHONY: slice-cts slice-route slice-eco slice-finish slice-gds slice-final-views
 
 slice-cts: $(SLICE_DIR)/5_cts.odb
 slice-route: $(SLICE_DIR)/6_route.odb
+slice-eco: $(SLICE_DIR)/6_3_eco.odb
 slice-finish: $(SLICE_DIR)/final.odb $(SLICE_DIR)/reports/7_final.png
 slice-gds: $(SLICE_DIR)/final.gds
 
@@ -78,7 +79,12 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_1_global.odb
 	$(OPENROAD_RUN) flow/slice/6_route.tcl > $(SLICE_LOGS)/6_route.log 2>&1 || (tail -30 $(SLICE_LOGS)/6_route.log; false)
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/6_route.log
 
-$(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_route.odb flow/slice/7_finish.tcl $(SLICE_COMMON) $(SLICE_SDC)
+# Timing ECO on the routed slice
+$(SLICE_DIR)/6_3_eco.odb: $(SLICE_DIR)/6_route.odb flow/slice/6_3_eco.tcl $(SLICE_COMMON) $(SLICE_SDC)
+	$(OPENROAD_RUN) flow/slice/6_3_eco.tcl > $(SLICE_LOGS)/6_3_eco.log 2>&1 || (tail -30 $(SLICE_LOGS)/6_3_eco.log; false)
+	grep -E '^[a-z]+: ' $(SLICE_LOGS)/6_3_eco.log
+
+$(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_3_eco.odb flow/slice/7_finish.tcl $(SLICE_COMMON) $(SLICE_SDC)
 	$(OPENROAD_RUN) flow/slice/7_finish.tcl > $(SLICE_LOGS)/7_finish.log 2>&1 || (tail -30 $(SLICE_LOGS)/7_finish.log; false)
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/7_finish.log
 
@@ -148,9 +154,3 @@ $(SLICE_PLACED_VIEWS)/fcm_slice.lef: $(SLICE_DIR)/4_place.odb flow/slice/8_views
 	VIEW=lef VIEW_STAGE=4_place $(OPENROAD_RUN) flow/slice/8_views.tcl > $(SLICE_LOGS)/8_views_4_place_lef.log 2>&1 \
 		|| (tail -30 $(SLICE_LOGS)/8_views_4_place_lef.log; false)
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/8_views_4_place_lef.log
-
-# Clock tree insertion, skew and slew on the finished slice
-slice-clock-check: $(SLICE_DIR)/final.odb checks/clock_tree.tcl
-	DESIGN_DB=$(SLICE_DIR)/final.odb SPEF_PREFIX=$(SLICE_DIR)/final $(OPENROAD_RUN) checks/clock_tree.tcl \
-		> $(SLICE_LOGS)/clock_tree.log 2>&1 || (grep -E 'FAIL|rror' $(SLICE_LOGS)/clock_tree.log; false)
-	grep -E '^clock: ' $(SLICE_LOGS)/clock_tree.log

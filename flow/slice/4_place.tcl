@@ -57,9 +57,14 @@ if {[info exists ::env(PLACE_STOP)] && $::env(PLACE_STOP) eq "global"} {
     exit
 }
 
+# Buffer the ports
+# Every port meets one buffer at the edge, so the top sees the same load
+# and drive whatever logic the port feeds.
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+
 # Repair slew, capacitance and fanout
 set start [clock seconds]
-repair_design
+repair_design -slew_margin $slew_margin
 puts "place: repair_design took [expr {[clock seconds] - $start}] s"
 
 # Repair setup

@@ -36,18 +36,32 @@ if {$route_step eq "global"} {
     puts "route: global route took [expr {[clock seconds] - $start}] s"
 
     # Repair on routed wires
+    # Setup is judged and repaired with scan_en at its functional value, as
+    # sign-off times the shift enable in shift mode at 10 ns. Hold repair
+    # sees the shift paths too.
     estimate_parasitics -global_routing
-    foreach line [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]] {
+    set_case_analysis 0 [get_ports scan_en]
+    set before [slack_summary ss max]
+    unset_case_analysis [get_ports scan_en]
+    foreach line [concat $before [slack_summary ss min] [slack_summary ff min]] {
         puts "route: before repair $line"
     }
     set block [ord::get_db_block]
     set cells_before [llength [$block getInsts]]
-    global_route -start_incremental
-    repair_design
+    repair_design -slew_margin $slew_margin
+    set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -skip_last_gasp
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+    unset_case_analysis [get_ports scan_en]
+    # A 15 ps margin here left -6 ps at FF after legalization and -8.5 ps
+    # once extracted, so the margin after global routing is doubled.
+    set route_hold_margin 30
+    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt
+
+    # Route again in full
+    # An incremental route after repair stopped on congestion that a full
+    # route, with its rip-up passes, clears.
+    global_route -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt -verbose
     puts "route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
     # Report timing at global route
@@ -56,10 +70,13 @@ if {$route_step eq "global"} {
     global_connect
     check_supply
     check_timing_setup $report_dir/6_1_global.check_setup.rpt
+    set report [open $report_dir/6_1_global.timing.rpt w]
+    set_case_analysis 0 [get_ports scan_en]
     report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
         > $report_dir/6_1_global.paths.rpt
-    set report [open $report_dir/6_1_global.timing.rpt w]
-    foreach line [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]] {
+    set setup [slack_summary ss max]
+    unset_case_analysis [get_ports scan_en]
+    foreach line [concat $setup [slack_summary ss min] [slack_summary ff min]] {
         puts $report $line
         puts "route: $line"
     }

@@ -6,8 +6,8 @@ source flow/common/checks.tcl
 set_thread_count 4
 puts "finish: $design"
 
-# Read the routed slice at all three corners
-read_db $build_dir/6_route.odb
+# Read the patched slice at all three corners
+read_db $build_dir/6_3_eco.odb
 define_corners ss tt ff
 foreach corner {ss tt ff} {
     read_corner_libraries $corner $corner

@@ -2,6 +2,9 @@
 
 set design fcm_slice
 set build_dir build/$design
+if {[info exists ::env(SLICE_BUILD_DIR)]} {
+    set build_dir $::env(SLICE_BUILD_DIR)
+}
 set report_dir $build_dir/reports
 set func_sdc constraints/$design/func.sdc
 
@@ -22,7 +25,9 @@ set min_route_layer M2
 set max_route_layer M6
 
 # Power grid
-set m5_strap_width 0.12
+# M5 alone carries the supply through the band, so its straps take the
+# kit's 0.312 um width step to keep the band's drop under the slice's share.
+set m5_strap_width 0.312
 set m5_strap_spacing 0.072
 set m5_strap_pitch 4.32
 set m5_strap_offset 2.016
@@ -38,6 +43,7 @@ set scan_chain_count 4
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set hold_margin 15
+set slew_margin 15
 
 # Routing
 # Clock nets keep to M4 and above, where the tree's wires were estimated.
@@ -47,3 +53,6 @@ set route_threads 8
 set cts_macro_buffer BUFx12_ASAP7_75t_R
 set cts_trunk_buffer BUFx12_ASAP7_75t_R
 set macro_branch_skip 3
+
+# ECO on the routed slice
+set eco_hold_margin 10

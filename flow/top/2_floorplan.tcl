@@ -61,9 +61,16 @@ puts [format "floorplan: cell area west %.1f, stations %.1f, east %.1f um2" $wes
 # Half of the area stays free for repair buffers and hold cells. An end never
 # drops below 10.368 um (24 grid steps), because a thinner strip stretches its
 # logic over the whole height and leaves no room for the buses' buffers.
+#
+# The west end also takes the APB and test_mode pins on its north edge and
+# every vertical wire between them, the west-edge ports and the center
+# channel. Over the slices only M7 runs north and south, and a 10.368 um
+# end overflowed global routing with those wires, so the west end is held to
+# 21.6 um (50 grid steps).
 set end_utilization 0.5
 set minimum_end 10.368
-set west_width [expr {max($minimum_end, ceil($west_area / $end_utilization / $die_height / $grid_x) * $grid_x)}]
+set minimum_west_end 21.6
+set west_width [expr {max($minimum_west_end, ceil($west_area / $end_utilization / $die_height / $grid_x) * $grid_x)}]
 set east_width [expr {max($minimum_end, ceil($east_area / $end_utilization / $die_height / $grid_x) * $grid_x)}]
 set row_span [expr {4 * $slice_width + 3 * $plain_channel}]
 set die_width [expr {$west_width + $row_span + $east_width}]
@@ -193,7 +200,7 @@ set west_pins [get_ports {req_* res_*}]
 set east_pins [get_ports {rec_*}]
 set apb_pins [get_ports {apb_* test_mode}]
 set test_pins [get_ports {scan_in* scan_out*}]
-set apb_end [expr {$west_width + $slice_width}]
+set apb_end $west_width
 set_io_pin_constraint -pin_names $west_pins -region left:*
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $apb_pins -region top:0-$apb_end

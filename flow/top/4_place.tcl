@@ -56,8 +56,14 @@ read_constraints constraints/$design/func.sdc
 set_place_parasitics
 estimate_parasitics -placement
 
-# Buffer long wires and fix slew and load
+# Buffer the ports, long wires, slew and load
+# The functional constraints hold scan_en and test_mode at 0, and the
+# resizer leaves a constant net alone, so both are released here to get a
+# port buffer and a fanout tree like every other port.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_design_area
 
 # Legalize

@@ -44,8 +44,12 @@ set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
+# Level balancing lets the builder delay the ungated registers' tree to
+# meet the trees behind the 78 clock gates, which are one gate and a subtree
+# deeper. Small clusters keep the leaves inside the narrow center channel.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -distance_between_buffers 60 -balance_levels -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells"
 join_fences cts
 detailed_placement -max_displacement {2000 400}
@@ -64,85 +68,229 @@ proc clock_arrival_at {pin corner} {
   return [sta::time_sta_ui [dict get $times core_clk $corner]]
 }
 
-# Hang each slice on the tree
+# Build the slices' own clock tree
 # A slice's registers must see the clock with the top's registers, so its pin
-# is fed that much earlier than their mean arrival. Each slice gets a buffer
-# beside its pin, fed from the tree buffer nearby whose arrival comes closest
-# once the new stage is added. The stage is taken as 40 ps plus 0.5 ps per um
-# of wire at SS, and a second pass corrects by what the first one missed.
+# is fed earlier than their mean arrival by the slice's insertion delay. The
+# slices get a tree of their own from the clock port, laid out along the
+# center channel: repeaters from the port to the middle of the row, a buffer
+# for each half, one for each column, and one beside each slice's pin. A
+# column's north and south slices face each other across the channel, so
+# every path has the same stages and nearly the same wire. Delay buffers
+# then take up whatever remains before each slice's target.
 set unit [$block getDbUnitsPerMicron]
-set reach 200.0
-set tree_buffers {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-    lappend tree_buffers $inst
-  }
-}
+set master [[ord::get_db] findMaster $cts_root_buffer]
 set mean [mean_clock_arrival core_clk ss]
 set target [expr {$mean - [dict get $slice_latency ss]}]
 puts [format "cts: register mean arrival at ss %.1f ps, slice pins wanted at %.1f ps" $mean $target]
-set candidates {}
-foreach inst $tree_buffers {
-  set arrival [clock_arrival_at [$inst getName]/Y ss]
-  if {$arrival ne ""} {
-    lassign [[$inst findITerm Y] getAvgXY] found x y
-    lappend candidates [list $inst $x $y $arrival]
+set core [$block getCoreArea]
+set channel_y 1e12
+set columns [dict create]
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  regexp {(\d+)$} [$inst getName] -> index
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend columns [expr {$index % 4}] $iterm
+  if {$index >= 4} {
+    set channel_y [expr {min($channel_y, [[$inst getBBox] yMax])}]
   }
 }
-set master [[ord::get_db] findMaster $cts_root_buffer]
-set correction [dict create]
-foreach pass {1 2} {
-  foreach iterm $slice_pins {
-    set slice [[$iterm getInst] getName]
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set wanted [expr {$target - ([dict exists $correction $slice] ? [dict get $correction $slice] : 0.0)}]
-    set best ""
-    set best_error 1e9
-    foreach candidate $candidates {
-      lassign $candidate inst x y arrival
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($unit)}]
-      if {$distance > $reach} {
-        continue
-      }
-      set error [expr {abs($arrival + 40.0 + 0.5 * $distance - $wanted)}]
-      if {$error < $best_error} {
-        set best $inst
-        set best_error $error
-      }
-    }
-    if {$best eq ""} {
-      error "cts: no tree buffer within $reach um of $slice/clk"
-    }
-    set name ${slice}_clock_buffer
-    set buffer [$block findInst $name]
-    if {$buffer eq "NULL"} {
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block ${slice}_clock]
-      $net setSigType CLOCK
-      [$buffer findITerm Y] connect $net
-      $iterm connect $net
-    } else {
-      [$buffer findITerm A] disconnect
-    }
-    [$buffer findITerm A] connect [[$best findITerm Y] getNet]
+set north_y 1e12
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  if {[$inst getOrient] eq "R0"} {
+    set north_y [expr {min($north_y, [[$inst getBBox] yMin])}]
+  }
+}
+set channel_y [expr {($channel_y + $north_y) / 2 - [$master getHeight] / 2}]
 
-    # Place the buffer in the channel in front of the pin
+# Connect a cell's supply pins
+# global_connect passes over cells marked do-not-touch, so the clock
+# buffers below are connected before they are marked.
+proc connect_supply {inst} {
+  set block [ord::get_db_block]
+  foreach iterm [$inst getITerms] {
+    set type [[$iterm getMTerm] getSigType]
+    if {$type eq "POWER"} {
+      $iterm connect [$block findNet VDD]
+    } elseif {$type eq "GROUND"} {
+      $iterm connect [$block findNet VSS]
+    }
+  }
+}
+
+# Place one clock buffer and return its output net
+# Timing repair would take out a chain of single-fanout buffers, so each is
+# kept from it.
+proc clock_buffer {name master feed x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  connect_supply $buffer
+  $buffer setDoNotTouch 1
+  return $net
+}
+
+# Find each column's pin x and the tree's branch points
+set column_x [dict create]
+dict for {column iterms} $columns {
+  set sum 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr sum $pin_x
+  }
+  dict set column_x $column [expr {$sum / [llength $iterms]}]
+}
+set half_x [dict create \
+  west [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2}] \
+  east [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2}]]
+set root_x [expr {([dict get $half_x west] + [dict get $half_x east]) / 2}]
+
+# Run repeaters from the clock port to the middle of the row
+# One repeater stands every 90 um or less on the way.
+set port_net [[$block findBTerm clk] getNet]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set span [expr {abs($root_x - $port_x) + abs($channel_y - $port_y)}]
+set repeaters [expr {int(ceil($span / double($unit) / 90.0))}]
+set feed $port_net
+for {set index 1} {$index < $repeaters} {incr index} {
+  set fraction [expr {double($index) / $repeaters}]
+  set x [expr {$port_x + $fraction * ($root_x - $port_x)}]
+  set y [expr {$port_y + $fraction * ($channel_y - $port_y)}]
+  set feed [clock_buffer slice_clock_repeater_$index $master $feed $x $channel_y]
+}
+set root_net [clock_buffer slice_clock_root $master $feed $root_x $channel_y]
+puts [format "cts: slice tree from the clock port, %.1f um with %d repeaters" [expr {$span / double($unit)}] [expr {$repeaters - 1}]]
+
+# Split into halves, columns and slices
+dict for {side x} $half_x {
+  dict set half_net $side [clock_buffer slice_clock_$side $master $root_net $x $channel_y]
+}
+dict for {column iterms} $columns {
+  set side [expr {$column < 2 ? "west" : "east"}]
+  set column_net [clock_buffer slice_clock_column$column $master [dict get $half_net $side] \
+    [dict get $column_x $column] $channel_y]
+  foreach iterm $iterms {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found pin_x pin_y
     set step [expr {round(1.0 * $unit)}]
-    set buffer_y [expr {[[$iterm getInst] getOrient] eq "MX" ? $pin_y + $step : $pin_y - $step - [$master getHeight]}]
-    $buffer setLocation [expr {$pin_x - [$master getWidth] / 2}] $buffer_y
-    $buffer setPlacementStatus PLACED
+    set buffer_y [expr {[$inst getOrient] eq "MX" ? $pin_y + $step : $pin_y - $step - [$master getHeight]}]
+    set net [clock_buffer [$inst getName]_clock_buffer $master $column_net [expr {$pin_x - [$master getWidth] / 2}] $buffer_y]
+    $iterm connect $net
+  }
+}
+join_fences cts
+detailed_placement -max_displacement {2000 400}
+estimate_parasitics -placement
+foreach iterm $slice_pins {
+  set slice [[$iterm getInst] getName]
+  puts [format "cts: %s pin at %.1f ps, %+.1f ps from its target" $slice [clock_arrival_at $slice/clk ss] \
+    [expr {[clock_arrival_at $slice/clk ss] - $target}]]
+}
+
+# Delay the top's own tree when the slices arrive late
+# The slices' tree has fewer stages than the register tree but runs the
+# full length of the row, so its pins can land after their target. A chain
+# of buffers between the clock port and the register tree then moves every
+# top register later by the same amount, past the latest slice.
+set latest_offset -1e9
+foreach iterm $slice_pins {
+  set slice [[$iterm getInst] getName]
+  set latest_offset [expr {max($latest_offset, [clock_arrival_at $slice/clk ss] - $target)}]
+}
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set chain_stage 35.0
+set chain_count [expr {$latest_offset > 0 ? int(ceil($latest_offset / $chain_stage)) : 0}]
+if {$chain_count} {
+  set tree_loads {}
+  foreach iterm [$port_net getITerms] {
+    if {![string match slice_clock_* [[$iterm getInst] getName]]} {
+      lappend tree_loads $iterm
+    }
+  }
+  set first_load [lindex $tree_loads 0]
+  lassign [[$first_load getInst] getLocation] chain_x chain_y
+  foreach iterm $tree_loads {
+    $iterm disconnect
+  }
+  set feed $port_net
+  for {set index 0} {$index < $chain_count} {incr index} {
+    set feed [clock_buffer register_clock_delay_$index $chain_master $feed \
+      [expr {$chain_x - ($index + 1) * [$chain_master getWidth]}] $chain_y]
+  }
+  foreach iterm $tree_loads {
+    $iterm connect $feed
   }
   join_fences cts
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk ss]
+  set target [expr {$mean - [dict get $slice_latency ss]}]
+  puts [format "cts: %d delay buffers ahead of the register tree, mean arrival now %.1f ps, slice pins wanted at %.1f ps" \
+    $chain_count $mean $target]
+}
+
+# Trim each early slice with delay buffers
+# The buffers form a chain in front of the slice's own buffer. Each pass adds
+# as many as the remaining offset holds whole stages, from the stage delay
+# measured in the pass before, so a slice is never pushed late.
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set stage_delay 20.0
+set trim_buffers 0
+foreach pass {1 2 3} {
+  set added [dict create]
   foreach iterm $slice_pins {
     set slice [[$iterm getInst] getName]
     set offset [expr {[clock_arrival_at $slice/clk ss] - $target}]
-    dict set correction $slice [expr {([dict exists $correction $slice] ? [dict get $correction $slice] : 0.0) + $offset}]
-    puts [format "cts: pass %d, %s fed from %s, %+.1f ps from its target" $pass $slice \
-      [[[[$block findInst ${slice}_clock_buffer] findITerm A] getNet] getName] $offset]
+    set count [expr {int(floor(-$offset / $stage_delay))}]
+    if {$count < 1} {
+      continue
+    }
+    set buffer [$block findInst ${slice}_clock_buffer]
+    set input [$buffer findITerm A]
+    set feed [$input getNet]
+    $buffer setDoNotTouch 0
+    $input disconnect
+    lassign [$buffer getLocation] buffer_x buffer_y
+    for {set index 0} {$index < $count} {incr index} {
+      set name ${slice}_clock_delay_$trim_buffers
+      set delay [odb::dbInst_create $block $delay_master $name]
+      set net [odb::dbNet_create $block ${name}_out]
+      $net setSigType CLOCK
+      [$delay findITerm A] connect $feed
+      [$delay findITerm Y] connect $net
+      $delay setLocation [expr {$buffer_x - ($index + 1) * [$delay_master getWidth]}] $buffer_y
+      $delay setPlacementStatus PLACED
+      connect_supply $delay
+      $delay setDoNotTouch 1
+      set feed $net
+      incr trim_buffers
+    }
+    $input connect $feed
+    $buffer setDoNotTouch 1
+    dict set added $slice [list $count $offset]
   }
+  if {![dict size $added]} {
+    break
+  }
+  join_fences cts
+  detailed_placement -max_displacement {2000 400}
+  estimate_parasitics -placement
+  set measured {}
+  dict for {slice entry} $added {
+    lassign $entry count before
+    set offset [expr {[clock_arrival_at $slice/clk ss] - $target}]
+    lappend measured [expr {($offset - $before) / $count}]
+    puts [format "cts: trim %d, %s %d delay buffers, %+.1f ps to %+.1f ps" $pass $slice $count $before $offset]
+  }
+  set stage_delay [expr {max(8.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
+  puts [format "cts: trim %d, %.1f ps a stage" $pass $stage_delay]
 }
+puts "cts: $trim_buffers delay buffers in the slices' feeds"
 
 # Time the built tree
 # The port budgets now count from the registers' mean clock arrival.
@@ -172,7 +320,7 @@ set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 # A repair that runs out of its buffer allowance leaves the rest of the
 # misses in the report below rather than stopping the stage.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 4} message]} {
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
   puts "cts: hold repair stopped early, $message"
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]

@@ -31,7 +31,7 @@ if {$route_step eq "global"} {
 
   # Set the layers
   set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
-  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.25
+  set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.15
 
   # Route globally
   # global_route stops with an error on any overflow left after its
@@ -55,7 +55,7 @@ if {$route_step eq "global"} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_last_gasp -repair_tns 100
   unset_case_analysis [get_ports scan_en]
-  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
+  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
     puts "route: hold repair stopped early, $message"
   }
   join_fences route

@@ -1,0 +1,86 @@
+# Own checks on the final layouts
+
+# Inputs, the finished layouts by default
+CHECK_SLICE_DB ?= build/fcm_slice/final.odb
+CHECK_SLICE_NETLIST ?= build/fcm_slice/final.v
+CHECK_SLICE_SPEF ?= build/fcm_slice/final.spef
+CHECK_SLICE_VIEWS ?= build/fcm_slice/views
+CHECK_TOP_DB ?= build/fcm_engine/final.odb
+CHECK_TOP_NETLIST ?= build/fcm_engine/final.v
+CHECK_TOP_SPEF ?= build/fcm_engine/final.spef
+
+# With CHECK_TOP_SPEF empty, a value of 1 lets the engine's clock check
+# estimate parasitics, for a layout that is not routed yet.
+CHECK_ESTIMATE_PARASITICS ?= 0
+
+# Cells, taps and macros: 54% at the floorplan, plus about 15 points of
+# repair, hold buffers and clock tree
+CHECK_UTILIZATION_LIMIT ?= 70
+
+CHECK_LOGS := build/checks/logs
+CHECK_OPENROAD := openroad -no_init -no_splash -exit
+CHECK_TARGETS := check-scan-slice check-scan-engine check-fourstate-slice check-fourstate-engine \
+	check-clock-slice check-clock-engine check-utilization check-slvt check-flat-timing
+
+.PHONY: checks $(CHECK_TARGETS)
+
+# Run every check, one after the other, and fail if any failed
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+		echo "checks: $$target"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed, logs in $(CHECK_LOGS)"; exit 1; fi; \
+	echo "checks: PASS, logs in $(CHECK_LOGS)"
+
+# Scan shift through every chain
+check-scan-slice:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; bash checks/scan/run.sh slice $(CHECK_SLICE_NETLIST) 2>&1 | tee $(CHECK_LOGS)/$@.log
+
+check-scan-engine:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; bash checks/scan/run.sh engine $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) 2>&1 \
+		| tee $(CHECK_LOGS)/$@.log
+
+# Four-state reset simulation
+check-fourstate-slice:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; bash checks/fourstate/run.sh slice netlist $(CHECK_SLICE_NETLIST) 2>&1 \
+		| tee $(CHECK_LOGS)/$@.log
+
+check-fourstate-engine:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; bash checks/fourstate/run.sh engine netlist $(CHECK_TOP_NETLIST) $(CHECK_SLICE_NETLIST) 2>&1 \
+		| tee $(CHECK_LOGS)/$@.log
+
+# Clock insertion, skew and slew
+check-clock-slice:
+	@mkdir -p $(CHECK_LOGS)
+	DESIGN_DB=$(CHECK_SLICE_DB) SPEF=$(CHECK_SLICE_SPEF) $(CHECK_OPENROAD) -threads 4 checks/clock_tree.tcl \
+		> $(CHECK_LOGS)/$@.log 2>&1; status=$$?; grep -E '^clock: |rror' $(CHECK_LOGS)/$@.log; exit $$status
+
+check-clock-engine:
+	@mkdir -p $(CHECK_LOGS)
+	DESIGN_DB=$(CHECK_TOP_DB) SPEF=$(CHECK_TOP_SPEF) ESTIMATE_PARASITICS=$(CHECK_ESTIMATE_PARASITICS) \
+		SLICE_VIEWS=$(CHECK_SLICE_VIEWS) $(CHECK_OPENROAD) -threads 4 checks/clock_tree.tcl \
+		> $(CHECK_LOGS)/$@.log 2>&1; status=$$?; grep -E '^clock: |rror' $(CHECK_LOGS)/$@.log; exit $$status
+
+# Utilization and SLVT share of both levels
+check-utilization:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_OPENROAD) -threads 1 -python checks/utilization.py --slice $(CHECK_SLICE_DB) \
+		--top $(CHECK_TOP_DB) --max-percent $(CHECK_UTILIZATION_LIMIT) 2>&1 | tee $(CHECK_LOGS)/$@.log
+
+check-slvt:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_OPENROAD) -threads 1 -python checks/slvt_share.py --slice $(CHECK_SLICE_DB) \
+		--top $(CHECK_TOP_DB) 2>&1 | tee $(CHECK_LOGS)/$@.log
+
+# Flat timing of both levels in all eight contexts
+check-flat-timing:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+		SLICE_SPEF=$(CHECK_SLICE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) bash checks/flat_timing.sh 2>&1 \
+		| tee $(CHECK_LOGS)/$@.log

@@ -1,0 +1,142 @@
+# Slice timing ECO
+
+source flow/common/platform.tcl
+source flow/slice/settings.tcl
+source flow/common/checks.tcl
+set_thread_count $route_threads
+puts "eco: $design"
+
+# Read the routed slice at SS and FF
+read_db $build_dir/6_route.odb
+define_corners ss ff
+read_corner_libraries ss ss
+read_corner_libraries ff ff
+set_dont_use $dont_use_cells
+source $layer_rc_tcl
+set block [ord::get_db_block]
+
+# Extract the routed wires
+# The kit's rules hold one process corner, which serves both timing corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_3_eco.before.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/6_3_eco.before.spef
+}
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set before [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical_before.rpt
+foreach line $before {
+    puts "eco: before $line"
+}
+
+# Record every net's pins and where they sit
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lassign [$inst getLocation] x y
+            lappend terms "[$inst getName]/[[$iterm getMTerm] getName]/[[$inst getMaster] getName]/$x/$y/[$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $terms]
+    }
+    return $pins
+}
+set pins_before [net_pins $block]
+
+# Hold every placed cell where it is
+# Only new and resized cells may move when the rows are legalized.
+set held {}
+set held_masters [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+        dict set held_masters [$inst getName] [[$inst getMaster] getName]
+    }
+}
+
+# Repair slew, then hold at both corners
+# The hold margin covers the few picoseconds by which hold inside the slice
+# reads worse in flat timing with the top than it does alone.
+global_route -start_incremental
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $slew_margin
+set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+puts "eco: repair_design added $design_cells cells, hold repair $hold_cells"
+
+# Legalize the new and resized cells among the held ones
+set resized 0
+foreach inst $held {
+    if {[[$inst getMaster] getName] ne [dict get $held_masters [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+puts "eco: $resized cells resized"
+detailed_placement
+foreach inst $held {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+global_connect
+check_supply
+
+# Take the wires off every net whose pins changed or moved
+set pins_after [net_pins $block]
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [dict get $pins_after $name]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/6_3_eco.congestion.rpt
+
+# Route the changed nets
+set start [clock seconds]
+detailed_route -output_drc $report_dir/6_3_eco.drc.rpt -verbose 1
+puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
+set markers 0
+if {[file exists $report_dir/6_3_eco.drc.rpt]} {
+    set channel [open $report_dir/6_3_eco.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "eco: $markers DRC markers"
+if {$markers} {
+    write_db $build_dir/6_3_eco.failed.odb
+    error "eco: the router left $markers DRC markers, listed in $report_dir/6_3_eco.drc.rpt"
+}
+write_db $build_dir/6_3_eco.odb
+puts "eco: wrote $build_dir/6_3_eco.odb"
+
+# Time the patched slice on fresh parasitics
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/6_3_eco.after.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/6_3_eco.after.spef
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical.rpt
+set report [open $report_dir/6_3_eco.timing.rpt w]
+foreach line [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]] {
+    puts $report $line
+    puts "eco: after $line"
+}
+puts $report "cells added: repair_design $design_cells, hold $hold_cells"
+close $report
+file delete $build_dir/6_3_eco.before.spef $build_dir/6_3_eco.after.spef
