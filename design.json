@@ -52,7 +52,8 @@
       "+test=apb_reset",
       "+test=resets",
       "+test=registers",
-      "+test=meters"
+      "+test=meters",
+      "+test=ages +apb_period_ns=2"
     ]
   },
   "spec": "doc/spec.rst",
