@@ -30,13 +30,13 @@ unit:
 bench:
 	bash tb/run.sh
 
-# Sign-off of sources, benches and mutants at both levels
+# Sign-off of sources, benches, coverage and mutants at both levels
 .PHONY: ci-slice-function ci-engine-function
 ci-function: ci-slice-function ci-engine-function
 ci-slice-function:
-	$(SIGNOFF) signoff/fcm_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice_function
+	$(SIGNOFF) signoff/fcm_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
 ci-engine-function:
-	$(SIGNOFF) signoff/fcm_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_engine_function
+	$(SIGNOFF) signoff/fcm_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function
 
 # Slice through global placement, top through global placement on the
 # slice's placed views, early sign-off on both levels

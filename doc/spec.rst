@@ -446,10 +446,15 @@ macros, with the meter macros in the middle. Its ports are on M5 along the
 south edge. The south third of the slice (27.36 um, 427 M6 tracks) carries no
 M6 of its own: that band belongs to the top's east-west buses.
 
-The top's die is 712.368 by 194.4 um: west and east ends of 10.368 um
-each, four slices and three plain channels per row, two rows with the
-12.96 um center channel between them, and an 8.64 um margin at the north
-and south edges. The plain channels between slices are 11.664 um wide. The center channel is
+The top's die is 723.6 by 194.4 um: a west end of 21.6 um and an east end
+of 10.368 um, four slices and three plain channels per row, two rows with
+the 12.96 um center channel between them, and an 8.64 um margin at the north
+and south edges. The west end is wider than its cells need because it also
+carries the vertical wires between the APB pins above it, the west-edge
+ports and the center channel; over the slices only M7 runs north and south.
+No cell is placed in the margins beside the slices. Each station is fenced
+into the half of the center channel next to its slice, across the slice's
+full width. The plain channels between slices are 11.664 um wide. The center channel is
 12.96 um wide, the nearest width that the grid rule allows above the 4.32 um
 that would leave no room for the stations.
 

@@ -45,6 +45,12 @@ $(TOP_DIR)/reports/4_place.png: $(TOP_DIR)/4_place.odb flow/common/save_image.tc
 		> $(TOP_LOGS)/4_place_image.log 2>&1 || (tail -30 $(TOP_LOGS)/4_place_image.log; false)
 	grep -E '^[a-z]+: ' $(TOP_LOGS)/4_place_image.log
 
+# Bump feed points for the top's IR-drop check, from the built grid
+signoff/fcm_engine.sources.toml: $(TOP_DIR)/3_pdn.odb flow/top/bump_sources.py
+	openroad -python -no_splash -exit flow/top/bump_sources.py $(TOP_DIR)/3_pdn.odb $@ > $(TOP_LOGS)/bump_sources.log 2>&1 \
+		|| (cat $(TOP_LOGS)/bump_sources.log; false)
+	grep -E '^bumps: ' $(TOP_LOGS)/bump_sources.log
+
 top-check: $(TOP_DIR)/4_place.odb checks/top_floorplan_check.py
 	python3 checks/top_floorplan_check.py --def $(TOP_DIR)/4_place.def --lef $(TOP_VIEWS)/fcm_slice.lef \
 		> $(TOP_LOGS)/top_floorplan_check.log 2>&1 || (cat $(TOP_LOGS)/top_floorplan_check.log; false)

@@ -1,5 +1,5 @@
 # Engine top sign-off
-include = "signoff/fcm_engine.limits.toml"
+include = ["signoff/fcm_engine.limits.toml", "signoff/fcm_engine.sources.toml"]
 design = "design.json"
 patience = 8
 

@@ -32,7 +32,10 @@ add_pdn_stripe -grid core -layer M6 -width $m6_strap_width -spacing $m6_strap_sp
 
 # Connect the layers
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Keep each rail's via stack to two cuts across the wide M5 strap. A stack
+# as wide as the strap blocks a dozen M3 tracks at every rail, and the
+# router left 36 shorts and spacing faults on M3 around them.
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2 -max_rows 2
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Define the macro grid

@@ -31,6 +31,25 @@ foreach line $before {
     puts "eco: before $line"
 }
 
+# Pass the database on untouched when nothing is left to patch
+# The detailed router reroutes every net of a patched database, which takes
+# as long as the first routing, so it only runs for a real miss.
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+set hold_misses [sta::endpoint_violation_count min]
+puts "eco: $slew_misses slew, $capacitance_misses capacitance and $hold_misses hold misses"
+if {$slew_misses + $capacitance_misses + $hold_misses == 0} {
+    write_db $build_dir/6_3_eco.odb
+    file copy -force $report_dir/6_3_eco.electrical_before.rpt $report_dir/6_3_eco.electrical.rpt
+    set report [open $report_dir/6_3_eco.timing.rpt w]
+    puts $report [join $before \n]
+    puts $report "no patch needed"
+    close $report
+    file delete $build_dir/6_3_eco.before.spef
+    puts "eco: no patch needed, wrote $build_dir/6_3_eco.odb"
+    exit
+}
+
 # Record every net's pins and where they sit
 proc net_pins {block} {
     set pins [dict create]

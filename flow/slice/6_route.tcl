@@ -96,7 +96,9 @@ source $layer_rc_tcl
 # Route in detail
 # The layers set before global routing are kept in the database.
 set start [clock seconds]
-detailed_route -output_drc $report_dir/6_route.drc.rpt -output_maze $build_dir/6_route.maze.log -verbose 1
+# The router stops after 30 passes, since markers that survive the first
+# stubborn passes have not cleared in later ones.
+detailed_route -output_drc $report_dir/6_route.drc.rpt -output_maze $build_dir/6_route.maze.log -droute_end_iter 30 -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
 # Count the markers left by the router

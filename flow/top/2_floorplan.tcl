@@ -122,9 +122,21 @@ check_slices floorplan
 # Cut rows around the slices
 cut_rows -endcap_master $tap_master -halo_width_x 0.864 -halo_width_y 0.54
 
+# Keep cells out of the north and south margins beside the slices
+# Repair buffers placed there hung long vertical wires over the slices,
+# where only M7 runs north and south.
+set block [ord::get_db_block]
+foreach {low high} [list 0 $edge_margin [expr {$die_height - $edge_margin}] $die_height] {
+  odb::dbBlockage_create $block [expr {round($west_width * $unit)}] [expr {round($low * $unit)}] \
+    [expr {round(($west_width + $row_span) * $unit)}] [expr {round($high * $unit)}]
+}
+
 # Fence each station beside its slice's ports
-# The fence takes the half of the center channel next to the slice and the
-# span of its pins, so the gaps between fences stay free for buffers.
+# The fence takes the half of the center channel next to the slice, across
+# the slice's full width. Fenced to the span of its pins alone, the station
+# packed 1,870 cells into 114 um and pushed its own wires and the buses from
+# the west end onto the band's M6 (about 10,000 gcells of overflow beside
+# the first column). The plain channels between fences stay free for buffers.
 set channel_bottom [expr {$edge_margin + $slice_height}]
 set channel_middle [expr {$channel_bottom + $center_channel / 2}]
 set channel_top [expr {$channel_bottom + $center_channel}]
@@ -134,16 +146,9 @@ foreach inst [$block getInsts] {
     continue
   }
   regexp {(\d+)$} [$inst getName] -> index
-  set low_x 1e9
-  set high_x -1e9
-  foreach term [$inst getITerms] {
-    if {[[$term getMTerm] getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} {
-      continue
-    }
-    set box [$term getBBox]
-    set low_x [expr {min($low_x, [$box xMin] / double($unit))}]
-    set high_x [expr {max($high_x, [$box xMax] / double($unit))}]
-  }
+  set box [$inst getBBox]
+  set low_x [expr {[$box xMin] / double($unit)}]
+  set high_x [expr {[$box xMax] / double($unit)}]
   if {$index < 4} {
     set fence [list $low_x $channel_middle $high_x $channel_top]
   } else {
@@ -201,7 +206,11 @@ set east_pins [get_ports {rec_*}]
 set apb_pins [get_ports {apb_* test_mode}]
 set test_pins [get_ports {scan_in* scan_out*}]
 set apb_end $west_width
-set_io_pin_constraint -pin_names $west_pins -region left:*
+# The request and result pins stand on the west edge beside the center
+# channel, where their logic meets the stations.
+set west_low [expr {$channel_middle - 40.0}]
+set west_high [expr {$channel_middle + 40.0}]
+set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $apb_pins -region top:0-$apb_end
 set_io_pin_constraint -pin_names $test_pins -region top:*

@@ -10,8 +10,10 @@ source $layer_rc_tcl
 
 # Fill the rows
 # Plain filler only, because decap cells placed after routing can break
-# spacing to the wires.
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# spacing to the wires. Each threshold flavour has its own implant layer, so
+# every flavour's fillers are offered.
+set plain_fillers [lsearch -all -inline -glob $filler_masters FILLER*]
+filler_placement $plain_fillers
 check_placement -verbose
 
 # Connect the fill to the supplies
@@ -26,7 +28,7 @@ check_slices finish
 # Both are written ahead of extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_verilog -remove_cells [concat $tap_master $filler_masters] $build_dir/final.v
 puts "finish: wrote $build_dir/final.odb, final.def and final.v"
 
 # Extract parasitics
