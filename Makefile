@@ -51,3 +51,24 @@ ci-flow: slice-ci
 # The three parts run side by side, four cores each
 ci: unit
 	$(MAKE) -j 3 --output-sync=target ci-slice-function ci-engine-function ci-flow
+
+# Full sign-off: both levels from the sources to GDS, the sign-off command at
+# each level, then the project's own checks on the final layouts. It takes
+# hours and runs outside CI. Every part runs even when an earlier one fails,
+# and the target fails when any did.
+.PHONY: signoff signoff-slice signoff-engine
+signoff:
+	@failed=""; \
+	$(MAKE) slice-finish slice-gds slice-final-views || failed="$$failed slice-build"; \
+	$(MAKE) signoff-slice || failed="$$failed signoff-slice"; \
+	$(MAKE) top-finish top-gds signoff/fcm_engine.sources.toml || failed="$$failed engine-build"; \
+	$(MAKE) signoff-engine || failed="$$failed signoff-engine"; \
+	$(MAKE) checks || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: every level built, signed off and checked"
+
+signoff-slice:
+	signoff run -j 8 signoff/fcm_slice.toml --record --out build/signoff/fcm_slice
+
+signoff-engine:
+	signoff run -j 8 signoff/fcm_engine.toml --record --out build/signoff/fcm_engine

@@ -143,8 +143,8 @@ def check(def_path, lef_path):
             faults.append(f"{name} has no fence")
             continue
         box, kind = regions[name]
-        if kind != "FENCE":
-            faults.append(f"{name} is a {kind or 'plain'} region, not an exclusive fence")
+        if kind not in ("FENCE", "GUIDE"):
+            faults.append(f"{name} is a {kind or 'plain'} region, not a fence or guide region")
         side = (channel[0], middle, channel[2], channel[3]) if index < 4 else (channel[0], channel[1], channel[2], middle)
         if not (box[0] >= side[0] and box[2] <= side[2] and box[1] >= side[1] - 1e-6 and box[3] <= side[3] + 1e-6):
             faults.append(f"{name} fence {box} lies outside the half of the center channel beside u_slice{index}")

@@ -452,7 +452,9 @@ the 12.96 um center channel between them, and an 8.64 um margin at the north
 and south edges. The west end is wider than its cells need because it also
 carries the vertical wires between the APB pins above it, the west-edge
 ports and the center channel; over the slices only M7 runs north and south.
-No cell is placed in the margins beside the slices. Each station is fenced
+The request and result pins stand on the west edge within 40 um of the
+center channel, and the APB pins and ``test_mode`` on the north edge above
+the west end. Each station is fenced
 into the half of the center channel next to its slice, across the slice's
 full width. The plain channels between slices are 11.664 um wide. The center channel is
 12.96 um wide, the nearest width that the grid rule allows above the 4.32 um

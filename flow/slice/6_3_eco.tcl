@@ -25,7 +25,19 @@ foreach corner {ss ff} {
 }
 set ::clock_tree_built 1
 read_constraints $func_sdc
-set before [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
+
+# Judge setup with scan_en at its functional value
+# Sign-off times the shift enable in shift mode at 10 ns; hold is judged
+# with it free, which covers the shift paths too.
+proc setup_summary {} {
+    set_case_analysis 0 [get_ports scan_en]
+    set lines [slack_summary ss max]
+    set misses [sta::endpoint_violation_count max]
+    unset_case_analysis [get_ports scan_en]
+    return [list $lines $misses]
+}
+lassign [setup_summary] setup_lines setup_misses
+set before [concat $setup_lines [slack_summary ss min] [slack_summary ff min]]
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical_before.rpt
 foreach line $before {
     puts "eco: before $line"
@@ -37,8 +49,8 @@ foreach line $before {
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 set hold_misses [sta::endpoint_violation_count min]
-puts "eco: $slew_misses slew, $capacitance_misses capacitance and $hold_misses hold misses"
-if {$slew_misses + $capacitance_misses + $hold_misses == 0} {
+puts "eco: $slew_misses slew, $capacitance_misses capacitance, $setup_misses setup and $hold_misses hold misses"
+if {$slew_misses + $capacitance_misses + $setup_misses + $hold_misses == 0} {
     write_db $build_dir/6_3_eco.odb
     file copy -force $report_dir/6_3_eco.electrical_before.rpt $report_dir/6_3_eco.electrical.rpt
     set report [open $report_dir/6_3_eco.timing.rpt w]
@@ -79,7 +91,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew, then hold at both corners
+# Repair slew, setup at SS, then hold at both corners
 # The hold margin covers the few picoseconds by which hold inside the slice
 # reads worse in flat timing with the top than it does alone.
 global_route -start_incremental
@@ -87,9 +99,14 @@ set cells_before [llength [$block getInsts]]
 repair_design -slew_margin $slew_margin
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set cells_before [llength [$block getInsts]]
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
-puts "eco: repair_design added $design_cells cells, hold repair $hold_cells"
+puts "eco: repair_design added $design_cells cells, setup repair $setup_cells, hold repair $hold_cells"
 
 # Legalize the new and resized cells among the held ones
 set resized 0
@@ -152,10 +169,11 @@ foreach corner {ss ff} {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical.rpt
 set report [open $report_dir/6_3_eco.timing.rpt w]
-foreach line [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]] {
+lassign [setup_summary] setup_lines setup_misses
+foreach line [concat $setup_lines [slack_summary ss min] [slack_summary ff min]] {
     puts $report $line
     puts "eco: after $line"
 }
-puts $report "cells added: repair_design $design_cells, hold $hold_cells"
+puts $report "cells added: repair_design $design_cells, setup $setup_cells, hold $hold_cells"
 close $report
 file delete $build_dir/6_3_eco.before.spef $build_dir/6_3_eco.after.spef

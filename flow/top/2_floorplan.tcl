@@ -122,14 +122,7 @@ check_slices floorplan
 # Cut rows around the slices
 cut_rows -endcap_master $tap_master -halo_width_x 0.864 -halo_width_y 0.54
 
-# Keep cells out of the north and south margins beside the slices
-# Repair buffers placed there hung long vertical wires over the slices,
-# where only M7 runs north and south.
 set block [ord::get_db_block]
-foreach {low high} [list 0 $edge_margin [expr {$die_height - $edge_margin}] $die_height] {
-  odb::dbBlockage_create $block [expr {round($west_width * $unit)}] [expr {round($low * $unit)}] \
-    [expr {round(($west_width + $row_span) * $unit)}] [expr {round($high * $unit)}]
-}
 
 # Fence each station beside its slice's ports
 # The fence takes the half of the center channel next to the slice, across
@@ -207,7 +200,7 @@ set apb_pins [get_ports {apb_* test_mode}]
 set test_pins [get_ports {scan_in* scan_out*}]
 set apb_end $west_width
 # The request and result pins stand on the west edge beside the center
-# channel, where their logic meets the stations.
+# channel, so that the west end's logic gathers where it meets the stations.
 set west_low [expr {$channel_middle - 40.0}]
 set west_high [expr {$channel_middle + 40.0}]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high

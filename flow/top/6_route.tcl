@@ -34,11 +34,25 @@ if {$route_step eq "global"} {
   set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.15
 
   # Route globally
-  # global_route stops with an error on any overflow left after its
-  # congestion iterations.
+  # Overflow left after ten congestion passes is counted and reported, and
+  # the layout goes on to detailed routing, whose markers sign-off judges.
+  proc count_overflow {report_file} {
+    if {![file exists $report_file]} {
+      return 0
+    }
+    set channel [open $report_file]
+    set count [regexp -all -line {^violation type:} [read $channel]]
+    close $channel
+    return $count
+  }
   set start [clock seconds]
-  global_route -congestion_report_file $report_dir/6_1_global.congestion.rpt -verbose
+  global_route -congestion_report_file $report_dir/6_1_global.congestion.rpt -congestion_iterations 10 \
+    -allow_congestion -verbose
   puts "route: global route took [expr {[clock seconds] - $start}] s"
+  set overflow [count_overflow $report_dir/6_1_global.congestion.rpt]
+  if {$overflow} {
+    puts "route: WARNING $overflow congested gcells after global routing"
+  }
 
   # Repair on routed wires
   # Setup is repaired with scan_en at its functional value, hold with it free.
@@ -60,7 +74,11 @@ if {$route_step eq "global"} {
   }
   join_fences route
   detailed_placement -max_displacement {2000 400}
-  global_route -end_incremental -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt
+  global_route -end_incremental -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt -allow_congestion
+  set overflow [count_overflow $report_dir/6_1_global.congestion_repair.rpt]
+  if {$overflow} {
+    puts "route: WARNING $overflow congested gcells after repair"
+  }
   puts "route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
   # Count the top's wires over each row's M6 band

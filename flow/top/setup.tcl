@@ -5,6 +5,9 @@ set_thread_count 4
 
 set design fcm_engine
 set build_dir build/fcm_engine
+if {[info exists ::env(TOP_BUILD_DIR)]} {
+  set build_dir $::env(TOP_BUILD_DIR)
+}
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
@@ -73,13 +76,17 @@ proc slice_insertion {corner} {
   return [list $insertion [dict get $tree min] [dict get $tree max] $earliest_output]
 }
 
-# Fence new buffers with the station they land in
+# Fence new buffers with the region they land in
 # Repair and clock buffers join no group, and one left inside an exclusive
-# fence can't be legalized, so each is handed to the fence that holds it.
+# region can't be legalized, so each is handed to the region that holds it.
+# Inclusive regions take other cells as they are.
 proc join_fences {stage} {
   set block [ord::get_db_block]
   set joined 0
   foreach region [$block getRegions] {
+    if {[$region getRegionType] ne "EXCLUSIVE"} {
+      continue
+    }
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
       foreach inst [$block getInsts] {
