@@ -80,8 +80,10 @@ $(SLICE_DIR)/6_route.odb: $(SLICE_DIR)/6_1_global.odb
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/6_route.log
 
 # Timing ECO on the routed slice
+# SLICE_ECO=1 lets it patch; by default it only reports the misses.
+SLICE_ECO ?= 0
 $(SLICE_DIR)/6_3_eco.odb: $(SLICE_DIR)/6_route.odb flow/slice/6_3_eco.tcl $(SLICE_COMMON) $(SLICE_SDC)
-	$(OPENROAD_RUN) flow/slice/6_3_eco.tcl > $(SLICE_LOGS)/6_3_eco.log 2>&1 || (tail -30 $(SLICE_LOGS)/6_3_eco.log; false)
+	SLICE_ECO=$(SLICE_ECO) $(OPENROAD_RUN) flow/slice/6_3_eco.tcl > $(SLICE_LOGS)/6_3_eco.log 2>&1 || (tail -30 $(SLICE_LOGS)/6_3_eco.log; false)
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/6_3_eco.log
 
 $(SLICE_DIR)/final.odb: $(SLICE_DIR)/6_3_eco.odb flow/slice/7_finish.tcl $(SLICE_COMMON) $(SLICE_SDC)

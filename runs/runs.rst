@@ -19,10 +19,17 @@ fcm_slice       global route -11.8      -29.4     -6.3       0          n/a     
 fcm_slice       detail route n/a        n/a       n/a        0          17       n/a       n/a        `slice-route`_ (first, stopped)
 fcm_slice       detail route n/a        n/a       n/a        0          0        n/a       n/a        `slice-route`_
 fcm_slice       extracted    +11.1      0         -8.5       0          0        34,959    4,415      `slice-route`_
+fcm_slice       placement    +2.2       0         n/a        n/a        n/a      30,737    4,042      `slice-second-pass`_
+fcm_slice       clock tree   +2.9       0         +8.9       n/a        n/a      n/a       n/a        `slice-second-pass`_
+fcm_slice       global route -34.7      -56.8     +17.8      0          n/a      n/a       n/a        `slice-second-pass`_
+fcm_slice       extracted    -25.3      -40.4     +15.7      0          0        39,239    4,770      `slice-second-pass`_
 fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
 fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
 fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
 fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a      n/a       n/a        `engine-placement`_
+fcm_engine      clock tree   -128.1     -3,532.7  -57.4      n/a        n/a      32,326    n/a        `engine-clock-tree`_
+fcm_engine      global route n/a        n/a       n/a        4,818      n/a      n/a       n/a        `engine-global-route`_
+fcm_engine      clock tree   -893.9     -132,831  -271.2     n/a        n/a      34,795    n/a        `engine-global-route`_
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -31,3 +38,6 @@ fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a     
 .. include:: slice-clock-tree.rst
 .. include:: slice-route.rst
 .. include:: slice-signoff-first.rst
+.. include:: slice-second-pass.rst
+.. include:: engine-clock-tree.rst
+.. include:: engine-global-route.rst

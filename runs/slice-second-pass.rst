@@ -46,9 +46,51 @@ Tree, hold WNS at FF after repair      +11.7 ps     +8.9 ps
 Hold buffers at the tree               3,088        2,920
 Global route, setup WNS at SS          -11.8 ps     -34.7 ps
 Global route, hold WNS at FF           -6.3 ps      +17.8 ps
-Cells added by repair at global route  649          4,823
+Cells added by repair at global route  n/a          4,823
+Detailed route markers                 0            0 (3,703 s)
+Extracted setup WNS at SS (func)       +11.1 ps     -25.3 ps, 3 endpoints
+Extracted hold WNS at FF               -8.5 ps      +15.7 ps
+Slew pins over 0.32 ns at SS           8            23 (worst 0.4265 ns)
+Static IR drop (sign-off)              1.57%        0.73% (5.1 mV)
+Power (sign-off workload)              84.4 mW      84.6 mW
+Cells with taps, final                 34,959       39,239
+Utilization with macros, final         58.9%        61.5%
+Sign-off checks passed                 24           25
 ====================================== ============ ============
 
 The 4,823 cells added after global routing are nearly all hold buffers for
 the 30 ps margin, on top of the 2,920 placed after the tree: far above the
 plan's 1,500 (review row R11).
+
+The ECO stage (``flow/slice/6_3_eco.tcl``) was then run on the routed
+database to repair the 3 setup endpoints and the 23 slew pins. Its repair
+added 86 cells and resized 57, but the detailed route that followed
+rerouted every net (510,933 violations in its first pass) and stopped after
+an hour with ``Error: checkConnectivity break, net upd_flow[7]``. Its write
+of an unpatched database after extraction had also dropped the router's
+patches, which sign-off showed as 16,080 M2 minimum-area markers and five M2
+shapes missing from the GDS; the stage now copies the routed database
+instead. The patch is off by default (``SLICE_ECO=1`` turns it on), so the
+final slice carries the misses.
+
+The full sign-off run (``signoff run -j 8 signoff/fcm_slice.toml --record``)
+on this slice passed 25 checks, among them routing, drc, lvs, power, ir,
+bench, gatesim, coverage, mutants (26 of 30, 15 of 20), equiv and rtl, and
+failed slack (the setup above), electrical (the slew above) and record,
+which wrote ``runs/signoff.csv`` for the first time.
+
+::
+
+    FAIL  slack  setup/func/SS: -0.025294 ns, u_meter.u_age.config_meter[5]$_DFF_P_/QN to
+                 u_meter.u_cfg_bank0.u_macro/raddr_in[0]; 3 of 9970 endpoints miss
+    FAIL  electrical  slew/func/SS: 23 pins over; worst _32396_/A 0.4265 ns (at most 0.32)
+    PASS  ir     ir_drop_pct 0.725
+
+The functional constraints now hold ``scan_en`` at 0, as the top's do. The
+first sign-off run of this layout timed ``scan_en`` at 1,176 ps and read
+-112 ps on its paths to the clock gates' test pins. The flow frees
+``scan_en`` again after reading the constraints, so the layout was built as
+before.
+
+.. image:: fcm_slice_route.png
+   :width: 700

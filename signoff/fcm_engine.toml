@@ -59,3 +59,14 @@ scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset is asserted at its pin and released through a two-flop synchronizer in its own domain"
+
+# Outline fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 723.6
+max = 723.6
+
+[[goal]]
+figure = "die_height_um"
+min = 194.4
+max = 194.4

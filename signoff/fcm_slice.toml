@@ -35,3 +35,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after floorplan and global placement"
+
+# Outline fixed at RTL freeze (specification, Floorplan)
+[[goal]]
+figure = "die_width_um"
+min = 164.16
+max = 164.16
+
+[[goal]]
+figure = "die_height_um"
+min = 82.08
+max = 82.08

@@ -60,8 +60,14 @@ set_output_delay {*}$outside -max $output_budget [get_ports {snap_valid snap_sec
 set_output_delay {*}$outside -min 0 [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
 
 # Scan
-# scan_en stays free here so that the flow also repairs shift paths.
+# scan_en is low throughout functional mode, where the top holds it at 0,
+# so it is held at 0 here too; the shift constraints time it at 10 ns. The
+# timing views keep it free, so that the top's shift mode sees its arcs, and
+# the flow frees it for hold repair, so that shift paths are repaired too.
 set_input_delay {*}$outside -max $input_budget [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+if {![info exists ::sdc_for_models] || !$::sdc_for_models} {
+    set_case_analysis 0 [get_ports scan_en]
+}

@@ -1,12 +1,18 @@
 # Stage checks
 
 # Read an SDC and stop on any warning, such as a name that matches nothing
+#
+# The flow frees scan_en, which the functional constraints hold at 0, so that
+# hold repair also sees the shift paths. Setup repair holds it again.
 proc read_constraints {sdc_file} {
     utl::teeStringBegin
     read_sdc $sdc_file
     set messages [utl::teeStringEnd]
     if {[regexp {WARNING|ERROR} $messages]} {
         error "$sdc_file does not read cleanly"
+    }
+    if {[llength [get_ports -quiet scan_en]]} {
+        unset_case_analysis [get_ports scan_en]
     }
 }
 

@@ -50,15 +50,23 @@ set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 set hold_misses [sta::endpoint_violation_count min]
 puts "eco: $slew_misses slew, $capacitance_misses capacitance, $setup_misses setup and $hold_misses hold misses"
-if {$slew_misses + $capacitance_misses + $setup_misses + $hold_misses == 0} {
-    write_db $build_dir/6_3_eco.odb
+# The patch is off unless SLICE_ECO is 1: its detailed route, which reroutes
+# every net, stopped once with "checkConnectivity break" on a port net.
+set patch_enabled [expr {[info exists ::env(SLICE_ECO)] && $::env(SLICE_ECO) eq "1"}]
+if {!$patch_enabled} {
+    puts "eco: WARNING patching is off (SLICE_ECO=1 turns it on), the misses above stay"
+}
+if {!$patch_enabled || $slew_misses + $capacitance_misses + $setup_misses + $hold_misses == 0} {
+    # Copy the routed database as it was read, since extraction drops the
+    # router's patches from the one in memory.
+    file copy -force $build_dir/6_route.odb $build_dir/6_3_eco.odb
     file copy -force $report_dir/6_3_eco.electrical_before.rpt $report_dir/6_3_eco.electrical.rpt
     set report [open $report_dir/6_3_eco.timing.rpt w]
     puts $report [join $before \n]
-    puts $report "no patch needed"
+    puts $report [expr {$patch_enabled ? "no patch needed" : "patching off"}]
     close $report
     file delete $build_dir/6_3_eco.before.spef
-    puts "eco: no patch needed, wrote $build_dir/6_3_eco.odb"
+    puts "eco: wrote $build_dir/6_3_eco.odb unpatched"
     exit
 }
 
