@@ -36,15 +36,19 @@ do-not-touch, with their supplies connected first, since ``global_connect``
 passes over such cells.
 
 ============================== ================ ================
-Figure at SS, estimated wires  First tree       Current tree
+Figure at SS, estimated wires  First tree       New tree
 ============================== ================ ================
-Register insertion, min-max    397.6-979.6 ps   878-1,155 ps
-Slice registers from the mean  -148 to +26 ps   -4.6 to +16.5 ps
-Setup WNS before repair        -148.5 ps        -128.1 ps
-Hold WNS before repair (FF)    -135.9 ps        -57.4 ps
+Slice registers from the mean  -148 to +26 ps   -3.6 to +16.5 ps
+Setup WNS after repair         -141.4 ps        -128.1 ps
+Hold WNS at FF after repair    -118.2 ps        -57.4 ps
 ============================== ================ ================
 
-The offsets at FF are -2.3 to +8.6 ps. The insertion delay of about 900 ps at
+Both columns come from the same floorplan (west end 10.368 um, stations
+fenced to the slices' pin span). On the next floorplan (west end 21.6 um)
+the top's registers spread over 878 to 1,155 ps at SS, with the record
+builder and skid buffer at the east end latest.
+
+The offsets at FF were -2.3 to +8.6 ps. The insertion delay of about 900 ps at
 SS is the price of a slice tree that must reach every slice 310 ps before
 the top's registers from a clock port at the west edge, and the 5% derates
 on it cost about 90 ps between a late launch and an early capture. The

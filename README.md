@@ -9,34 +9,41 @@ state in 96 register-file macros. The specification (Flow counter and meter
 engine), the interface description (Interface) and the design review (Design
 review) are in `doc/`, and the run records (Runs) in `runs/`.
 
-![Placed engine: eight slices in two rows, stations in the center channel](runs/fcm_engine_place.png)
+![Routed slice: twelve macros along the north edge, pipeline logic between them and the ports on the south edge](runs/fcm_slice_route.png)
 
-The design is placed at both levels and the slice is routed. It is not
-signed off: the top's clock tree and routing, the hold ECO of the slice and
-the full sign-off runs are still open (see Status).
+The slice is routed, streamed to GDS and run through the full sign-off: 25
+checks pass, setup at SS misses by 25.3 ps on 3 endpoints and 23 pins exceed
+the slew limit. The top is placed with its clock tree on the final slice
+views but is not routed, so it has no GDS, no full sign-off run and no flat
+timing on extracted data. The design is not signed off (see Status).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 update per cycle | 1.0 | engine bench `+test=workload` under `signoff --only bench` |
+| Throughput | 1 update per cycle | 1.0 | engine bench `+test=workload`, `signoff --only bench` |
 | Request to result | at most 16 cycles | 12 | same run, `bench_result_latency_cycles` |
-| Slice setup at SS, placed | within 5% of 1,176 ps | +24.8 ps | `make slice-place`, `build/fcm_slice/reports/4_place.timing.rpt` |
-| Top setup at SS, placed | within 5% of 1,176 ps | +8.6 ps | `make top-place`, `build/fcm_engine/reports/4_place.timing.rpt` |
-| Setup and hold flat, extracted, all 8 contexts | met | not met yet (pre-route figures fail) | `checks/flat_timing.sh --placed` |
-| SLVT share per level | at most 35% | 0% and 0% (placed) | `checks/slvt_share.py` |
-| Static IR drop | 1% slice, 2% top | not measured yet | |
-| Slice cells | plan 24,000 | 27,203 at synthesis, window of 6 | `make slice-synth` |
-| Top cells of its own | plan 14,000 | 20,090 at synthesis | `make top-synth` |
-| Slice utilization, placed | 54% planned | 55.6% on 164.16 x 82.08 um | `checks/utilization.py` |
-| Early sign-off, both levels | pass | PARTIAL, no failure | `signoff run --early` on each placed database |
-| Benches and mutants, slice | pass | bench pass; 26 of 30 and 15 of 20 mutants caught | `signoff run signoff/fcm_slice.toml --only lock,design,bench,mutants` |
-| Benches and mutants, engine | pass | bench pass; mutants pass (26 of 30) | `signoff run signoff/fcm_engine.toml --only lock,design,bench,mutants` |
-| Slice setup and hold after the clock tree | met | +3.6 ps setup at SS, +11.7 ps hold at FF, 3,088 hold buffers | `make slice-cts` |
-| Slice routed, extracted | met | +11.1 ps setup at SS; hold -8.5 ps at FF (10 endpoints); 0 DRC markers | `make slice-finish`, `runs/` record Slice route |
+| Slice setup at SS, extracted | met | -25.3 ps on 3 of 9,970 endpoints | `signoff run signoff/fcm_slice.toml`, record Slice, second pass |
+| Slice hold at SS and FF, extracted | met | +47.5 ps at SS, +15.7 ps at FF | same run |
+| Slice slew at SS | 0.32 ns | 23 pins over, worst 0.4265 ns | same run |
+| Slice static IR drop | 1.0% (share of 3%) | 0.73% (5.1 mV) | same run |
+| Slice power, engine workload | none | 84.6 mW (74.8 mW in the macros at 1.5 mW each) | same run |
+| Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | same run |
+| Top setup and hold | met | not met: -1,141.8 ps setup at SS, -243.1 ps hold at FF after the tree, estimated wires, final slice views | `make top-cts`, `build/fcm_engine/reports/5_cts.timing.rpt` |
+| Flat timing, 8 contexts, extracted | met | not run: the top is not routed | `checks/flat_timing.sh` |
+| Top static IR drop | 2.0% (share of 3%) | not measured: the top is not routed | feed points in `signoff/fcm_engine.sources.toml` |
+| SLVT share per level | at most 35% | slice 0% (routed), top 0% (clock tree) | `make check-slvt` |
+| Slice clock tree | own bounds in `checks/clock_tree.tcl` | registers 297.5 to 360.3 ps at SS, skew 62.8 ps; PASS | `make check-clock-slice` |
+| Scan shift and four-state reset, slice | pass | pass on the routed netlist | `make check-scan-slice check-fourstate-slice` |
+| Slice cells | plan 24,000 | 27,203 at synthesis, 39,239 with taps and hold buffers after routing | `make slice-synth`, `make slice-finish` |
+| Top cells of its own | plan 14,000 | 20,071 at synthesis | `make top-synth` |
+| Slice utilization | 54% at the start | 56.0% placed, 61.5% routed | `make slice-place`, `make slice-finish` |
+| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff run signoff/fcm_slice.toml` |
+| Mutants, engine | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
 
 The figures rest on the SRAM macros' typical-only Liberty with a 10%
-derate, so timing through the macros is an estimate.
+derate, so timing and power through the macros are estimates.
 
 ## Building
 
@@ -46,33 +53,41 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: unit tests, sign-off of sources, benches and mutants at both levels, the slice through global placement with its floorplan check, and early sign-off at both levels |
+| `make ci` | the test command: unit tests, sign-off of sources, benches, coverage and mutants at both levels, the slice through global placement with its floorplan check, and early sign-off at both levels |
+| `make signoff` | both levels from the sources to GDS, the sign-off command at each level (`--record`), then `make checks`; hours, outside CI |
+| `make checks` | the own checks on the final layouts: scan shift, four-state reset, clock insertion and skew, utilization, SLVT share, flat timing |
 | `make place` | both levels from RTL to placement, with the slice's views |
 | `make unit` | unit tests of the meter and counter pipelines, the top's plumbing and the reference model |
 | `make bench` | both testbenches outside sign-off |
 | `make model` | the Murphi models of both pipelines (installs Rumur; outside CI) |
-| `checks/fourstate/run.sh LEVEL` | four-state reset simulation in Icarus |
-| `checks/scan/run.sh LEVEL` | scan shift through every chain of the placed netlist |
-| `checks/flat_timing.sh` | flat timing across both levels in all eight contexts |
 
 `build/` holds every result and is never committed.
 
 ## Status
 
-Open items, each also listed in `signoff/pending` once the full runs exist:
+The RTL is frozen at commit b4b36b7 (the last change under `rtl/`), and the
+outlines (slice 164.16 x 82.08 um, top 723.6 x 194.4 um) stand as goals in
+the sign-off configurations. Open items, the sign-off ones also in
+`signoff/pending`:
 
-- The slice is routed with no markers and streamed to GDS. With extracted
-  parasitics it meets setup at SS (+11.1 ps) and misses hold at FF by 8.5 ps
-  on ten endpoints. Its first full sign-off run passed 24 checks and failed
-  slack, electrical, IR drop and record, which stand in `signoff/pending`;
-  the ECO and the final views are still open.
-- Nine mutants survive at each level (within the bars); most change only
-  what a meter age tick does, which no run shorter than 2^31 cycles reaches.
-  Three engine survivors are not diagnosed yet.
-- The top's clock tree runs but misses hold by up to 151 ps between gated and
-  free branches, and its global route has not converged.
-- No full sign-off run has been made at either level, so flat timing,
-  IR drop, power, DRC and LVS are not measured.
-- Both levels are above their planned sizes (27,203 against 24,000 for the
-  slice, 20,090 against 14,000 for the top); the run records (Runs, Slice
-  window depth) give the causes.
+- Slice setup at SS (-25.3 ps on 3 endpoints) and slew (23 pins). The ECO
+  stage `flow/slice/6_3_eco.tcl` repairs both on the routed database, but its
+  detailed route reroutes every net and stopped with a router error
+  (`checkConnectivity break`); it is off by default (`SLICE_ECO=1`).
+- The slice has 7,694 hold buffers against the plan's 1,500 (review row
+  R11), most on the macros' inputs with a 30 ps margin after global routing.
+- The top is placed and its clock tree built on the final slice views, with
+  the slices aligned to the top's registers by their own tree, but timing
+  after the tree fails by up to 1,142 ps (hold buffers legalized far from
+  their nets beside the west end) and no top route has converged: the best global
+  route trial left 4,818 congested gcells. No top GDS, full top sign-off, top
+  IR drop, flat timing or rebudget exists yet. The run records Engine clock
+  tree and Engine global route give the causes found so far.
+- The single rebudget of the slice ports from flat timing has not been made;
+  the constraints hold version 1 only.
+- Surviving mutants need a second age tick (2^31 cycles), 2^35 bytes in one
+  flow, or change no output (record Runs and the mutant lists in the sign-off
+  reports).
+- The top's IR check uses PSM, which models each slice as one node: a trial
+  on the placed grid read 10% of drop at the slices' centers from that alone.
+  The top's figure will need the slices' current spread over their M6 pins.
