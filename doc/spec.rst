@@ -502,6 +502,15 @@ The slice registers every input and drives every output from a register, so
 its part needs less than half of what it is given. The single rebudget, from
 flat timing, is recorded beside this first version in the constraints.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit b4b36b7, the last change under ``rtl/``. The
+slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0% after
+placement) and the top's die is 723.6 by 194.4 um; both stand as goals in the
+sign-off configurations. A later RTL change needs a reason from a report, a
+review finding or a failing test.
+
 Verification
 ------------
 
