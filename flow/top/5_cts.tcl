@@ -39,17 +39,31 @@ foreach iterm $slice_pins {
 }
 puts "cts: took [llength $slice_pins] slice clock pins off [$clock_net getName]"
 
+# Size up the clock gates
+# An ICGx1 drove the first wire of its gated tree with a 250 ps slew, which
+# put its registers 250 ps behind the ungated ones.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+puts "cts: $gates clock gates sized up to [$gate_master getName]"
+
 # Build the register trees
+# The builder puts the clock gates on a tree of their own and balances it
+# against the ungated registers' tree. Small clusters keep the leaves of
+# both inside the narrow center channel and beside their gates.
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
-# Level balancing lets the builder delay the ungated registers' tree to
-# meet the trees behind the 78 clock gates, which are one gate and a subtree
-# deeper. Small clusters keep the leaves inside the narrow center channel.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -distance_between_buffers 60 -balance_levels -repair_clock_nets -dont_use_dummy_load
+  -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+  -distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells"
 join_fences cts
 detailed_placement -max_displacement {2000 400}
@@ -67,6 +81,43 @@ proc clock_arrival_at {pin corner} {
   }
   return [sta::time_sta_ui [dict get $times core_clk $corner]]
 }
+
+# Report the core clock's register arrivals by module
+# One line a module gives the spread of rising arrivals at its registers'
+# clock pins, with clock gates counted apart.
+proc report_arrivals {label corner} {
+  sta::worst_slack_cmd max
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    set arrival [clock_arrival_at [$inst getName]/CLK $corner]
+    if {$arrival eq ""} {
+      continue
+    }
+    set group [lindex [split [$inst getName] /] 0]
+    regsub {\d+$} $group {*} group
+    if {[string match ICG* [$master getName]]} {
+      set group "$group gates"
+    }
+    dict lappend groups $group $arrival
+    dict lappend groups all $arrival
+  }
+  dict for {group times} $groups {
+    set times [lsort -real $times]
+    set count [llength $times]
+    puts [format "cts: %s %-24s %5d min %7.1f p10 %7.1f p50 %7.1f p90 %7.1f max %7.1f" $label $group $count \
+      [lindex $times 0] [lindex $times [expr {$count / 10}]] [lindex $times [expr {$count / 2}]] \
+      [lindex $times [expr {$count * 9 / 10}]] [lindex $times end]]
+  }
+}
+report_arrivals built ss
 
 # Build the slices' own clock tree
 # A slice's registers must see the clock with the top's registers, so its pin
@@ -291,6 +342,7 @@ foreach pass {1 2 3} {
   puts [format "cts: trim %d, %.1f ps a stage" $pass $stage_delay]
 }
 puts "cts: $trim_buffers delay buffers in the slices' feeds"
+report_arrivals aligned ss
 
 # Time the built tree
 # The port budgets now count from the registers' mean clock arrival.
@@ -311,6 +363,7 @@ set_case_analysis 0 [get_ports scan_en]
 set start [clock seconds]
 repair_timing -setup -skip_last_gasp -repair_tns 100
 puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
+report_arrivals repaired ss
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners
@@ -326,12 +379,14 @@ if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
 puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers buffers"
 
-# Legalize with the station fences kept
+# Legalize with the regions kept
 join_fences cts
 detailed_placement -max_displacement {2000 400}
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
+report_arrivals final ss
+report_arrivals final ff
 
 # Connect new cells to the supplies
 global_connect

@@ -77,16 +77,53 @@ proc slice_insertion {corner} {
 }
 
 # Fence new buffers with the region they land in
-# Repair and clock buffers join no group, and one left inside an exclusive
-# region can't be legalized, so each is handed to the region that holds it.
-# Inclusive regions take other cells as they are.
-proc join_fences {stage} {
+# Move new cells off the slices
+# Repair and clock buffers are put down on the straight line of their net,
+# often over a slice, and the detailed placer then carried them up to 80 um
+# along the row. Each goes to the slice's nearer long edge instead, which
+# for most is the center channel at the same x.
+proc move_off_slices {stage} {
   set block [ord::get_db_block]
-  set joined 0
-  foreach region [$block getRegions] {
-    if {[$region getRegionType] ne "EXCLUSIVE"} {
+  set slices {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend slices [$inst getBBox]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach slice $slices {
+      if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} {
+        continue
+      }
+      if {$y - [$slice yMin] < [$slice yMax] - $y} {
+        set new_y [expr {[$slice yMin] - [$box getDY]}]
+      } else {
+        set new_y [$slice yMax]
+      }
+      $inst setLocation [$box xMin] $new_y
+      incr moved
+      break
+    }
+  }
+  puts "$stage: $moved new cells moved off the slices"
+}
+
+# Repair and clock buffers join no group, and the detailed placer keeps a
+# cell without a group out of every region, the inclusive west and east ends
+# too, where it moved clock buffers 100 um to the die's corners. Each new cell
+# is handed to the region that holds it.
+proc join_fences {stage} {
+  set block [ord::get_db_block]
+  move_off_slices $stage
+  set joined 0
+  foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     foreach box [$region getBoundaries] {
       foreach inst [$block getInsts] {
@@ -101,7 +138,7 @@ proc join_fences {stage} {
       }
     }
   }
-  puts "$stage: $joined new cells joined station fences"
+  puts "$stage: $joined new cells joined the regions that hold them"
 }
 
 # Summarize slack per clock at one corner
