@@ -3,8 +3,34 @@
 source flow/common/platform.tcl
 source flow/slice/settings.tcl
 source flow/common/checks.tcl
-set_thread_count $route_threads
+
+# Take the thread count from ECO_THREADS when it is set
+set eco_threads $route_threads
+if {[info exists ::env(ECO_THREADS)]} {
+    set eco_threads $::env(ECO_THREADS)
+}
+set_thread_count $eco_threads
 puts "eco: $design"
+
+# The stage runs as two sessions. Extraction rewrites the routed wires in
+# memory and drops the router's patches, so the patch session reads the
+# routed database afresh and takes the parasitics from the first session's
+# SPEF.
+set eco_step patch
+if {[info exists ::env(ECO_STEP)]} {
+    set eco_step $::env(ECO_STEP)
+}
+
+# Extract the routed wires
+# The kit's rules hold one process corner, which serves both timing corners.
+if {$eco_step eq "extract"} {
+    read_db $build_dir/6_route.odb
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    write_spef $build_dir/6_3_eco.before.spef
+    puts "eco: wrote $build_dir/6_3_eco.before.spef"
+    exit
+}
 
 # Read the routed slice at SS and FF
 read_db $build_dir/6_route.odb
@@ -14,12 +40,6 @@ read_corner_libraries ff ff
 set_dont_use $dont_use_cells
 source $layer_rc_tcl
 set block [ord::get_db_block]
-
-# Extract the routed wires
-# The kit's rules hold one process corner, which serves both timing corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/6_3_eco.before.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/6_3_eco.before.spef
 }
@@ -57,8 +77,6 @@ if {!$patch_enabled} {
     puts "eco: WARNING patching is off (SLICE_ECO=1 turns it on), the misses above stay"
 }
 if {!$patch_enabled || $slew_misses + $capacitance_misses + $setup_misses + $hold_misses == 0} {
-    # Copy the routed database as it was read, since extraction drops the
-    # router's patches from the one in memory.
     file copy -force $build_dir/6_route.odb $build_dir/6_3_eco.odb
     file copy -force $report_dir/6_3_eco.electrical_before.rpt $report_dir/6_3_eco.electrical.rpt
     set report [open $report_dir/6_3_eco.timing.rpt w]
@@ -149,9 +167,66 @@ foreach net [$block getNets] {
     incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $report_dir/6_3_eco.congestion.rpt
+
+# Take the wires off nets that end on a pin at a gcell edge
+# The detailed router works in tiles bounded by gcell edges. A tile takes on
+# every pin that a kept wire touches inside it or on its edge, and stops with
+# DRT-1231 when none of that pin's access points lies in the tile. A kept
+# wire split exactly on a gcell edge over its own pin does that, so such nets
+# are routed again. Tile edges shift between passes, so every gcell edge
+# counts.
+set grid [$block getGCellGrid]
+set grid_x [dict create]
+set grid_y [dict create]
+foreach x [$grid getGridX] {
+    dict set grid_x $x 1
+}
+foreach y [$grid getGridY] {
+    dict set grid_y $y 1
+}
+set decoder [odb::dbWireDecoder]
+set split_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+
+    # Collect the wire's vertices that sit on a gcell edge
+    set edge_points {}
+    $decoder begin $wire
+    while 1 {
+        set opcode [$decoder next]
+        if {$opcode == $odb::dbWireDecoder_END_DECODE} break
+        if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+        lassign [$decoder getPoint] x y
+        if {[dict exists $grid_x $x] || [dict exists $grid_y $y]} {
+            lappend edge_points [[$decoder getLayer] getName] $x $y
+        }
+    }
+    if {$edge_points eq ""} continue
+
+    # Check them against the net's own pin shapes
+    set on_pin 0
+    foreach iterm [$net getITerms] {
+        foreach geometry [$iterm getGeometries] {
+            lassign $geometry layer box
+            foreach {point_layer x y} $edge_points {
+                if {$point_layer eq [$layer getName] && [$box xMin] <= $x && $x <= [$box xMax]
+                    && [$box yMin] <= $y && $y <= [$box yMax]} {
+                    set on_pin 1
+                }
+            }
+        }
+    }
+    if {$on_pin} {
+        odb::dbWire_destroy $wire
+        lappend split_nets [$net getName]
+    }
+}
+puts "eco: [llength $split_nets] nets split over a pin at a gcell edge to route again: [join [lrange $split_nets 0 9] {, }]"
 
 # Route the changed nets
+global_route -end_incremental -congestion_report_file $report_dir/6_3_eco.congestion.rpt
 set start [clock seconds]
 detailed_route -output_drc $report_dir/6_3_eco.drc.rpt -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s"
@@ -170,12 +245,14 @@ write_db $build_dir/6_3_eco.odb
 puts "eco: wrote $build_dir/6_3_eco.odb"
 
 # Time the patched slice on fresh parasitics
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/6_3_eco.after.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/6_3_eco.after.spef
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical.rpt
+puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after"
 set report [open $report_dir/6_3_eco.timing.rpt w]
 lassign [setup_summary] setup_lines setup_misses
 foreach line [concat $setup_lines [slack_summary ss min] [slack_summary ff min]] {
