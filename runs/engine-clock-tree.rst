@@ -21,10 +21,11 @@ The slices were hung on whichever tree buffer near their pin came closest
 to their target in two passes. Their registers landed from -148 ps to
 +26 ps of the top's register mean at SS.
 
-Three changes followed. The tree is now built with ``-balance_levels`` and
-clusters of at most 20 sinks within 40 um, which delays the ungated
-registers to meet the gated ones: on the same placement the top's registers
-spread over 674 to 802 ps at SS instead of 330 to 935 ps. The slices get a
+Three changes followed. The tree was built with clusters of at most 20
+sinks within 40 um: on the same placement the top's registers spread over
+674 to 802 ps at SS instead of 330 to 935 ps. The ``-balance_levels`` flag
+given with it had no effect, since this OpenROAD reports it obsolete
+(CTS-0132), and it was later dropped. The slices get a
 tree of their own, laid along the center channel from the clock port with
 the same stages to every slice, which reached all eight pins within 1.2 ps
 of each other. That tree lands 172 ps after the slices' target, so a chain

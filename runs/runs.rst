@@ -30,6 +30,11 @@ fcm_engine      placement    -166.2     -9,213.6  n/a        n/a        n/a     
 fcm_engine      clock tree   -128.1     -3,532.7  -57.4      n/a        n/a      32,326    n/a        `engine-clock-tree`_
 fcm_engine      global route n/a        n/a       n/a        4,818      n/a      n/a       n/a        `engine-global-route`_
 fcm_engine      clock tree   -893.9     -132,831  -271.2     n/a        n/a      34,795    n/a        `engine-global-route`_
+fcm_engine      clock tree   -1,141.8   -109,330  -328.0     n/a        n/a      34,881    4,810      `engine-route`_ (before)
+fcm_engine      placement    +1.2       0         n/a        n/a        n/a      30,805    4,351      `engine-route`_
+fcm_engine      clock tree   -317.9     -698.7    -196.1     n/a        n/a      34,738    4,763      `engine-route`_
+fcm_engine      global route -286.2     -4,143.1  -168.4     3,645      n/a      36,717    4,928      `engine-route`_ (repaired, not taken)
+fcm_engine      global route -377.4     -8,052.1  -176.5     1,174      n/a      34,738    4,763      `engine-route`_
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -41,3 +46,4 @@ fcm_engine      clock tree   -893.9     -132,831  -271.2     n/a        n/a     
 .. include:: slice-second-pass.rst
 .. include:: engine-clock-tree.rst
 .. include:: engine-global-route.rst
+.. include:: engine-route.rst

@@ -34,8 +34,10 @@ if {$route_step eq "global"} {
   set_global_routing_layer_adjustment $min_route_layer-$max_route_layer 0.15
 
   # Route globally
-  # Overflow left after ten congestion passes is counted and reported, and
+  # Overflow left after the congestion passes is counted and reported, and
   # the layout goes on to detailed routing, whose markers sign-off judges.
+  # With ten passes a round the router had not finished after 30 minutes,
+  # and two gave the same map in six.
   proc count_overflow {report_file} {
     if {![file exists $report_file]} {
       return 0
@@ -46,7 +48,7 @@ if {$route_step eq "global"} {
     return $count
   }
   set start [clock seconds]
-  global_route -congestion_report_file $report_dir/6_1_global.congestion.rpt -congestion_iterations 10 \
+  global_route -congestion_report_file $report_dir/6_1_global.congestion.rpt -congestion_iterations 2 \
     -allow_congestion -verbose
   puts "route: global route took [expr {[clock seconds] - $start}] s"
   set overflow [count_overflow $report_dir/6_1_global.congestion.rpt]
@@ -62,22 +64,35 @@ if {$route_step eq "global"} {
   unset_case_analysis [get_ports scan_en]
   clock_slack route ss min
   clock_slack route ff min
+  # Repair on the global routes' parasitics, then route again in full
+  # Incremental routing rerouted the congested nets after every buffer, and
+  # repair_design had not finished its first pass after ten minutes.
+  # TOP_ROUTE_REPAIR=0 leaves the repair out, for a layout whose hold
+  # buffers would crowd the routing more than they mend.
   set block [ord::get_db_block]
   set cells_before [llength [$block getInsts]]
-  global_route -start_incremental
+  set route_repair [expr {![info exists ::env(TOP_ROUTE_REPAIR)] || $::env(TOP_ROUTE_REPAIR) ne "0"}]
+  if {!$route_repair} {
+    puts "route: WARNING repair after global routing is off"
+  } else {
   repair_design
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -skip_last_gasp -repair_tns 100
   unset_case_analysis [get_ports scan_en]
+  # Hold is repaired on placement estimates: on the global routes' parasitics
+  # its first pass had not ended after ten minutes.
+  estimate_parasitics -placement
   if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
     puts "route: hold repair stopped early, $message"
   }
   join_fences route
   detailed_placement -max_displacement {2000 400}
-  global_route -end_incremental -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt -allow_congestion
+  global_route -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt -congestion_iterations 2 \
+    -allow_congestion
   set overflow [count_overflow $report_dir/6_1_global.congestion_repair.rpt]
   if {$overflow} {
     puts "route: WARNING $overflow congested gcells after repair"
+  }
   }
   puts "route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
 
@@ -175,11 +190,17 @@ read_db $build_dir/6_1_global.odb
 
 # Route in detail
 # The router stops after 30 passes, since markers that survive the first
-# stubborn passes have not cleared in later ones.
+# stubborn passes have not cleared in later ones. TOP_ROUTE_PASSES sets
+# fewer for a run that must end by a given time.
+set route_passes 30
+if {[info exists ::env(TOP_ROUTE_PASSES)]} {
+  set route_passes $::env(TOP_ROUTE_PASSES)
+}
 set_thread_count 8
+set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set start [clock seconds]
 detailed_route -output_drc $report_dir/6_route.drc.rpt -output_maze $build_dir/6_route.maze.log \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer -droute_end_iter 30 -verbose 1
+  -droute_end_iter $route_passes -verbose 1
 puts "route: detailed route took [expr {[clock seconds] - $start}] s"
 
 # Count the markers left by the router
