@@ -23,6 +23,7 @@ fcm_slice       placement    +2.2       0         n/a        n/a        n/a     
 fcm_slice       clock tree   +2.9       0         +8.9       n/a        n/a      n/a       n/a        `slice-second-pass`_
 fcm_slice       global route -34.7      -56.8     +17.8      0          n/a      n/a       n/a        `slice-second-pass`_
 fcm_slice       extracted    -25.3      -40.4     +15.7      0          0        39,239    4,770      `slice-second-pass`_
+fcm_slice       ECO          +6.0       0         +11.0      0          0        n/a       n/a        `slice-eco`_ (not taken)
 fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
 fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
 fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
@@ -44,6 +45,7 @@ fcm_engine      global route -377.4     -8,052.1  -176.5     1,174      n/a     
 .. include:: slice-route.rst
 .. include:: slice-signoff-first.rst
 .. include:: slice-second-pass.rst
+.. include:: slice-eco.rst
 .. include:: engine-clock-tree.rst
 .. include:: engine-global-route.rst
 .. include:: engine-route.rst

@@ -1,0 +1,45 @@
+.. _slice-eco:
+
+Slice ECO
+---------
+
+The ECO stage (``flow/slice/6_3_eco.tcl``) repairs the routed slice's three
+setup endpoints and slew pins and routes the changed nets. Its first run
+had stopped with ``checkConnectivity break``. Extraction in the same session
+rewrites the routed wires in memory, so the stage now extracts in a session
+of its own and the patch session reads the routed database afresh with that
+SPEF.
+
+The detailed route then stopped about three minutes in, on a net that the
+patch had not touched::
+
+    [ERROR DRT-1231] Pin u_meter.s5_config\[36\]$_DFF_P_/D does not have access point
+
+The flip-flop and every cell within 3 um were the same as in the routed
+database. Its kept M2 wire reached pin D in two pieces split at x = 51.870
+um, a gcell edge and the edge of a first-pass routing tile, while the pin's
+only access point lay at 51.885 um in the next tile. A fresh session failed
+in the same place. The stage now takes the wires off every kept net with a
+vertex on its own pin at a gcell edge (49 nets) and routes them again.
+
+The trial ran with ``SLICE_ECO=1`` and four threads in a build folder of its
+own.
+
+==================== ============== ==============
+Figure               Routed slice   After the ECO
+==================== ============== ==============
+Setup WNS, SS        -25.3 ps (3)   +6.0 ps (0)
+Hold WNS, SS         +47.5 ps       +48.0 ps
+Hold WNS, FF         +15.7 ps       +11.0 ps
+Slew misses, SS      23             32
+Router markers       0              0
+==================== ============== ==============
+
+The patch added 86 cells, resized 57 and routed 369 nets again in 2,779 s.
+Only 6 of the 23 slew pins remained, but 26 new ones appeared, mostly at
+the inputs of placement buffers (``place*/A``), up to 0.74 ns against the
+0.32 ns limit. ``repair_design`` in the patch session reported EST-0027 (no
+estimated parasitics, wire load models used). The cause of the new slew
+misses was not found, so the patch stays off by default and the routed
+slice without it is the one signed off and used at the top. Finish, views
+and sign-off were not run on the patched database.

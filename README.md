@@ -13,9 +13,10 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 The slice is routed, streamed to GDS and run through the full sign-off: 25
 checks pass, setup at SS misses by 25.3 ps on 3 endpoints and 23 pins exceed
-the slew limit. The top is placed with its clock tree on the final slice
-views but is not routed, so it has no GDS, no full sign-off run and no flat
-timing on extracted data. The design is not signed off (see Status).
+the slew limit. The top is placed, clock-tree built and globally routed on
+the final slice views, but its detailed route has not finished, so it has
+no GDS, no full sign-off run and no flat timing on extracted data. The
+design is not signed off (see Status).
 
 ## Targets and results
 
@@ -29,7 +30,9 @@ timing on extracted data. The design is not signed off (see Status).
 | Slice static IR drop | 1.0% (share of 3%) | 0.73% (5.1 mV) | same run |
 | Slice power, engine workload | none | 84.6 mW (74.8 mW in the macros at 1.5 mW each) | same run |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | same run |
-| Top setup and hold | met | not met: -1,141.8 ps setup at SS, -243.1 ps hold at FF after the tree, estimated wires, final slice views | `make top-cts`, `build/fcm_engine/reports/5_cts.timing.rpt` |
+| Top setup and hold | met | not met: -377.4 ps setup at SS (184 endpoints), -176.5 ps hold at SS and -172.4 ps at FF, at global route on final slice views | `make top-route`, record Engine route |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | registers 847.3 to 1,105.7 ps at SS, skew 258.4 ps against 117.6 ps; FAIL (placement estimates, after the tree) | `make check-clock-engine` with `CHECK_ESTIMATE_PARASITICS=1` |
+| Top global route | no overflow | 1,174 congested gcells | `make top-route`, record Engine route |
 | Flat timing, 8 contexts, extracted | met | not run: the top is not routed | `checks/flat_timing.sh` |
 | Top static IR drop | 2.0% (share of 3%) | not measured: the top is not routed | feed points in `signoff/fcm_engine.sources.toml` |
 | SLVT share per level | at most 35% | slice 0% (routed), top 0% (clock tree) | `make check-slvt` |
@@ -71,18 +74,22 @@ the sign-off configurations. Open items, the sign-off ones also in
 `signoff/pending`:
 
 - Slice setup at SS (-25.3 ps on 3 endpoints) and slew (23 pins). The ECO
-  stage `flow/slice/6_3_eco.tcl` repairs both on the routed database, but its
-  detailed route reroutes every net and stopped with a router error
-  (`checkConnectivity break`); it is off by default (`SLICE_ECO=1`).
+  stage `flow/slice/6_3_eco.tcl` now routes its patch with 0 markers and
+  meets setup (+6.0 ps), but leaves 32 slew pins (worst 0.74 ns), so it is
+  off by default (`SLICE_ECO=1`; record Slice ECO).
 - The slice has 7,694 hold buffers against the plan's 1,500 (review row
   R11), most on the macros' inputs with a 30 ps margin after global routing.
-- The top is placed and its clock tree built on the final slice views, with
-  the slices aligned to the top's registers by their own tree, but timing
-  after the tree fails by up to 1,142 ps (hold buffers legalized far from
-  their nets beside the west end) and no top route has converged: the best global
-  route trial left 4,818 congested gcells. No top GDS, full top sign-off, top
-  IR drop, flat timing or rebudget exists yet. The run records Engine clock
-  tree and Engine global route give the causes found so far.
+- The top is placed, its clock tree built and globally routed on the final
+  slice views (record Engine route). After the tree its registers spread
+  from 847 to 1,106 ps at SS: about 50 east-end registers hang 170 ps late
+  behind long-wire buffers, and gated station registers arrive up to 220 ps
+  after the ungated ones. Setup misses by 377.4 ps at global route, mostly
+  at the enable of the skid buffer's clock gate, and hold by 176.5 ps.
+  Global routing leaves 1,174 congested gcells, and repair after it raised
+  that to 3,645, so the routed attempt left the repair out. Its detailed
+  route was still converging (4,784 markers after four of twelve passes,
+  about 15 minutes a pass) when this pass ended, so no top GDS, full top
+  sign-off, top IR drop, flat timing or rebudget exists yet.
 - The single rebudget of the slice ports from flat timing has not been made;
   the constraints hold version 1 only.
 - Surviving mutants need a second age tick (2^31 cycles), 2^35 bytes in one
