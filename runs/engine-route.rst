@@ -69,3 +69,22 @@ was not taken. The routed layout comes from the unrepaired global route
 (``TOP_ROUTE_REPAIR=0``), with detailed routing cut to 12 passes
 (``TOP_ROUTE_PASSES=12``) so that it ended in time for sign-off in this pass.
 The make flow keeps the repair and 30 passes.
+
+Detailed routing (12 passes, eight threads) took 10,509 s and left 23
+markers (8 metal spacing, 7 end-of-line keep-out, 5 shorts, 2 end-of-line
+spacing, 1 cut spacing), all in the center channel.
+
+============ ======== ======== ======== ======== ======== ======== ========
+Pass         1        2        3        4        5        6        12
+============ ======== ======== ======== ======== ======== ======== ========
+Markers      28,805   13,400   10,361   4,784    3,285    2,554    23
+============ ======== ======== ======== ======== ======== ======== ========
+
+The finish stage's own extraction and timing of the routed top read setup
+-376.0 ps at SS (539 endpoints), hold -160.8 ps at SS (331) and -162.8 ps at
+FF (898). The top was streamed to GDS with the slice's layout (0 errors).
+Its sign-off run, flat timing and own checks were started on it but had not
+finished when this pass ended.
+
+.. image:: fcm_engine_route.png
+   :alt: Routed top: eight slices in two rows around the center channel

@@ -36,6 +36,8 @@ fcm_engine      placement    +1.2       0         n/a        n/a        n/a     
 fcm_engine      clock tree   -317.9     -698.7    -196.1     n/a        n/a      34,738    4,763      `engine-route`_
 fcm_engine      global route -286.2     -4,143.1  -168.4     3,645      n/a      36,717    4,928      `engine-route`_ (repaired, not taken)
 fcm_engine      global route -377.4     -8,052.1  -176.5     1,174      n/a      34,738    4,763      `engine-route`_
+fcm_engine      detail route n/a        n/a       n/a        1,174      23       34,738    4,763      `engine-route`_ (12 passes)
+fcm_engine      extracted    -376.0     -27,668.7 -162.8     1,174      23       34,738    4,763      `engine-route`_ (flow's extraction)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst

@@ -13,10 +13,10 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 The slice is routed, streamed to GDS and run through the full sign-off: 25
 checks pass, setup at SS misses by 25.3 ps on 3 endpoints and 23 pins exceed
-the slew limit. The top is placed, clock-tree built and globally routed on
-the final slice views, but its detailed route has not finished, so it has
-no GDS, no full sign-off run and no flat timing on extracted data. The
-design is not signed off (see Status).
+the slew limit. The top is routed on the final slice views with 23 router
+markers and streamed to GDS in a build that is not committed, but its full
+sign-off run, flat timing and own checks had not finished when this pass
+ended. The design is not signed off (see Status).
 
 ## Targets and results
 
@@ -30,9 +30,9 @@ design is not signed off (see Status).
 | Slice static IR drop | 1.0% (share of 3%) | 0.73% (5.1 mV) | same run |
 | Slice power, engine workload | none | 84.6 mW (74.8 mW in the macros at 1.5 mW each) | same run |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | same run |
-| Top setup and hold | met | not met: -377.4 ps setup at SS (184 endpoints), -176.5 ps hold at SS and -172.4 ps at FF, at global route on final slice views | `make top-route`, record Engine route |
+| Top setup and hold | met | not met: -376.0 ps setup at SS (539 endpoints), -160.8 ps hold at SS and -162.8 ps at FF, routed, the flow's own extraction | `make top-finish`, record Engine route |
 | Top clock tree | own bounds in `checks/clock_tree.tcl` | registers 847.3 to 1,105.7 ps at SS, skew 258.4 ps against 117.6 ps; FAIL (placement estimates, after the tree) | `make check-clock-engine` with `CHECK_ESTIMATE_PARASITICS=1` |
-| Top global route | no overflow | 1,174 congested gcells | `make top-route`, record Engine route |
+| Top routing | clean | 1,174 congested gcells at global route, 23 markers after 12 detailed passes | `make top-route`, record Engine route |
 | Flat timing, 8 contexts, extracted | met | not run: the top is not routed | `checks/flat_timing.sh` |
 | Top static IR drop | 2.0% (share of 3%) | not measured: the top is not routed | feed points in `signoff/fcm_engine.sources.toml` |
 | SLVT share per level | at most 35% | slice 0% (routed), top 0% (clock tree) | `make check-slvt` |
@@ -86,10 +86,12 @@ the sign-off configurations. Open items, the sign-off ones also in
   after the ungated ones. Setup misses by 377.4 ps at global route, mostly
   at the enable of the skid buffer's clock gate, and hold by 176.5 ps.
   Global routing leaves 1,174 congested gcells, and repair after it raised
-  that to 3,645, so the routed attempt left the repair out. Its detailed
-  route was still converging (4,784 markers after four of twelve passes,
-  about 15 minutes a pass) when this pass ended, so no top GDS, full top
-  sign-off, top IR drop, flat timing or rebudget exists yet.
+  that to 3,645, so the routed layout left the repair out. Detailed routing
+  (12 passes, 10,509 s) left 23 markers in the center channel, and the
+  routed top times at -376.0 ps setup and -162.8 ps hold on the flow's own
+  extraction. Its GDS was written, but its full sign-off run, top IR drop,
+  flat timing, own checks and the rebudget had not finished or been made
+  when this pass ended.
 - The single rebudget of the slice ports from flat timing has not been made;
   the constraints hold version 1 only.
 - Surviving mutants need a second age tick (2^31 cycles), 2^35 bytes in one
