@@ -60,6 +60,28 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset is asserted at its pin and released through a two-flop synchronizer in its own domain"
 
+# Command handshake between the APB and core clocks
+[[crossing]]
+scheme = "synchroniser"
+from = ["command_request", "command_ack", "scan_enable"]
+reason = "the four-phase request and acknowledge and the scan enable bit each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["command_code", "command_index", "command_data"]
+reason = "held in the APB domain from the request's rise until the acknowledge returns; the core takes them only when the synchronized request starts a command"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_retry"]
+reason = "held in the core domain from the acknowledge's rise until the request falls; the APB side loads them only when the synchronized acknowledge finishes the command"
+
+# Reserved record bits (specification, Record format)
+[[allow]]
+what = "constant_output"
+names = ["rec_tdata[236]", "rec_tdata[237]", "rec_tdata[238]", "rec_tdata[239]", "rec_tdata[240]", "rec_tdata[241]", "rec_tdata[242]", "rec_tdata[243]", "rec_tdata[244]", "rec_tdata[245]", "rec_tdata[246]", "rec_tdata[247]", "rec_tdata[248]", "rec_tdata[249]", "rec_tdata[250]", "rec_tdata[251]", "rec_tdata[252]", "rec_tdata[253]", "rec_tdata[254]", "rec_tdata[255]"]
+reason = "bits 255 to 236 of a record are reserved and driven low"
+
 # Outline fixed at RTL freeze (specification, Floorplan)
 [[goal]]
 figure = "die_width_um"

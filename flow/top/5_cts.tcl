@@ -52,24 +52,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $gates clock gates sized up to [$gate_master getName]"
 
-# Build the register trees
-# The builder puts the clock gates on a tree of their own and balances it
-# against the ungated registers' tree. Small clusters keep the leaves of
-# both inside the narrow center channel and beside their gates.
-set cts_root_buffer BUFx12_ASAP7_75t_R
-set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set cells_before [llength [$block getInsts]]
-set start [clock seconds]
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
-  -distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_load
-puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells"
-join_fences cts
-detailed_placement -max_displacement {2000 400}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
 # Find the core clock's rising arrival at a pin, midway between early and late
 # The worst-slack search brings the arrivals up to date first.
 proc clock_arrival_at {pin corner} {
@@ -117,42 +99,6 @@ proc report_arrivals {label corner} {
       [lindex $times [expr {$count * 9 / 10}]] [lindex $times end]]
   }
 }
-report_arrivals built ss
-
-# Build the slices' own clock tree
-# A slice's registers must see the clock with the top's registers, so its pin
-# is fed earlier than their mean arrival by the slice's insertion delay. The
-# slices get a tree of their own from the clock port, laid out along the
-# center channel: repeaters from the port to the middle of the row, a buffer
-# for each half, one for each column, and one beside each slice's pin. A
-# column's north and south slices face each other across the channel, so
-# every path has the same stages and nearly the same wire. Delay buffers
-# then take up whatever remains before each slice's target.
-set unit [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster $cts_root_buffer]
-set mean [mean_clock_arrival core_clk ss]
-set target [expr {$mean - [dict get $slice_latency ss]}]
-puts [format "cts: register mean arrival at ss %.1f ps, slice pins wanted at %.1f ps" $mean $target]
-set core [$block getCoreArea]
-set channel_y 1e12
-set columns [dict create]
-foreach iterm $slice_pins {
-  set inst [$iterm getInst]
-  regexp {(\d+)$} [$inst getName] -> index
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  dict lappend columns [expr {$index % 4}] $iterm
-  if {$index >= 4} {
-    set channel_y [expr {min($channel_y, [[$inst getBBox] yMax])}]
-  }
-}
-set north_y 1e12
-foreach iterm $slice_pins {
-  set inst [$iterm getInst]
-  if {[$inst getOrient] eq "R0"} {
-    set north_y [expr {min($north_y, [[$inst getBBox] yMin])}]
-  }
-}
-set channel_y [expr {($channel_y + $north_y) / 2 - [$master getHeight] / 2}]
 
 # Connect a cell's supply pins
 # global_connect passes over cells marked do-not-touch, so the clock
@@ -186,7 +132,32 @@ proc clock_buffer {name master feed x y} {
   return $net
 }
 
-# Find each column's pin x and the tree's branch points
+# Find the channel and the columns
+set unit [$block getDbUnitsPerMicron]
+set cts_root_buffer BUFx12_ASAP7_75t_R
+set master [[ord::get_db] findMaster $cts_root_buffer]
+set channel_y 1e12
+set columns [dict create]
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  regexp {(\d+)$} [$inst getName] -> index
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend columns [expr {$index % 4}] $iterm
+  if {$index >= 4} {
+    set channel_y [expr {min($channel_y, [[$inst getBBox] yMax])}]
+  }
+}
+set north_y 1e12
+foreach iterm $slice_pins {
+  set inst [$iterm getInst]
+  if {[$inst getOrient] eq "R0"} {
+    set north_y [expr {min($north_y, [[$inst getBBox] yMin])}]
+  }
+}
+set channel_y [expr {($channel_y + $north_y) / 2 - [$master getHeight] / 2}]
+
+
+# Find each column's pin x
 set column_x [dict create]
 dict for {column iterms} $columns {
   set sum 0
@@ -196,33 +167,80 @@ dict for {column iterms} $columns {
   }
   dict set column_x $column [expr {$sum / [llength $iterms]}]
 }
-set half_x [dict create \
-  west [expr {([dict get $column_x 0] + [dict get $column_x 1]) / 2}] \
-  east [expr {([dict get $column_x 2] + [dict get $column_x 3]) / 2}]]
-set root_x [expr {([dict get $half_x west] + [dict get $half_x east]) / 2}]
 
-# Run repeaters from the clock port to the middle of the row
-# One repeater stands every 90 um or less on the way.
+# Run the trunk from the clock port to the middle of the channel
 set port_net [[$block findBTerm clk] getNet]
 lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+lassign [list [[$block getDieArea] xMin] [[$block getDieArea] xMax]] die_x0 die_x1
+set root_x [expr {($die_x0 + $die_x1) / 2}]
 set span [expr {abs($root_x - $port_x) + abs($channel_y - $port_y)}]
 set repeaters [expr {int(ceil($span / double($unit) / 90.0))}]
+set sinks [$port_net getITerms]
+foreach iterm $sinks {
+  $iterm disconnect
+}
 set feed $port_net
 for {set index 1} {$index < $repeaters} {incr index} {
   set fraction [expr {double($index) / $repeaters}]
   set x [expr {$port_x + $fraction * ($root_x - $port_x)}]
-  set y [expr {$port_y + $fraction * ($channel_y - $port_y)}]
-  set feed [clock_buffer slice_clock_repeater_$index $master $feed $x $channel_y]
+  set feed [clock_buffer clock_trunk_$index $master $feed $x $channel_y]
 }
-set root_net [clock_buffer slice_clock_root $master $feed $root_x $channel_y]
-puts [format "cts: slice tree from the clock port, %.1f um with %d repeaters" [expr {$span / double($unit)}] [expr {$repeaters - 1}]]
+set root_net [clock_buffer clock_root $master $feed $root_x $channel_y]
+puts [format "cts: trunk from the clock port, %.1f um with %d repeaters" [expr {$span / double($unit)}] [expr {$repeaters - 1}]]
 
-# Split into halves, columns and slices
-dict for {side x} $half_x {
-  dict set half_net $side [clock_buffer slice_clock_$side $master $root_net $x $channel_y]
+# Split the channel in halves, quarters and eighths
+# Every tap is the same wire length and buffer count from the root. The
+# registers hang on the nearest of the eight taps, each with a tree of its
+# own no wider than an eighth of the row, and the slices on the halves.
+set eighth [expr {($die_x1 - $die_x0) / 8.0}]
+foreach side {0 1} {
+  set half_x [expr {$die_x0 + (2 * $side + 1) * 2 * $eighth}]
+  dict set half_net $side [clock_buffer clock_half$side $master $root_net $half_x $channel_y]
+  foreach quarter {0 1} {
+    set index [expr {2 * $side + $quarter}]
+    set quarter_x [expr {$die_x0 + (2 * $index + 1) * $eighth}]
+    set quarter_net [clock_buffer clock_quarter$index $master [dict get $half_net $side] $quarter_x $channel_y]
+    foreach part {0 1} {
+      set tap [expr {2 * $index + $part}]
+      set tap_x [expr {$die_x0 + (2 * $tap + 1) * $eighth / 2}]
+      dict set tap_net $tap [clock_buffer clock_tap$tap $master $quarter_net $tap_x $channel_y]
+    }
+  }
 }
+foreach iterm $sinks {
+  lassign [[$iterm getInst] getLocation] x y
+  set tap [expr {max(0, min(7, int(($x - $die_x0) / $eighth)))}]
+  $iterm connect [dict get $tap_net $tap]
+}
+join_fences cts
+detailed_placement -max_displacement {2000 400}
+
+# Build the register trees from the taps
+# The builder starts at the clock's sources, so the core clock is defined on
+# the taps for the build and on the port again afterwards. Each tap gets a
+# tree of its own, with its clock gates balanced against its registers.
+set period [get_property [get_clocks core_clk] period]
+create_clock -name core_clk -period $period [get_pins clock_tap*/Y]
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
+set cells_before [llength [$block getInsts]]
+set start [clock seconds]
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
+  -distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_load
+puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells"
+read_constraints constraints/$design/func.sdc
+join_fences cts
+detailed_placement -max_displacement {2000 400}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_arrivals built ss
+
+# Hang the slices on the halves
+# A column's north and south slices face each other across the channel, so
+# both take the same column buffer and nearly the same wire.
 dict for {column iterms} $columns {
-  set side [expr {$column < 2 ? "west" : "east"}]
+  set side [expr {$column < 2 ? 0 : 1}]
   set column_net [clock_buffer slice_clock_column$column $master [dict get $half_net $side] \
     [dict get $column_x $column] $channel_y]
   foreach iterm $iterms {
@@ -237,93 +255,104 @@ dict for {column iterms} $columns {
 join_fences cts
 detailed_placement -max_displacement {2000 400}
 estimate_parasitics -placement
-foreach iterm $slice_pins {
-  set slice [[$iterm getInst] getName]
-  puts [format "cts: %s pin at %.1f ps, %+.1f ps from its target" $slice [clock_arrival_at $slice/clk ss] \
-    [expr {[clock_arrival_at $slice/clk ss] - $target}]]
-}
 
-# Delay the top's own tree when the slices arrive late
-# The slices' tree has fewer stages than the register tree but runs the
-# full length of the row, so its pins can land after their target. A chain
-# of buffers between the clock port and the register tree then moves every
-# top register later by the same amount, past the latest slice.
-set latest_offset -1e9
-foreach iterm $slice_pins {
-  set slice [[$iterm getInst] getName]
-  set latest_offset [expr {max($latest_offset, [clock_arrival_at $slice/clk ss] - $target)}]
-}
-set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set chain_stage 35.0
-set chain_count [expr {$latest_offset > 0 ? int(ceil($latest_offset / $chain_stage)) : 0}]
-if {$chain_count} {
-  set tree_loads {}
-  foreach iterm [$port_net getITerms] {
-    if {![string match slice_clock_* [[$iterm getInst] getName]]} {
-      lappend tree_loads $iterm
+# Find the mean clock arrival at a tap's registers
+proc tap_mean {tap corner} {
+  set block [ord::get_db_block]
+  set net [[[$block findInst clock_tap$tap] findITerm Y] getNet]
+  set pending [list $net]
+  set total 0.0
+  set count 0
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      set gated [$inst findITerm GCLK]
+      if {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend pending [$gated getNet]
+      } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        set arrival [clock_arrival_at [$inst getName]/CLK $corner]
+        if {$arrival ne ""} {
+          set total [expr {$total + $arrival}]
+          incr count
+        }
+      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
     }
   }
-  set first_load [lindex $tree_loads 0]
-  lassign [[$first_load getInst] getLocation] chain_x chain_y
-  foreach iterm $tree_loads {
-    $iterm disconnect
-  }
-  set feed $port_net
-  for {set index 0} {$index < $chain_count} {incr index} {
-    set feed [clock_buffer register_clock_delay_$index $chain_master $feed \
-      [expr {$chain_x - ($index + 1) * [$chain_master getWidth]}] $chain_y]
-  }
-  foreach iterm $tree_loads {
-    $iterm connect $feed
-  }
-  join_fences cts
-  detailed_placement -max_displacement {2000 400}
-  estimate_parasitics -placement
-  set mean [mean_clock_arrival core_clk ss]
-  set target [expr {$mean - [dict get $slice_latency ss]}]
-  puts [format "cts: %d delay buffers ahead of the register tree, mean arrival now %.1f ps, slice pins wanted at %.1f ps" \
-    $chain_count $mean $target]
+  return [expr {$count ? $total / $count : ""}]
 }
 
-# Trim each early slice with delay buffers
-# The buffers form a chain in front of the slice's own buffer. Each pass adds
-# as many as the remaining offset holds whole stages, from the stage delay
-# measured in the pass before, so a slice is never pushed late.
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
-set stage_delay 20.0
-set trim_buffers 0
-foreach pass {1 2 3} {
-  set added [dict create]
+# Balance the taps and the slices with delay buffers
+# Each tap is brought up to the latest one, or to the slices' registers if
+# those come later, and each slice up to its target. A pass adds as many
+# whole stages as the remaining offset holds, from the stage delay measured
+# in the pass before, so nothing is pushed late.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set stage_delay 30.0
+set delay_buffers 0
+proc add_delay {name buffer_name count} {
+  upvar delay_master delay_master delay_buffers delay_buffers block block
+  set buffer [$block findInst $buffer_name]
+  set input [$buffer findITerm A]
+  set feed [$input getNet]
+  $buffer setDoNotTouch 0
+  $input disconnect
+  lassign [$buffer getLocation] buffer_x buffer_y
+  for {set index 0} {$index < $count} {incr index} {
+    set delay_name ${name}_clock_delay_$delay_buffers
+    set delay [odb::dbInst_create $block $delay_master $delay_name]
+    set net [odb::dbNet_create $block ${delay_name}_out]
+    $net setSigType CLOCK
+    [$delay findITerm A] connect $feed
+    [$delay findITerm Y] connect $net
+    $delay setLocation [expr {$buffer_x - ($index + 1) * [$delay_master getWidth]}] $buffer_y
+    $delay setPlacementStatus PLACED
+    connect_supply $delay
+    $delay setDoNotTouch 1
+    set feed $net
+    incr delay_buffers
+  }
+  $input connect $feed
+  $buffer setDoNotTouch 1
+}
+foreach pass {1 2 3 4} {
+  set tap_arrival [dict create]
+  set latest -1e9
+  for {set tap 0} {$tap < 8} {incr tap} {
+    dict set tap_arrival $tap [tap_mean $tap ss]
+    set latest [expr {max($latest, [dict get $tap_arrival $tap])}]
+  }
+  set slice_registers -1e9
   foreach iterm $slice_pins {
     set slice [[$iterm getInst] getName]
-    set offset [expr {[clock_arrival_at $slice/clk ss] - $target}]
+    set slice_registers [expr {max($slice_registers, [clock_arrival_at $slice/clk ss] + [dict get $slice_latency ss])}]
+  }
+  set goal [expr {max($latest, $slice_registers)}]
+  puts [format "cts: balance %d, taps %s ps, slices' registers up to %.1f ps, goal %.1f ps" $pass \
+    [join [lmap tap [dict keys $tap_arrival] {format %.0f [dict get $tap_arrival $tap]}] " "] $slice_registers $goal]
+  set added [dict create]
+  dict for {tap arrival} $tap_arrival {
+    set count [expr {int(floor(($goal - $arrival) / $stage_delay))}]
+    if {$count >= 1} {
+      add_delay tap$tap clock_tap$tap $count
+      dict set added tap$tap [list $count [expr {$arrival - $goal}] clock_tap$tap]
+    }
+  }
+  foreach iterm $slice_pins {
+    set slice [[$iterm getInst] getName]
+    set offset [expr {[clock_arrival_at $slice/clk ss] + [dict get $slice_latency ss] - $goal}]
     set count [expr {int(floor(-$offset / $stage_delay))}]
-    if {$count < 1} {
-      continue
+    if {$count >= 1} {
+      add_delay $slice ${slice}_clock_buffer $count
+      dict set added $slice [list $count $offset $slice]
     }
-    set buffer [$block findInst ${slice}_clock_buffer]
-    set input [$buffer findITerm A]
-    set feed [$input getNet]
-    $buffer setDoNotTouch 0
-    $input disconnect
-    lassign [$buffer getLocation] buffer_x buffer_y
-    for {set index 0} {$index < $count} {incr index} {
-      set name ${slice}_clock_delay_$trim_buffers
-      set delay [odb::dbInst_create $block $delay_master $name]
-      set net [odb::dbNet_create $block ${name}_out]
-      $net setSigType CLOCK
-      [$delay findITerm A] connect $feed
-      [$delay findITerm Y] connect $net
-      $delay setLocation [expr {$buffer_x - ($index + 1) * [$delay_master getWidth]}] $buffer_y
-      $delay setPlacementStatus PLACED
-      connect_supply $delay
-      $delay setDoNotTouch 1
-      set feed $net
-      incr trim_buffers
-    }
-    $input connect $feed
-    $buffer setDoNotTouch 1
-    dict set added $slice [list $count $offset]
   }
   if {![dict size $added]} {
     break
@@ -332,16 +361,22 @@ foreach pass {1 2 3} {
   detailed_placement -max_displacement {2000 400}
   estimate_parasitics -placement
   set measured {}
-  dict for {slice entry} $added {
+  dict for {name entry} $added {
     lassign $entry count before
-    set offset [expr {[clock_arrival_at $slice/clk ss] - $target}]
-    lappend measured [expr {($offset - $before) / $count}]
-    puts [format "cts: trim %d, %s %d delay buffers, %+.1f ps to %+.1f ps" $pass $slice $count $before $offset]
+    if {[string match tap* $name]} {
+      set after [expr {[tap_mean [string range $name 3 end] ss] - $goal}]
+    } else {
+      set after [expr {[clock_arrival_at $name/clk ss] + [dict get $slice_latency ss] - $goal}]
+    }
+    lappend measured [expr {($after - $before) / $count}]
+    puts [format "cts: balance %d, %s %d delay buffers, %+.1f ps to %+.1f ps" $pass $name $count $before $after]
   }
   set stage_delay [expr {max(8.0, [tcl::mathop::+ {*}$measured] / [llength $measured])}]
-  puts [format "cts: trim %d, %.1f ps a stage" $pass $stage_delay]
+  puts [format "cts: balance %d, %.1f ps a stage" $pass $stage_delay]
 }
-puts "cts: $trim_buffers delay buffers in the slices' feeds"
+puts "cts: $delay_buffers delay buffers in the taps' and slices' feeds"
+set mean [mean_clock_arrival core_clk ss]
+set target [expr {$mean - [dict get $slice_latency ss]}]
 report_arrivals aligned ss
 
 # Time the built tree

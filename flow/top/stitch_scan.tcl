@@ -1,8 +1,10 @@
 # Engine scan stitching
 
-# Chains 0 to 3 run from scan_in[i] through a share of the top's core-clock
-# flops into the first slice on that chain. Chain 4 runs from scan_in[4]
-# through the APB-domain flops to scan_out[4]. Each chain keeps one clock.
+# Chains 0 to 3 run from scan_in[i] through the slices, as the RTL joins
+# them, and then through a share of the top's core-clock flops to
+# scan_out[i], so every slice input keeps its RTL driver. Chain 4 runs from
+# scan_in[4] through the APB-domain flops to scan_out[4]. Each chain keeps
+# one clock.
 set block [ord::get_db_block]
 
 # Sort scan flops by clock
@@ -62,28 +64,43 @@ proc thread_chain {net order} {
   return $net
 }
 
-# Stitch the core chains ahead of the slices
+# Stitch the core chains behind the slices
+# Each share is walked in whichever direction puts its ends nearer the last
+# slice's scan output and the chain's output pin.
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
 set report [open $report_dir/scan_chains.rpt w]
 set core_flops [lsort -integer -index 0 $core_flops]
 set count [llength $core_flops]
 for {set chain 0} {$chain < 4} {incr chain} {
   set order [order_strip [lrange $core_flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]]
-  set port_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set out_term [$block findBTerm "scan_out\[$chain\]"]
+  set slice_net [$out_term getNet]
   set slice_term {}
-  foreach term [$port_net getITerms] {
+  foreach term [$slice_net getITerms] {
     if {[[[$term getInst] getMaster] isBlock]} {
       set slice_term $term
     }
   }
   if {$slice_term eq ""} {
-    error "scan: scan_in\[$chain\] reaches no slice"
+    error "scan: no slice drives scan_out\[$chain\]"
   }
-  $slice_term disconnect
-  $slice_term connect [thread_chain $port_net $order]
+  lassign [$slice_term getAvgXY] found slice_x slice_y
+  lassign [$out_term getFirstPinLocation] found port_x port_y
+  set first [[lindex $order 0] getLocation]
+  set last [[lindex $order end] getLocation]
+  set forward [expr {[distance [list $slice_x $slice_y] $first] + [distance $last [list $port_x $port_y]]}]
+  set backward [expr {[distance [list $slice_x $slice_y] $last] + [distance $first [list $port_x $port_y]]}]
+  if {$backward < $forward} {
+    set order [lreverse $order]
+  }
+  $out_term disconnect
+  $out_term connect [thread_chain $slice_net $order]
   set slice [[$slice_term getInst] getName]
-  puts $report [format "chain %d  %4d top flops  first %s  last %s  then %s" $chain [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName] $slice]
-  puts "scan: chain $chain has [llength $order] top flops ahead of $slice"
+  puts $report [format "chain %d  after %s  %4d top flops  first %s  last %s" $chain $slice [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  puts "scan: chain $chain has [llength $order] top flops after $slice"
 }
 
 # Stitch the APB chain
