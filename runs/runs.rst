@@ -38,6 +38,10 @@ fcm_engine      global route -286.2     -4,143.1  -168.4     3,645      n/a     
 fcm_engine      global route -377.4     -8,052.1  -176.5     1,174      n/a      34,738    4,763      `engine-route`_
 fcm_engine      detail route n/a        n/a       n/a        1,174      23       34,738    4,763      `engine-route`_ (12 passes)
 fcm_engine      extracted    -376.0     -27,668.7 -162.8     1,174      23       34,738    4,763      `engine-route`_ (flow's extraction)
+fcm_engine      sign-off     -378.7     -26,510   -162.8     n/a        23       34,738    4,763      `engine-signoff-first`_
+fcm_engine      placement    +1.2       0         n/a        n/a        n/a      30,809    4,352      `engine-signoff-first`_ (chains after the slices)
+fcm_engine      clock tree   -69.5      -123.3    -4.8       n/a        n/a      34,755    4,764      `engine-signoff-first`_ (tapped tree)
+fcm_engine      global route -66.0      -1,393.1  -14.5      1,205      n/a      35,052    4,805      `engine-signoff-first`_ (tapped tree)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -51,3 +55,4 @@ fcm_engine      extracted    -376.0     -27,668.7 -162.8     1,174      23      
 .. include:: engine-clock-tree.rst
 .. include:: engine-global-route.rst
 .. include:: engine-route.rst
+.. include:: engine-signoff-first.rst

@@ -1,0 +1,110 @@
+.. _engine-signoff-first:
+
+Engine, first sign-off
+----------------------
+
+The routed top of the record Engine route (12 detailed passes, 23 markers,
+built on the earlier clock tree) ran through the whole sign-off command in
+both modes, with ``--record``, in 2,742 s on 8 cores. It fails 12 checks.
+
+=========== ======== ================================================================
+Check       Result   Figure or cause
+=========== ======== ================================================================
+structure   FAIL     20 constant outputs (reserved record bits 255 to 236) not listed
+crossings   FAIL     415 crossings of the command handshake not listed
+equiv, rtl  FAIL     ``u_slice0/scan_in[0]`` to ``[3]`` driven by top scan flops
+rtl         error    11 registers undecided, with differences elsewhere
+routing     FAIL     the 23 router markers, 5 of them shorts
+lvs         FAIL     2 shorts, one a router short, one on M5 at (359.088, 1.080) um
+drc         FAIL     M5 may not bend (22,943), M5 and M4 widths (7,489, 3,361), M4 spacing (38)
+ir          FAIL     13.3% VDD, 20.7% VSS at the single node that stands for a slice
+slack       FAIL     setup -378.7 ps at SS (497 endpoints), hold -164 ps (891 at FF)
+clocks      FAIL     port skew 132.6 ps against 58.8 ps, clock-pin slew 183 ps at TT against 60 ps
+electrical  FAIL     634 pins over the 0.32 ns slew limit at SS
+levels      FAIL     the slice's own run fails
+=========== ======== ================================================================
+
+Seventeen checks pass, among them bench, coverage, mutants, gatesim,
+placement, grid, power (681.8 mW), parasitics, corners, sdc, constrained,
+exceptions and goals.
+
+The structure and crossings failures were gaps in the configuration. The
+reserved record bits are now listed as constant outputs, and the command
+handshake as two-flop synchronizers for the request, the acknowledge and
+the scan enable, with the command and response words as data qualified by
+them. A run of only those two checks on the same layout then passes both::
+
+    PASS  structure    7 of 7 items passed, 44 s
+    PASS  crossings    6 of 6 items passed, 66 s
+
+The four slice inputs differed because the top's scan flops were stitched
+into chains 0 to 3 ahead of the first slice, while the RTL joins
+``scan_in[3:0]`` to it directly. The stitching now threads the top flops
+after the last slice (``u_slice4``), so that every slice input keeps its
+RTL driver and only ``scan_out`` changes.
+
+The timing, clock and electrical failures come from the clock tree. The
+builder grew one tree from the west port, and leaves at the east end hung
+behind a branch 500 um to the west, so the registers spread from 736 to
+1,106 ps. The tree is now built in three parts. A trunk runs from the port
+to the middle of the channel and splits into halves, quarters and eight
+taps at equal wire length, each register hangs on the nearest tap, and the
+builder grows a tree under each tap with its clock gates. Delay buffers
+then level the taps and the slices' pins against the latest of them. The
+slices' feeds leave from the halves, so each slice shares the trunk and the
+first split with the registers that talk to it. On the same placement:
+
+=============================== ================= ================
+Figure, SS unless named         One builder tree  Tapped tree
+=============================== ================= ================
+Registers, min to max           736 to 1,106 ps   725 to 919 ps
+Registers, p10 to p90           895 to 979 ps     876 to 911 ps
+Setup after the tree stage      -317.9 ps (22)    -69.5 ps (5)
+Hold after the tree stage, FF   -196.1 ps         -4.8 ps
+Global route, after repair      not taken         -66.0 ps setup, -14.5 ps hold at FF
+Overflow after repair           3,645             1,205
+=============================== ================= ================
+
+Repair after global routing no longer crowds the stations: it added 297
+cells and left 1,205 congested gcells, against 1,350 before it. Of those,
+576 are six nets that cross a north slice on M7 through gcells of zero
+capacity under the M7 supply straps (``scan_in`` and two others), which
+the detailed router can step round. The rest lie along the channel beside
+the second and third columns.
+
+Still open on the tapped tree at global route (-66.0 ps, 77 endpoints): the
+paths that cross the die in one cycle. Stations 3 and 7 at the east end of
+the channel reach the command core at the west end (-66.0 ps), a record
+builder register reaches stations 4 and 5, 600 um to the west, through long-wire
+buffers and the stations' logic (-42.4 ps), and the skid buffer's clock gate,
+clocked about 120 ps before the registers, takes its enable from
+``rec_tready`` (-44.5 ps). The record builder's registers in the east end are
+driven by one buffer over the strip's height, with 89 ps of clock slew at SS
+on placement estimates (57 pins over 60 ps at SS; sign-off's 60 ps bound is
+at TT and was not measured on this tree).
+
+The IR figure is a limit of the solver. It takes each slice as one node on
+M1 at the centroid of its supply pins and injects the slice's whole current
+there, so the drop concentrates at that node and the edge rows beside it
+(8.3% and 13.8% at top cells there). The project's own check, with each
+slice's current spread over its pins, stands in (``make check-ir-engine``).
+
+Flat timing on the same layout (``checks/flat_timing.sh``, both netlists and
+the signed-off parasitics) fails in every context:
+
+=========== ============ ============ ============
+Context     Setup, SS    Hold, SS     Hold, FF
+=========== ============ ============ ============
+u_slice0    -25.3        -27.8        -42.0
+u_slice1    -25.3        -28.2        -42.7
+u_slice2    -25.3        +47.5        -16.5
+u_slice3    -25.3        -4.2         -24.9
+u_slice4    -25.3        -31.2        -47.3
+u_slice5    -25.3        +34.6        -20.8
+u_slice6    -25.3        +21.8        -29.7
+u_slice7    -25.3        +2.7         -70.8
+top         -432.1       -160.8       -162.8
+=========== ============ ============ ============
+
+The slices' setup figure is their own -25.3 ps. Their hold misses are on
+paths from top registers into the slices, clocked by the earlier tree.

@@ -13,10 +13,12 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 The slice is routed, streamed to GDS and run through the full sign-off: 25
 checks pass, setup at SS misses by 25.3 ps on 3 endpoints and 23 pins exceed
-the slew limit. The top is routed on the final slice views with 23 router
-markers and streamed to GDS in a build that is not committed, but its full
-sign-off run, flat timing and own checks had not finished when this pass
-ended. The design is not signed off (see Status).
+the slew limit. The top, routed on the final slice views with 23 router
+markers, ran through the full sign-off too: 17 checks pass and 12 fail
+(record Engine, first sign-off), and flat timing fails in all nine contexts.
+The flow has since moved the top to a tapped clock tree, which comes
+within 66.0 ps of setup and 14.5 ps of hold at global route; its detailed
+route is the next run. The design is not signed off (see Status).
 
 ## Targets and results
 
@@ -30,12 +32,15 @@ ended. The design is not signed off (see Status).
 | Slice static IR drop | 1.0% (share of 3%) | 0.73% (5.1 mV) | same run |
 | Slice power, engine workload | none | 84.6 mW (74.8 mW in the macros at 1.5 mW each) | same run |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | same run |
-| Top setup and hold | met | not met: -376.0 ps setup at SS (539 endpoints), -160.8 ps hold at SS and -162.8 ps at FF, routed, the flow's own extraction | `make top-finish`, record Engine route |
-| Top clock tree | own bounds in `checks/clock_tree.tcl` | registers 847.3 to 1,105.7 ps at SS, skew 258.4 ps against 117.6 ps; FAIL (placement estimates, after the tree) | `make check-clock-engine` with `CHECK_ESTIMATE_PARASITICS=1` |
-| Top routing | clean | 1,174 congested gcells at global route, 23 markers after 12 detailed passes | `make top-route`, record Engine route |
-| Flat timing, 8 contexts, extracted | met | not run: the top is not routed | `checks/flat_timing.sh` |
-| Top static IR drop | 2.0% (share of 3%) | not measured: the top is not routed | feed points in `signoff/fcm_engine.sources.toml` |
-| SLVT share per level | at most 35% | slice 0% (routed), top 0% (clock tree) | `make check-slvt` |
+| Top setup and hold | met | not met: -378.7 ps setup at SS (497 endpoints), hold -160.8 ps at SS and -162.8 ps at FF (891), routed top on the earlier tree | `signoff run signoff/fcm_engine.toml`, record Engine, first sign-off |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | routed, earlier tree: registers 871.0 to 1,128.6 ps at SS, skew 257.6 ps against 117.6 ps, slices +65.5 to +91.0 ps from the top's mean against 35 ps; FAIL. Tapped tree, placement estimates: registers 725 to 919 ps | `make check-clock-engine`; `make top-cts` |
+| Top routing | clean | 23 router markers, 2 LVS shorts, DRC fails in M4 and M5 width and bend rules | same sign-off run |
+| Flat timing, 8 contexts, extracted | met | FAIL in all nine contexts: top -432.1 ps setup, -160.8 and -162.8 ps hold; slices -25.3 ps setup, hold down to -70.8 ps at FF | `checks/flat_timing.sh` on the routed top |
+| Top static IR drop | 2.0% (share of 3%) | sign-off reads 13.3% (VDD) and 20.7% (VSS) at the one node that stands for each slice (pending, tool); own check with the slice current spread: IR_OWN | `make check-ir-engine` |
+| SLVT share per level | at most 35% | slice 0%, top 0% (both routed) | `make check-slvt` |
+| Scan shift and four-state reset, top | pass | pass on the routed netlist, 5 chains | `make check-scan-engine check-fourstate-engine` |
+| Top utilization | at most 70% in each region | center channel 39.5%, east end 29.8%, routed | `make check-utilization` |
+| Top power, engine workload | none | 681.8 mW, each slice at its own 84.65 mW | sign-off run of the top |
 | Slice clock tree | own bounds in `checks/clock_tree.tcl` | registers 297.5 to 360.3 ps at SS, skew 62.8 ps; PASS | `make check-clock-slice` |
 | Scan shift and four-state reset, slice | pass | pass on the routed netlist | `make check-scan-slice check-fourstate-slice` |
 | Slice cells | plan 24,000 | 27,203 at synthesis, 39,239 with taps and hold buffers after routing | `make slice-synth`, `make slice-finish` |
@@ -79,24 +84,22 @@ the sign-off configurations. Open items, the sign-off ones also in
   off by default (`SLICE_ECO=1`; record Slice ECO).
 - The slice has 7,694 hold buffers against the plan's 1,500 (review row
   R11), most on the macros' inputs with a 30 ps margin after global routing.
-- The top is placed, its clock tree built and globally routed on the final
-  slice views (record Engine route). After the tree its registers spread
-  from 847 to 1,106 ps at SS: about 50 east-end registers hang 170 ps late
-  behind long-wire buffers, and gated station registers arrive up to 220 ps
-  after the ungated ones. Setup misses by 377.4 ps at global route, mostly
-  at the enable of the skid buffer's clock gate, and hold by 176.5 ps.
-  Global routing leaves 1,174 congested gcells, and repair after it raised
-  that to 3,645, so the routed layout left the repair out. Detailed routing
-  (12 passes, 10,509 s) left 23 markers in the center channel, and the
-  routed top times at -376.0 ps setup and -162.8 ps hold on the flow's own
-  extraction. Its GDS was written, but its full sign-off run, top IR drop,
-  flat timing, own checks and the rebudget had not finished or been made
-  when this pass ended.
+- The routed top (earlier clock tree, 23 router markers) fails 12 sign-off
+  checks (record Engine, first sign-off). Structure and crossings were gaps
+  in the configuration and pass on the same layout now that the reserved
+  record bits and the command handshake are listed. Equivalence failed on
+  four slice scan inputs, which the flow now leaves on their RTL drivers by
+  stitching the top flops after the last slice. Timing, clock skew and
+  slew failed on the earlier tree; the tapped tree misses setup by 66.0 ps
+  and hold by 14.5 ps at FF at global route, on paths that cross the die in one cycle
+  (stations 3 and 7 to the command core, the record builder to stations 4
+  and 5, `rec_tready` to the skid buffer's clock gate). Its detailed route,
+  sign-off and flat timing are still to run. The DRC failures in M4 and M5
+  width and bend rules and the LVS short on M5 at (359.088, 1.080) um have
+  no known cause yet. Sign-off's IR figure is a limit of its solver (pending,
+  tool), and the project's own check stands in.
 - The single rebudget of the slice ports from flat timing has not been made;
   the constraints hold version 1 only.
 - Surviving mutants need a second age tick (2^31 cycles), 2^35 bytes in one
   flow, or change no output (record Runs and the mutant lists in the sign-off
   reports).
-- The top's IR check uses PSM, which models each slice as one node: a trial
-  on the placed grid read 10% of drop at the slices' centers from that alone.
-  The top's figure will need the slices' current spread over their M6 pins.
