@@ -43,6 +43,22 @@ into chains 0 to 3 ahead of the first slice, while the RTL joins
 after the last slice (``u_slice4``), so that every slice input keeps its
 RTL driver and only ``scan_out`` changes.
 
+Most DRC markers came from the GDS merge. pdngen names a via by its cut
+array alone, and the slice's GDS holds ``VIA45_1_2_58_58`` with a 0.312 um
+M5 pad where the top's has 0.120 um, so KLayout added the slice's pad to
+each of the top's 8,861 via stacks on its 0.12 um M5 straps. The pad sticks
+out 0.096 um each side (M5 width an even multiple of 24 nm) and forms a T
+with the strap (M5 may not bend). The stream now renames the top's vias
+before the merge. On 9 windows of 6 x 6 um the M5 markers fell from about
+160 and 50 a window to 0, with no rule gaining any, and a run of only lvs
+on the restreamed GDS no longer finds the VDD to VSS short at (359.088,
+1.080) um, which was one of those pads. Its 3 remaining shorts lie at the
+router's short markers. The whole deck was not run again. The M4 width and
+spacing markers lie on the rails and pins of the register-file black box
+inside each slice. The command leaves such markers out where the macro is
+placed in the design it checks, as in the slice's own run, but not inside a
+hardened block, so they stand as a tool row in the pending list.
+
 The timing, clock and electrical failures come from the clock tree. The
 builder grew one tree from the west port, and leaves at the east end hung
 behind a branch 500 um to the west, so the registers spread from 736 to

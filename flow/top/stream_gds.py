@@ -18,9 +18,14 @@ layout.read(def_file, options)
 top = layout.cell(design)
 print(f"gds: read {def_file}, {layout.cells()} cells")
 
-# Drop the LEF views of the cells
+# Drop the LEF views of the cells and rename the top's vias
+# pdngen names a via by its cut array alone, so the slice's GDS holds vias
+# of the same names with other pads, and the merge would add those pads to
+# every top via of that name.
 for cell in layout.each_cell():
-    if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
+    if cell.name.startswith("VIA_"):
+        cell.name = f"{design}_{cell.name}"
+    elif cell.cell_index() != top.cell_index():
         cell.clear()
 
 # Merge the kit cells and the slice layout
