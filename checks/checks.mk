@@ -20,7 +20,8 @@ CHECK_UTILIZATION_LIMIT ?= 70
 CHECK_LOGS := build/checks/logs
 CHECK_OPENROAD := openroad -no_init -no_splash -exit
 CHECK_TARGETS := check-scan-slice check-scan-engine check-fourstate-slice check-fourstate-engine \
-	check-clock-slice check-clock-engine check-utilization check-slvt check-flat-timing
+	check-clock-slice check-clock-engine check-utilization check-slvt check-flat-timing \
+	check-ir-engine check-ir-engine-selftest
 
 .PHONY: checks $(CHECK_TARGETS)
 
@@ -84,3 +85,25 @@ check-flat-timing:
 	set -o pipefail; SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
 		SLICE_SPEF=$(CHECK_SLICE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) bash checks/flat_timing.sh 2>&1 \
 		| tee $(CHECK_LOGS)/$@.log
+
+# Static IR drop of the engine with each slice's current over its pins
+CHECK_IR_DIR ?= build/checks/ir
+CHECK_SLICE_REPORT ?= build/signoff/fcm_slice/report.json
+CHECK_IR_SETUP = DESIGN_DB=$(CHECK_TOP_DB) SPEF=$(CHECK_TOP_SPEF) SLICE_VIEWS=$(CHECK_SLICE_VIEWS) \
+	SOURCES=signoff/fcm_engine.sources.toml SLICE_REPORT=$(CHECK_SLICE_REPORT)
+
+check-ir-engine:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_IR_DIR)
+	$(CHECK_IR_SETUP) IR_DIR=$(CHECK_IR_DIR) $(CHECK_OPENROAD) -threads 2 checks/top_ir.tcl > $(CHECK_LOGS)/$@.log 2>&1; \
+		status=$$?; grep -E '^ir: |rror' $(CHECK_LOGS)/$@.log; [ $$status -eq 0 ] || exit $$status
+	set -o pipefail; python3 checks/top_ir.py --dir $(CHECK_IR_DIR) --limits signoff/fcm_engine.limits.toml 2>&1 \
+		| tee -a $(CHECK_LOGS)/$@.log
+
+# Feed the grid from one bump point in ten, which the check must catch
+check-ir-engine-selftest:
+	@mkdir -p $(CHECK_LOGS) $(CHECK_IR_DIR)/starved
+	$(CHECK_IR_SETUP) IR_DIR=$(CHECK_IR_DIR)/starved BUMP_KEEP=10 $(CHECK_OPENROAD) -threads 2 checks/top_ir.tcl \
+		> $(CHECK_LOGS)/$@.log 2>&1; status=$$?; grep -E '^ir: |rror' $(CHECK_LOGS)/$@.log; \
+		[ $$status -eq 0 ] || exit $$status
+	set -o pipefail; python3 checks/top_ir.py --dir $(CHECK_IR_DIR)/starved --limits signoff/fcm_engine.limits.toml \
+		--against $(CHECK_IR_DIR)/summary.json 2>&1 | tee -a $(CHECK_LOGS)/$@.log

@@ -102,8 +102,23 @@ at TT and was not measured on this tree).
 The IR figure is a limit of the solver. It takes each slice as one node on
 M1 at the centroid of its supply pins and injects the slice's whole current
 there, so the drop concentrates at that node and the edge rows beside it
-(8.3% and 13.8% at top cells there). The project's own check, with each
-slice's current spread over its pins, stands in (``make check-ir-engine``).
+(8.3% and 13.8% at top cells there). The project's own check stands in
+(``make check-ir-engine``). It writes each net's grid with
+``write_pg_spice``, replaces the slice's one current source by the same
+120.9 mA spread over the 165 to 187 grid nodes on its M6 pins, and solves
+the network by conjugate gradient. On the same deck with the slice left at
+one node it reads 89.55 mV where the command read 89.6 mV. With the current
+spread the routed top still fails, so the grid itself falls short:
+
+========= ================= ============================================
+Net       Worst drop        Where
+========= ================= ============================================
+VDD       32.2 mV (4.60%)   a top cell's rail in the east end's top row
+VSS       82.1 mV (11.73%)  a south slice's M6 strap (south slices 78.5 to 82.1 mV, north 32.6 to 35.0 mV)
+========= ================= ============================================
+
+Its own test feeds the grid from one bump point in ten and must read a
+larger drop and fail (26.4% and 38.4%).
 
 Flat timing on the same layout (``checks/flat_timing.sh``, both netlists and
 the signed-off parasitics) fails in every context:

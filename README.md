@@ -36,7 +36,7 @@ route is the next run. The design is not signed off (see Status).
 | Top clock tree | own bounds in `checks/clock_tree.tcl` | routed, earlier tree: registers 871.0 to 1,128.6 ps at SS, skew 257.6 ps against 117.6 ps, slices +65.5 to +91.0 ps from the top's mean against 35 ps; FAIL. Tapped tree, placement estimates: registers 725 to 919 ps | `make check-clock-engine`; `make top-cts` |
 | Top routing | clean | 23 router markers, 2 LVS shorts, DRC fails in M4 and M5 width and bend rules | same sign-off run |
 | Flat timing, 8 contexts, extracted | met | FAIL in all nine contexts: top -432.1 ps setup, -160.8 and -162.8 ps hold; slices -25.3 ps setup, hold down to -70.8 ps at FF | `checks/flat_timing.sh` on the routed top |
-| Top static IR drop | 2.0% (share of 3%) | sign-off reads 13.3% (VDD) and 20.7% (VSS) at the one node that stands for each slice (pending, tool); own check with the slice current spread: IR_OWN | `make check-ir-engine` |
+| Top static IR drop | 2.0% (share of 3%) | sign-off reads 13.3% (VDD) and 20.7% (VSS) at the one node that stands for each slice (pending, tool); own check with each slice's current spread over its 165 to 187 pin nodes: 4.60% (VDD) and 11.73% (VSS), worst on the south slices' VSS straps; FAIL | `make check-ir-engine` |
 | SLVT share per level | at most 35% | slice 0%, top 0% (both routed) | `make check-slvt` |
 | Scan shift and four-state reset, top | pass | pass on the routed netlist, 5 chains | `make check-scan-engine check-fourstate-engine` |
 | Top utilization | at most 70% in each region | center channel 39.5%, east end 29.8%, routed | `make check-utilization` |
