@@ -43,3 +43,39 @@ estimated parasitics, wire load models used). The cause of the new slew
 misses was not found, so the patch stays off by default and the routed
 slice without it is the one signed off and used at the top. Finish, views
 and sign-off were not run on the patched database.
+
+A second trial found the cause of the new slew misses. ``read_spef`` leaves
+the resizer with no parasitics source (EST-0027), so every net that
+``repair_design`` or setup repair changed was timed with no wire at all, and
+the buffers went right beside their drivers, sized for an empty net. The
+rerouted nets then came out long: one grew from 130 um and 30 fF to 325 um
+and 56 fF, and its load's slew from 285 ps to 740 ps. The patch session now
+takes placement as the parasitics source, so untouched nets keep their
+extracted values and changed nets get Steiner estimates, with the signal
+wire RC raised by half because the slice's long routed nets run about 1.6
+times their Steiner length. ``repair_design`` then split the long nets
+midway (105 buffers) and setup repair needed 7 resizes instead of 53.
+
+==================== ============== ============== ==============
+Figure               Routed slice   First ECO      Second ECO
+==================== ============== ============== ==============
+Setup WNS, SS        -25.3 ps (3)   +6.0 ps (0)    +4.8 ps (0)
+Hold WNS, SS         +47.5 ps       +48.0 ps       +47.9 ps
+Hold WNS, FF         +15.7 ps       +11.0 ps       +16.1 ps
+Slew misses, SS      23             32             18 (worst 0.628 ns)
+Router markers       0              0              0
+==================== ============== ============== ==============
+
+The trial ran finish, views and the sign-off command in a folder of its
+own: every check passes but electrical, with 18 slew pins at SS, 14 at TT
+and 13 at FF. All 18 are on nets that the patch routed again, in a band of
+long placement-buffer chains (x 31 to 106 um, y 56 to 66 um), where the
+incremental global route sends them on detours of two to five times their
+span (one net spans 55 um and has 377 um of wire, 0.628 ns at its load). At
+that length the wire sets the slew, so a larger driver cannot help. Why the
+router takes that band as full was not found. Because the patched slice
+misses the slew limit at every corner, by up to 0.628 ns, where the routed
+slice misses it at SS only, by up to 0.4265 ns, the patch stays off and the
+routed slice stays the one used at the top. The detailed route took 2,887 s
+with four threads. The stage's script was changed by a comment while that
+run was going, and was not run again end to end after the change.

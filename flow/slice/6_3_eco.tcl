@@ -46,6 +46,16 @@ foreach corner {ss ff} {
 set ::clock_tree_built 1
 read_constraints $func_sdc
 
+# Estimate the nets that the repair changes
+# read_spef leaves the resizer without a parasitics source (EST-0027), so it
+# timed each net that it changed with no wire at all and sized its buffers
+# for that. With placement as the source, untouched nets keep their
+# extracted values and changed nets get Steiner estimates. Their wire RC is
+# raised by half because the slice's long routed nets run about 1.6 times
+# their Steiner length.
+est::set_parasitics_src placement
+set_wire_rc -signal -resistance [expr {1.5 * 3.23151e-2}] -capacitance [expr {1.5 * 1.73323e-1}]
+
 # Judge setup with scan_en at its functional value
 # Sign-off times the shift enable in shift mode at 10 ns; hold is judged
 # with it free, which covers the shift paths too.
