@@ -79,9 +79,10 @@ the sign-off configurations. Open items, the sign-off ones also in
 `signoff/pending`:
 
 - Slice setup at SS (-25.3 ps on 3 endpoints) and slew (23 pins). The ECO
-  stage `flow/slice/6_3_eco.tcl` now routes its patch with 0 markers and
-  meets setup (+6.0 ps), but leaves 32 slew pins (worst 0.74 ns), so it is
-  off by default (`SLICE_ECO=1`; record Slice ECO).
+  stage `flow/slice/6_3_eco.tcl` now meets setup (+4.8 ps) and hold, but
+  its rerouted nets detour through a crowded band and leave 18 slew pins at
+  SS, 14 at TT and 13 at FF (worst 0.628 ns), so it is off by default
+  (`SLICE_ECO=1`; record Slice ECO).
 - The slice has 7,694 hold buffers against the plan's 1,500 (review row
   R11), most on the macros' inputs with a 30 ps margin after global routing.
 - The routed top (earlier clock tree, 23 router markers) fails 12 sign-off
