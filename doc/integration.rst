@@ -83,14 +83,16 @@ each pair), which run east to west over its northern two thirds. M5 straps
 (0.312 um wide, 4.32 um pitch) carry the supply from them through the band to
 the rows below.
 
-The top joins the slices through its M7 straps (0.544 um wide, 10.8 um
+The top joins the slices through its M7 straps (0.544 um wide, 5.4 um
 pitch), with a via array at every crossing of an M7 strap and a slice strap.
 The cut pitch of those arrays is 0.078 um, wider than the generator's default,
-to meet the V6 spacing rule. Above M7 the top carries a mesh of M8 straps
-(1.6 um wide, 21.6 um pitch) and M9 straps (1.6 um wide, 43.2 um pitch).
+to meet the V6 spacing rule. Above M7 the top carries a mesh of M8 and M9
+straps, each 1.6 um wide at a 5.4 um pitch for each rail, so that each rail
+covers 30% of both layers. The top's own rows take M5 and M6 straps at 5.4
+um and 10.8 um pitch.
 
-Power bumps stand on a 43.2 um grid for each rail, over the M9 straps of that
-rail. Each bump feeds its strap over a 16 um pad, taken as three source points
+Power bumps stand on a 43.2 um grid for each rail, over the M9 strap of that
+rail nearest each grid column. Each bump feeds its strap over a 16 um pad, taken as three source points
 8 um apart along the strap. The static IR-drop limit of 3% is shared out as
 1.0% inside the slice, measured from its M6 pins, and 2.0% in the top,
 measured from the bumps to the cells and the slices' pins.

@@ -120,6 +120,33 @@ VSS       82.1 mV (11.73%)  a south slice's M6 strap (south slices 78.5 to 82.1 
 Its own test feeds the grid from one bump point in ten and must read a
 larger drop and fail (26.4% and 38.4%).
 
+M8 and M9 read about 0.35 ohm a square, and each rail covered 7.4% of M8
+and 3.7% of M9, so the straps themselves were the resistance. The grid was
+rebuilt on copies of the routed top's database (supply nets only, signal
+wiring left as it was, so this judges the grid and is no layout), with bump
+points on the 43.2 um grid as before, and the own check run on each:
+
+======================================== ======== ======== =================
+Grid                                     VDD      VSS      Worst slice pins
+======================================== ======== ======== =================
+As routed, rebuilt (control)             4.60%    11.73%   11.73% (VSS)
+M8 and M9 1.6 um at 5.4 um pitch         2.69%    2.41%    2.12% (VSS)
+and M7 at 5.4 um pitch                   2.62%    2.37%    1.73% (VSS)
+and M5 at 5.4 um pitch                   1.78%    1.85%    1.73% (VSS)
+======================================== ======== ======== =================
+
+Once the slices were fed, the worst nodes were the M1 rails of the output
+buffers in the north-east and south-east corners, 12 mV below the M6 above
+them with 0.9 mA of load, halfway between M5 straps 10.8 um apart. The flow
+now builds the last grid of the table. On the tapped tree's placement it
+costs routing room: the M2 to M5 via stacks under twice as many M5 straps
+take M3 and M4 tracks, and global routing after repair leaves 1,511
+congested gcells against 1,205 (721 against 498 along the channel), with
+setup at -104.4 ps on 8 endpoints (TNS -236.4 ps, against -1,393.1 ps) and
+hold at -21.6 ps at FF. The layout routed in detail below still has the
+earlier grid, and ``signoff/fcm_engine.sources.toml`` still holds its bump
+points; the sign-off target regenerates them from the final layout.
+
 Flat timing on the same layout (``checks/flat_timing.sh``, both netlists and
 the signed-off parasitics) fails in every context:
 

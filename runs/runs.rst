@@ -42,6 +42,7 @@ fcm_engine      sign-off     -378.7     -26,510   -162.8     n/a        23      
 fcm_engine      placement    +1.2       0         n/a        n/a        n/a      30,809    4,352      `engine-signoff-first`_ (chains after the slices)
 fcm_engine      clock tree   -69.5      -123.3    -4.8       n/a        n/a      34,755    4,764      `engine-signoff-first`_ (tapped tree)
 fcm_engine      global route -66.0      -1,393.1  -14.5      1,205      n/a      35,052    4,805      `engine-signoff-first`_ (tapped tree)
+fcm_engine      global route -104.4     -236.4    -21.6      1,511      n/a      35,078    4,808      `engine-signoff-first`_ (denser grid)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst

@@ -98,7 +98,12 @@ the sign-off configurations. Open items, the sign-off ones also in
   sign-off and flat timing are still to run. The DRC failures in M4 and M5
   width and bend rules and the LVS short on M5 at (359.088, 1.080) um have
   no known cause yet. Sign-off's IR figure is a limit of its solver (pending,
-  tool), and the project's own check stands in.
+  tool), and the project's own check stands in: the routed top reads 4.60%
+  on VDD and 11.73% on VSS with the slices' current spread over their pins.
+  The top's grid now covers 30% of M8 and M9 for each rail and doubles the
+  M5 and M7 straps; rebuilt on a copy of the routed top it reads 1.78% and
+  1.85%, at the price of 1,511 congested gcells at global route against
+  1,205. The routed layout predates that grid.
 - The single rebudget of the slice ports from flat timing has not been made;
   the constraints hold version 1 only.
 - Surviving mutants need a second age tick (2^31 cycles), 2^35 bytes in one
