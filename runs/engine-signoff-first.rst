@@ -53,7 +53,9 @@ before the merge. On 9 windows of 6 x 6 um the M5 markers fell from about
 160 and 50 a window to 0, with no rule gaining any, and a run of only lvs
 on the restreamed GDS no longer finds the VDD to VSS short at (359.088,
 1.080) um, which was one of those pads. Its 3 remaining shorts lie at the
-router's short markers. The whole deck was not run again. The M4 width and
+router's short markers. A run of only drc on the restreamed GDS (2,371 s)
+then found no M5 marker; the M4 markers below and the 4 M4 bend markers at
+the router's shorts remain. The M4 width and
 spacing markers lie on the rails and pins of the register-file black box
 inside each slice. The command leaves such markers out where the macro is
 placed in the design it checks, as in the slice's own run, but not inside a
