@@ -172,6 +172,6 @@ paths from top registers into the slices, clocked by the earlier tree.
 The tapped tree's layout (earlier grid, repair after global routing on) went
 on to detailed routing with 8 threads and a cap of 20 passes. Markers after
 each pass: 31,217, 12,027, 9,480, 3,641, 2,296, 1,695, 1,226, 958, 715,
-499, 179, 98, 61, 44, 43 and 43, against 28,805 to 23 over 12 passes on the
-earlier tree. The run had not finished its seventeenth pass when this pass
-of work ended, so that layout has no routed timing, GDS or sign-off yet.
+499, 179, 98, 61, 44, 43, 43 and 14, against 28,805 to 23 over 12 passes on
+the earlier tree. The run had not finished its eighteenth pass when this
+pass of work ended, so that layout has no routed timing, GDS or sign-off yet.

@@ -18,7 +18,7 @@ markers, ran through the full sign-off too: 17 checks pass and 12 fail
 (record Engine, first sign-off), and flat timing fails in all nine contexts.
 The flow has since moved the top to a tapped clock tree, which comes
 within 66.0 ps of setup and 14.5 ps of hold at global route; its detailed
-route had reached 43 markers after 16 passes and not finished. The design is not signed off (see Status).
+route had reached 14 markers after 17 passes and not finished. The design is not signed off (see Status).
 
 ## Targets and results
 
@@ -95,7 +95,7 @@ the sign-off configurations. Open items, the sign-off ones also in
   and hold by 14.5 ps at FF at global route, on paths that cross the die in one cycle
   (stations 3 and 7 to the command core, the record builder to stations 4
   and 5, `rec_tready` to the skid buffer's clock gate). Its detailed route
-  (43 markers after 16 passes) did not finish, so its sign-off and flat
+  (14 markers after 17 passes) did not finish, so its sign-off and flat
   timing are still to run. The DRC failures in M4 and M5
   width and bend rules and the LVS short on M5 at (359.088, 1.080) um have
   no known cause yet. Sign-off's IR figure is a limit of its solver (pending,
