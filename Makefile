@@ -8,6 +8,7 @@ SIGNOFF := signoff run -j 4
 
 include flow/slice.mk
 include flow/top.mk
+include flow/views.mk
 include checks/checks.mk
 -include model/model.mk
 
@@ -18,6 +19,10 @@ all: place
 # Both levels through placement, the top on the slice's placed views
 place: slice-place slice-placed-views
 	$(MAKE) top-place TOP_VIEWS=build/fcm_slice/views_4_place
+
+# Hand-off views of both levels from their final databases
+.PHONY: views
+views: views-slice views-engine
 
 # Unit tests of the pipelines and the top plumbing
 unit:
@@ -63,6 +68,7 @@ signoff:
 	$(MAKE) signoff-slice || failed="$$failed signoff-slice"; \
 	$(MAKE) top-finish top-gds signoff/fcm_engine.sources.toml || failed="$$failed engine-build"; \
 	$(MAKE) signoff-engine || failed="$$failed signoff-engine"; \
+	$(MAKE) views || failed="$$failed views"; \
 	$(MAKE) checks || failed="$$failed checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
 	echo "signoff: every level built, signed off and checked"
