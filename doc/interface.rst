@@ -45,7 +45,12 @@ scan_out         out   5      north  scan chain outputs
 otherwise. The engine never stalls requests for any other reason.
 
 ``rec_tvalid``, once high, stays high with ``rec_tdata`` and ``rec_tlast``
-unchanged until ``rec_tready`` is high, as AXI4-Stream requires.
+unchanged until ``rec_tready`` is high, as AXI4-Stream requires. A record
+moves at every edge at which both are high, and a record that is already
+waiting follows in the next cycle. ``rec_tready`` enters the engine through one
+register at the east edge and drives nothing else. The three outputs come
+from a buffer of two records through a select that this register and other
+registers drive, so each output leaves a register through a select of two.
 
 APB registers
 -------------
@@ -131,7 +136,7 @@ starts a snapshot and gets one back with each ``snap_credit`` pulse.
 ``slice_ready`` falls with the synchronous reset and rises when the 128-cycle
 clear has finished. In the first cycle in which ``slice_ready`` is high, the
 slice's copy of the engine time reads 2\ :sup:`64` - 2, because the top
-raises ``req_ready`` two cycles later, when the engine time is 0. ``res_valid`` is high exactly six cycles after each
+raises ``req_ready`` five cycles later, when the engine time is 3. ``res_valid`` is high exactly six cycles after each
 ``upd_valid``, for metered and unmetered updates alike.
 
 Requests that meet

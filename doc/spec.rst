@@ -5,7 +5,7 @@ The flow counter and meter engine (``fcm_engine``) counts bytes and packets
 for 4,096 flows and polices traffic with 2,048 two-rate three-color meters,
 color-aware as in RFC 2698 (A Two Rate Three Color Marker, section 4). It
 accepts one update per core cycle at 850 MHz and returns the color of every
-update exactly 12 cycles after it was accepted. Eight identical slices
+update exactly 16 cycles after it was accepted. Eight identical slices
 (``fcm_slice``, instances ``u_slice0`` to ``u_slice7``) hold all counter and
 meter state. The top steers each update to its slice, merges the results,
 streams counter snapshots to the host-ring DMA over AXI4-Stream and carries
@@ -94,38 +94,117 @@ Latency
 
 A request accepted in cycle *a* (``req_valid`` and ``req_ready`` high at the
 edge that ends cycle *a*) has its result on ``res_valid`` and ``res_data`` in
-cycle *a* + 12. Results leave in the order in which requests were accepted,
+cycle *a* + 16. Results leave in the order in which requests were accepted,
 one per cycle at most.
 
-===== =============================================
+===== ==========================================================================
 Cycle Stage
-===== =============================================
+===== ==========================================================================
 a+1   request register
 a+2   distributor
-a+3   station, toward the slice
-a+4   slice S0 and C0, port registers
-a+5   slice S1 and C1
-a+6   slice S2 and C2
-a+7   slice S3 and C3
-a+8   slice S4 and C4
-a+9   slice S5, color register
-a+10  station, toward the top
-a+11  merge
-a+12  result register
-===== =============================================
+a+3   wire station at boundary 0/1
+a+4   wire station at boundary 2/3 (column 3), or the station's own update
+      delay (columns 0 to 2)
+a+5   station, toward the slice
+a+6   slice S0 and C0, port registers
+a+7   slice S1 and C1
+a+8   slice S2 and C2
+a+9   slice S3 and C3
+a+10  slice S4 and C4
+a+11  slice S5, color register
+a+12  station, toward the top
+a+13  wire station at boundary 2/3 (column 3), or the station's own result
+      delay (columns 0 to 2)
+a+14  wire station at boundary 0/1
+a+15  merge
+a+16  result register
+===== ==========================================================================
 
-Four cycles of the 16-cycle bound are kept in reserve for refill stages or
-wire stations that later placement may call for.
+The four cycles that the 16-cycle bound left in reserve are all taken by the
+wire stations below, two on the way to the slices and two on the way back.
+Every slice sees the same latency, which the merge needs because it ORs the
+results of all eight.
+
+Stations and wire stations
+--------------------------
+
+Each slice has a station in the center channel beside its ports, with one
+register stage for every signal in each direction (``u_station0`` to
+``u_station7``). Between the west end and the stations, and between the
+stations and the east end, the top's signals are registered again at the
+boundaries between columns, so that no path of one cycle runs along more than
+about one column (175.8 um) plus the logic of a station. Column *k* of a row
+holds slice *k* (north) or 4 + *k* (south). Each row has its own wire
+stations in its half of the center channel, at the junctions with the plain
+channels, because no station fence covers a junction and the junctions lie
+exactly one column apart.
+
+======== ============================ ============================================
+Boundary Instances                    Groups
+======== ============================ ============================================
+0/1      ``u_wire_station_01_north``, updates, commands, results, read data,
+         ``u_wire_station_01_south``  reset, scan start, ready, row stall,
+                                      pass done (north only)
+1/2      ``u_wire_station_12_north``, commands, read data, reset, scan start,
+         ``u_wire_station_12_south``  ready, row stall, pass done (north only)
+2/3      ``u_wire_station_23_north``, updates, commands, results, read data,
+         ``u_wire_station_23_south``  reset, the east end's reset (north only),
+                                      scan start, ready, row stall, pass done
+                                      (north only)
+======== ============================ ============================================
+
+Every group runs along a row as one bus, and each station takes its signals
+from the part of the bus that passes it, so no bus is laid twice over a
+column. A station delays some groups with registers of its own, so that the
+signal reaches it in the same cycle in every column.
+
+============ ============= ===================== ============================
+Group        Direction     Wire station          Station delays in columns
+                           registers             0, 1, 2, 3
+============ ============= ===================== ============================
+updates      west to east  0/1, 2/3              2, 1, 1, 0
+results      east to west  2/3, 0/1              1, 1, 1, 0
+commands     west to east  0/1, 1/2, 2/3         none
+read data    east to west  2/3, 1/2, 0/1         none
+slice reset  west to east  0/1, 1/2, 2/3         3, 2, 1, 0
+scan start   west to east  0/1, 1/2, 2/3         none
+slice ready  east to west  2/3, 1/2, 0/1         none
+row stall    east to west  2/3, 1/2, 0/1         0, 1, 2, 3
+pass done    east to west  2/3, 1/2, 0/1         none
+============ ============= ===================== ============================
+
+The latency bound leaves updates and results two wire station registers each
+way, so they skip boundary 1/2. Their middle hop runs two columns (about
+352 um) between the registers at 0/1 and 2/3. On the way east it ends in a
+register at 2/3 or in the update delay of station 1 or 2, and on the way west
+it passes one OR gate that adds the delayed results of columns 0 to 2. Every
+other hop is at most one column.
+
+Commands, scan start and read data have no station delays, so a slice in
+column *k* sees them *k* cycles after a slice in column 0 (see `Configuration
+and status`_). Read data is ORed along the bus in each station, since at most
+one command is outstanding, and the ready of a row is the AND of its slices'
+ready along the bus.
+
+Snapshot beats need no wire station, because they already move one column
+per cycle from station to station and from the last station of a row to the
+east end.
 
 Engine time
 -----------
 
-The engine time is a 64-bit count of core cycles. It is 0 in the first cycle
+The engine time is a 64-bit count of core cycles. It is 3 in the first cycle
 in which ``req_ready`` is high after a core reset and increases by one in
 every cycle after that. The top keeps the count, and each slice keeps a copy
-that equals it in every cycle. The copies are cleared by the slices'
+that equals it from that cycle on. The copies are cleared by the slices'
 synchronous reset, which reaches every slice in the same cycle through equal
-station delays, so no copy needs to be corrected later.
+delays, so no copy needs to be corrected later.
+
+The figure 3 follows from the ready path. A slice's copy reads
+2\ :sup:`64` - 2 in the first cycle in which its ``slice_ready`` is high.
+``req_ready`` rises five cycles later (the station, three wire stations and
+the top's own ready register), when the copy reads 3, and the top's count
+starts at that value.
 
 Meter arithmetic
 ----------------
@@ -161,7 +240,7 @@ Time unit and age
 
 The time unit is 1,024 core cycles (1.205 us at 850 MHz), so rates run from
 6.6 Mbit/s to 435 Gbit/s in steps of 6.6 Mbit/s. An update's meter time is
-bits [31:10] of the engine time in its S2 cycle (cycle *a* + 6). The
+bits [31:10] of the engine time in its S2 cycle (cycle *a* + 8). The
 ``last`` field therefore wraps after 2\ :sup:`22` units, and its half range
 *H* is 2\ :sup:`21` units (2\ :sup:`31` cycles, about 2.5 s). The longest
 fill time that a configuration can express is a full burst of
@@ -238,7 +317,8 @@ matches).
   from full buckets under the new configuration.
 
 A configuration write is applied a fixed number of core cycles after the
-command reaches the core side, and always before the APB status shows the
+core side starts the command, which depends on the slice's column only (see
+`Configuration and status`_), and always before the APB status shows the
 command as finished. An update to *M* accepted while the command is in
 progress may see either configuration; an update accepted after ``busy`` has
 been read as 0 sees the new one.
@@ -283,7 +363,7 @@ cycle in which the bank of its next flow has an idle read port, the scanner
 looks the flow up (the lookup cycle *L*), takes its counts from the window,
 from updates in flight or from the banks, and sends a snapshot to its
 station. A record whose time field is *T* holds exactly the requests to that
-flow accepted in cycles whose engine time is less than *T* - 5, where *T* is
+flow accepted in cycles whose engine time is less than *T* - 7, where *T* is
 the engine time of the lookup cycle.
 
 Under a flood of bank misses to one bank the scan waits for that bank. A
@@ -292,6 +372,35 @@ lookup before the clear has finished, so its records hold the cleared
 counts. A new start during a pass begins the pass again at local flow 0. The
 scanner starts a lookup only while it holds two credits from its station
 (one a beat), so no snapshot is ever dropped.
+
+Snapshot flow control
+~~~~~~~~~~~~~~~~~~~~~
+
+A slice starts with four credits, and its station has a FIFO of four beats.
+The station returns a credit in the cycle after a beat leaves its FIFO. The
+station sits beside its slice, so this loop is the same in every column and
+the wire stations do not lengthen it.
+
+The stations of a row pass beats east in lockstep, one slot a cycle, and
+every station of the row moves in the same cycle unless the row is stalled.
+The record builder at the east end drives one stall register for each row,
+which reaches every station of the row exactly three cycles later: the wire
+stations at 2/3, 1/2 and 0/1 delay it for column 0, and the other stations
+make up the difference with delays of their own. The builder cannot refuse a
+beat that has already been sent, so it takes every beat that arrives and
+holds up to six beats (three records) for each row. It stalls a row while it
+holds two or more of that row's beats.
+
+The depth of six follows from the round trip. The stall rises at the start
+of a cycle in which the builder holds two beats. The stations see it three
+cycles later, so they still move in that cycle and the next two, and the
+beat that the last station sent in the cycle before arrives as well. At most
+four beats arrive after the stall rises, which makes six. Once the builder
+has passed a record on and holds fewer than two beats, the stall falls and
+the row moves again three cycles later. A row may therefore wait, but it
+never loses a beat, and every pass ends with its 4,096th record. With
+``rec_tready`` held high the two rows together deliver about two records in
+three cycles.
 
 When all 4,096 records of a pass have left on the record stream, the next
 pass starts if scanning is still enabled. Clearing ``scan_enable`` lets the
@@ -358,12 +467,29 @@ Code    Command                      Result
 Commands 4 and 5 return the value in the cycle in which the core side
 serves them, so read them with traffic stopped when you need an exact figure.
 A read of configuration or state takes the first idle read slot of its bank
-within 64 core cycles. It returns the word as committed at that slot
-(configuration writes that have finished, and state written by updates that
-have passed S6). If no slot is idle in 64 cycles, the command ends with
-``STATUS.retry`` set and the data registers unchanged. Updates to one meter
-that forward to each other skip the macro reads, so a single hot flow never
-blocks a read.
+within 64 core cycles after its command beat reaches the slice. It returns
+the word as committed at that slot (configuration writes that have finished,
+and state written by updates that have passed S6). If no slot is idle in 64
+cycles, the command ends with ``STATUS.retry`` set and the data registers
+unchanged. Updates to one meter that forward to each other skip the macro
+reads, so a single hot flow never blocks a read.
+
+Command beats reach a slice in column *k* (slice *k* or 4 + *k*) *k* cycles
+after they would reach one in column 0, and its read data returns *k* cycles
+later too. With *c* the cycle in which the core side starts a command and *w*
+the number of cycles that a read waits for an idle slot (0 to 63):
+
+================================ ============================================
+Event                            Cycle
+================================ ============================================
+write applied in the slice       *c* + 5 + *k*
+write acknowledged               *c* + 12
+read acknowledged, with data     *c* + 10 + 2\ *k* + *w*
+read acknowledged, with retry    *c* + 71 + 2\ *k*
+================================ ============================================
+
+The acknowledge then crosses to the APB domain through its synchronizer
+before ``busy`` falls.
 
 Resets
 ------
@@ -376,12 +502,16 @@ Core reset
 ~~~~~~~~~~
 
 ``req_ready`` falls as soon as ``rst_n`` is asserted. The synchronized reset
-travels to the slices through the stations. After it is released each slice
+travels to the slices through the wire stations and the stations, and
+reaches every slice and the east end in the same cycle. After it is released each slice
 clears its counters, meter state, configuration and ages in 128 cycles, and
 ``req_ready`` stays low until every slice has finished. ``res_valid`` and
 ``rec_tvalid`` are low from the cycle after the synchronized reset reaches
 them until new traffic produces a result or a record. A record that was
 half sent is lost. ``rst_n`` must stay low for at least 4 cycles of ``clk``.
+The synchronized reset then stays low for at least six cycles at every
+register it reaches, which also clears the three-cycle stall path and the
+ready path before either is used again.
 
 While the core domain is in reset, an APB command waits with ``busy`` high and
 is carried out once the clear has finished. The APB side keeps working.
@@ -425,7 +555,9 @@ flipped about the x axis (orientation MX), so that every slice faces the
 center channel, which holds one station for each slice. The west end holds
 the request register, the distributor, the tag pipe, the result merge, the
 timestamp, the scanner control and the APB block. The east end merges the
-two rows of snapshot beats and drives the record stream.
+two rows of snapshot beats and drives the record stream. The wire stations
+sit in the center channel at the boundaries between columns (see `Stations
+and wire stations`_).
 
 The first synthesis gave 27,203 slice cells with a window of six entries,
 the depth within the accepted range that comes nearest the planned 24,000
@@ -466,10 +598,11 @@ top's power mesh, which reaches the slices' M6 power pins through M7 straps.
 Budgets
 -------
 
-The top's signals along one row, counted against the M6 band, are 40 for
-updates (each slice has its own valid), 46 for commands, 34 for read data, 12
-for results, 111 for snapshot beats and credits, and 4 for reset and scan
-control: 247 in all, 58% of the 427 tracks.
+The top's signals along one row, counted against the M6 band over the
+busiest column (column 1), are 39 for updates, 45 for commands, 34 for read
+data, 9 for results, 110 for snapshot beats, and 6 for reset, scan start,
+ready, row stall and pass end: 243 in all, 57% of the 427 tracks. Columns 0,
+2 and 3 carry 242, 239 and 233.
 
 ============================================ ========================================
 Budget                                        Value
@@ -478,7 +611,7 @@ Setup at SS, hold at SS and FF                met flat in all eight contexts
 Static IR drop per rail                       1.0% in the slice, 2.0% in the top
 Top signals per row in the M6 band            at most 60% of 427 tracks
 SLVT share                                    at most 35% of cells at each level
-Result latency                                12 cycles, at most 16
+Result latency                                16 cycles, at most 16
 Throughput                                    one update per cycle
 ============================================ ========================================
 
