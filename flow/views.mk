@@ -37,10 +37,12 @@ $(ENGINE_VIEWS)/fcm_engine_%.sdc: constraints/fcm_engine/%.sdc
 	cp $< $@
 
 # Copy the assembled layout
-# The stream merges the slice's final GDS, which must be the one handed off.
+# Every GDS that the stream merges besides the kit's is the slice's, and it
+# must be the one handed off.
+MERGED_SLICE_GDS = $(filter-out $(TOP_PLATFORM)/%,$(TOP_GDS))
 $(ENGINE_VIEWS)/fcm_engine.gds: $(TOP_DIR)/final.gds $(SLICE_VIEWS)/fcm_slice.gds
-	@cmp -s $(SLICE_DIR)/final.gds $(SLICE_VIEWS)/fcm_slice.gds || \
-		(echo "views: FAIL $(SLICE_DIR)/final.gds, merged into $<, differs from $(SLICE_VIEWS)/fcm_slice.gds"; false)
+	@[ $(words $(MERGED_SLICE_GDS)) -eq 1 ] && cmp -s $(MERGED_SLICE_GDS) $(SLICE_VIEWS)/fcm_slice.gds || \
+		(echo "views: FAIL the slice layout merged into $< ($(MERGED_SLICE_GDS)) is not $(SLICE_VIEWS)/fcm_slice.gds"; false)
 	mkdir -p $(@D)
 	cp $< $@
 
