@@ -5,6 +5,7 @@ CHECK_SLICE_DB ?= build/fcm_slice/final.odb
 CHECK_SLICE_NETLIST ?= build/fcm_slice/final.v
 CHECK_SLICE_SPEF ?= build/fcm_slice/final.spef
 CHECK_SLICE_VIEWS ?= build/fcm_slice/views
+CHECK_ENGINE_VIEWS ?= build/fcm_engine/views
 CHECK_TOP_DB ?= build/fcm_engine/final.odb
 CHECK_TOP_NETLIST ?= build/fcm_engine/final.v
 CHECK_TOP_SPEF ?= build/fcm_engine/final.spef
@@ -79,11 +80,10 @@ check-slvt:
 	set -o pipefail; $(CHECK_OPENROAD) -threads 1 -python checks/slvt_share.py --slice $(CHECK_SLICE_DB) \
 		--top $(CHECK_TOP_DB) 2>&1 | tee $(CHECK_LOGS)/$@.log
 
-# Flat timing of both levels in all eight contexts
+# Flat timing of both levels in all eight contexts, on the hand-off views
 check-flat-timing:
 	@mkdir -p $(CHECK_LOGS)
-	set -o pipefail; SLICE_NETLIST=$(CHECK_SLICE_NETLIST) TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-		SLICE_SPEF=$(CHECK_SLICE_SPEF) TOP_SPEF=$(CHECK_TOP_SPEF) bash checks/flat_timing.sh 2>&1 \
+	set -o pipefail; SLICE_VIEWS=$(CHECK_SLICE_VIEWS) ENGINE_VIEWS=$(CHECK_ENGINE_VIEWS) bash checks/flat_timing.sh 2>&1 \
 		| tee $(CHECK_LOGS)/$@.log
 
 # Static IR drop of the engine with each slice's current over its pins

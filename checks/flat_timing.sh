@@ -67,12 +67,10 @@ if [ "$stage" = placed ]; then
   slice_netlist=$work/fcm_slice.v
   top_netlist=$work/fcm_engine.v
 else
-  slice_netlist=${SLICE_NETLIST:-build/fcm_slice/final.v}
-  top_netlist=${TOP_NETLIST:-build/fcm_engine/final.v}
-
-  # Fall back on the netlists that sign-off wrote beside its parasitics
-  [ -f "$slice_netlist" ] || [ -n "${SLICE_NETLIST:-}" ] || slice_netlist=build/signoff/fcm_slice/layout/final.v
-  [ -f "$top_netlist" ] || [ -n "${TOP_NETLIST:-}" ] || top_netlist=build/signoff/fcm_engine/layout/final.v
+  slice_views=${SLICE_VIEWS:-build/fcm_slice/views}
+  engine_views=${ENGINE_VIEWS:-build/fcm_engine/views}
+  slice_netlist=${SLICE_NETLIST:-$slice_views/fcm_slice.v}
+  top_netlist=${TOP_NETLIST:-$engine_views/fcm_engine.v}
 fi
 [ -f "$slice_netlist" ] || fail "missing slice netlist $slice_netlist (SLICE_NETLIST names another)"
 [ -f "$top_netlist" ] || fail "missing engine netlist $top_netlist (TOP_NETLIST names another)"
@@ -99,8 +97,8 @@ for corner in SS FF; do
     slice_spef=$work/fcm_slice.spef
     top_spef=$work/fcm_engine.spef
   else
-    slice_spef=${SLICE_SPEF:-build/signoff/fcm_slice/parasitics/$corner.spef}
-    top_spef=${TOP_SPEF:-build/signoff/fcm_engine/parasitics/$corner.spef}
+    slice_spef=${SLICE_SPEF:-$slice_views/fcm_slice_${corner,,}.spef}
+    top_spef=${TOP_SPEF:-$engine_views/fcm_engine_${corner,,}.spef}
   fi
   [ -f "$slice_spef" ] || fail "missing slice parasitics $slice_spef (SLICE_SPEF names another)"
   [ -f "$top_spef" ] || fail "missing engine parasitics $top_spef (TOP_SPEF names another)"

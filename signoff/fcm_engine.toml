@@ -43,7 +43,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fcm_slice"
 lef = "$slice_views/fcm_slice.lef"
-gds = "build/fcm_slice/final.gds"
+gds = "$slice_views/fcm_slice.gds"
 lib = { slow = "$slice_views/fcm_slice_ss.lib", typical = "$slice_views/fcm_slice_tt.lib", fast = "$slice_views/fcm_slice_ff.lib" }
 
 # Scan added by the flow
