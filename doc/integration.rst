@@ -2,110 +2,341 @@ Integration notes
 =================
 
 The slice (``fcm_slice``) is hardened once and placed eight times in the
-engine (``fcm_engine``). This note tells you how the top uses the slice's
-hand-off views and what the top must provide around them. The ports, modes
-and budgets themselves are in the specification (Levels and names, Clocks and
-modes, Floorplan, Budgets) and in the interface description.
+engine (``fcm_engine``) as ``u_slice0`` to ``u_slice7``. It has one layout,
+one abstract and one constraint set, so every instance must see the same
+surroundings at its boundary. The ports are listed in the interface
+description (Interface, Slice ports), and the floorplan and clocking in the
+specification (Floorplan, Clocks and modes).
 
-Hand-off views
---------------
+The design is not signed off. The slice misses setup at SS by 25.3 ps and
+the slew limit on 23 pins, and the routed top fails 12 sign-off checks and
+flat timing (README, Status). The figures below say which run made them.
 
-``make slice-final-views`` writes the views from the finished slice into
-``build/fcm_slice/views``.
+Placing the slice
+-----------------
 
-==================================== ===================================================
-File                                 Contents
-==================================== ===================================================
-``fcm_slice.lef``                    abstract: size, pins, supply pins and obstructions
-``fcm_slice_ss.lib``                 timing model at SS (0.63 V, 100 C)
-``fcm_slice_tt.lib``                 timing model at TT
-``fcm_slice_ff.lib``                 timing model at FF
-``fcm_slice.v``                      netlist without tap, fill and decap cells
-``fcm_slice_ss.spef`` (tt, ff)       extracted parasitics, one per corner
-``fcm_slice.gds``                    layout, streamed with the kit's layer map
-==================================== ===================================================
+The slice abstract is 164.16 by 82.08 um, class ``BLOCK``, with
+``SYMMETRY X Y``. Place it as follows.
 
-Each timing model is written in an OpenROAD session that has loaded its own
-corner only. With several corners loaded, the fast model picks up the slow
-clock-to-output delays and hides hold misses at the top. The models come from
-the functional constraints with a propagated clock and without the port
-driving cell, which would otherwise be counted into every arc. The SRAM
-macros inside the slice have a typical-only Liberty view, so every figure
-that rests on them is an estimate.
+=============== ============= ===================================================
+Instances       Orientation   Row
+=============== ============= ===================================================
+``u_slice0..3`` R0            north row, west to east
+``u_slice4..7`` MX            south row, west to east, flipped about the x axis
+=============== ============= ===================================================
 
-The abstract allows the symmetries X and Y, so that the south row can be
-flipped. Its M6 obstruction covers only the northern two thirds of the slice.
-The south third (27.36 um) is open on M6 for the top's buses.
+Both rows then face the center channel with their pin edge. Place every
+slice at x on a multiple of 0.432 um and y on a multiple of 8.64 um. The
+slice is 19 times 4.32 um high, an odd multiple, so a flipped copy keeps its
+M6 tracks (64 nm pitch) and its rows (270 nm) on the top's grid. The gap
+between a south slice and the north slice above it is therefore 4.32 um plus
+a multiple of 8.64 um. In the routed top the die is 723.6 by 194.4 um, with a
+west end of 21.6 um, an east end of 10.368 um, plain channels of 11.664 um,
+a center channel of 12.96 um and edge margins of 8.64 um (specification,
+Floorplan). The finish stage of the top fails on a slice that is off this
+grid, outside the core or overlapping another.
 
-Placement
----------
+Every signal pin is on M5 along the slice's south edge, which is the edge
+that faces the center channel in both orientations. Each slice port is
+driven or captured by a register of its station, which is fenced into the
+half of the center channel next to the slice, across the slice's full width.
+Every slice therefore sees the same short wires to its station.
 
-Place the slices at x on a multiple of 0.432 um and y on a multiple of 8.64 um.
-The north row (``u_slice0`` to ``u_slice3``) is placed R0 and the south row
-(``u_slice4`` to ``u_slice7``) MX, so every slice's ports face the center
-channel. Because the slice is an odd multiple of 4.32 um high, the flipped copy
-keeps its rows and M6 tracks on the top's grid.
+The abstract obstructs M1 to M5 over the whole slice and M6 over its
+northern two thirds only. The south third (27.36 um, 427 M6 tracks) is the
+M6 band, and it belongs to the top.
 
-The engine's die is 723.6 by 194.4 um. The west end is 21.6 um wide, because
-it holds the APB and ``test_mode`` pins on its north edge and the vertical
-wires between them, the west-edge ports and the center channel. Over the
-slices only M7 runs north and south. The east end is 10.368 um, the plain
-channels 11.664 um and the center channel 12.96 um.
+======= ============================================ ============================================
+Layer   Over the band (south third)                  Over the northern two thirds
+======= ============================================ ============================================
+M1-M5   slice only                                   slice only
+M6      top's east-west signal buses                 slice supply pins and wiring
+M7      top's signals and supply straps              top's signals and supply straps
+M8-M9   top's supply mesh                            top's supply mesh
+======= ============================================ ============================================
 
-Each station is fenced into the half of the center channel next to its slice,
-across the span of the slice's pins, so every slice sees the same short wires
-to its station.
-
-Clock
------
-
-A slice's registers must see the clock together with the top's registers. Its
-``clk`` pin is therefore fed earlier than the mean arrival at the top's
-registers by the slice's insertion delay. The top reads that delay from the
-slice's timing model as the midpoint of the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk`` (``slice_insertion`` in
-``flow/top/setup.tcl``).
-
-The top builds the slices a clock tree of their own from the clock port:
-repeaters to the middle of the row, one buffer for each half, one for each
-column and one beside each slice's pin. A column's north and south slices
-face each other across the channel, so all eight paths have the same stages.
-When the slices still arrive after their target, a chain of buffers ahead of
-the top's register tree moves the top's registers later. Delay buffers in
-front of each slice's buffer then trim what is left. The buffers of both
-trees are marked do-not-touch so that timing repair keeps them.
+In the band the top may run signal wires east and west on M6, for the buses
+that feed the stations along a row. They must use at most 60% of the band's
+427 tracks. The specification (Budgets) counts 247 signals per row, 58% of
+the tracks. The top must put no supply on M6 over the band (its power grid
+stage blocks the band while the grid is built), and nothing on M1 to M5 over
+the slice, where the slice's own wiring and M5 supply straps run.
 
 Power
 -----
 
-The slice's supply pins are its M6 straps (0.288 um wide, 5.12 um pitch for
-each pair), which run east to west over its northern two thirds. M5 straps
-(0.312 um wide, 4.32 um pitch) carry the supply from them through the band to
-the rows below.
+The slice's supply pins are its M6 straps, 0.288 um wide at a pitch of
+5.12 um for each VDD and VSS pair. They run east and west across the slice's
+full width in its northern two thirds. Inside the slice, M5 straps (0.312 um
+wide, 4.32 um pitch) carry the supply from them through the band to the
+rows below.
 
-The top joins the slices through its M7 straps (0.544 um wide, 5.4 um
-pitch), with a via array at every crossing of an M7 strap and a slice strap.
-The cut pitch of those arrays is 0.078 um, wider than the generator's default,
-to meet the V6 spacing rule. Above M7 the top carries a mesh of M8 and M9
-straps, each 1.6 um wide at a 5.4 um pitch for each rail, so that each rail
-covers 30% of both layers. The top's own rows take M5 and M6 straps at 5.4
-um and 10.8 um pitch.
+The top's power grid, as the flow builds it now, is listed below. The routed
+top of record Engine route was built on an earlier grid, in which each rail
+covered 7.4% of M8 and 3.7% of M9 (record Engine, first sign-off), and the
+figures measured on it are those of that grid.
 
-Power bumps stand on a 43.2 um grid for each rail, over the M9 strap of that
-rail nearest each grid column. Each bump feeds its strap over a 16 um pad, taken as three source points
-8 um apart along the strap. The static IR-drop limit of 3% is shared out as
-1.0% inside the slice, measured from its M6 pins, and 2.0% in the top,
-measured from the bumps to the cells and the slices' pins.
+======= =============== =============== ============================================
+Layer   Width           Pitch per rail  Use
+======= =============== =============== ============================================
+M5      0.12 um         5.4 um          the top's own rows, stopped at the slices
+M6      0.288 um        10.8 um         the top's own rows, stopped at the slices
+M7      0.544 um        5.4 um          across everything, via arrays onto the slices' M6 straps
+M8      1.6 um          5.4 um          mesh, 30% of the layer for each rail
+M9      1.6 um          5.4 um          mesh, 30% of the layer for each rail
+======= =============== =============== ============================================
 
-Signals
--------
+Every crossing of an M7 strap and a slice strap has a V6 via array with a
+cut pitch of 0.078 um, wider than the generator's default, so that the
+arrays meet the V6 spacing rule. Power bumps stand on a 43.2 um grid for each
+rail, each over the M9 strap of its rail nearest the grid column. A bump
+feeds its strap over a 16 um pad, taken as three points 8 um apart along the
+strap. ``make signoff/fcm_engine.sources.toml`` writes these points from the
+built grid for the IR-drop checks.
 
-Every slice input comes from a station register and every output goes to
-one. The slice buffers every port at its edge. The top's signals along one
-row run east and west on M6 over the south third of the slices, at most 60%
-of the band's 427 tracks, and on M7 above.
+The specification's static IR-drop limit of 3% per rail is shared between
+the levels, because their drops add. The slice has 1.0%, measured from its
+M6 pins to its cells and macros. The top has 2.0%, measured from the bumps to
+its own cells and to the slices' pins. Every SRAM macro is taken at 1.5 mW.
 
-The slice's constraint set holds the port budgets. The first version gives
-the top 350 ps on each side of the 1,176 ps period. The version after the
-single rebudget from flat timing stands beside it in
-``constraints/fcm_slice/func.sdc``.
+==================================================== ==================================== ======= =======================
+Run                                                  Worst drop                           Limit   Record
+==================================================== ==================================== ======= =======================
+Slice, routed, sign-off                              0.73% (5.1 mV), the worse rail       1.0%    Slice, second pass
+Top, routed, own check                               VDD 4.60% (32.2 mV),                 2.0%    Engine, first sign-off
+                                                     VSS 11.73% (82.1 mV)
+Top, present grid rebuilt on a copy of the routed    VDD 1.78%, VSS 1.85%                 2.0%    Engine, first sign-off
+top
+==================================================== ==================================== ======= =======================
+
+The top's own check (``make check-ir-engine``) spreads each slice's current
+of 84.65 mW over the 165 to 187 grid nodes on its M6 pins. On the routed top
+the worst drops were on the south slices' VSS straps, which fail the top's
+share. The present grid was judged only on a copy of the routed top with its
+supply nets rebuilt, which is no layout, and has not been routed. The
+sign-off command's own figure for the top (13.3% and 20.7%) comes from a
+solver that takes each slice as one node, and it stands in the pending list
+as a limit of the tool.
+
+Clock
+-----
+
+The slice has one clock, ``core_clk`` on ``clk``, with a tree of its own.
+On the routed slice its registers see the clock from 297.5 to 360.3 ps after
+the pin at SS, a skew of 62.8 ps (README, Targets and results, from
+``make check-clock-slice``).
+
+The timing model gives the earliest and latest clock arrival at the slice's
+registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+``clk``. Their midpoint for a rising edge is the slice's insertion delay.
+The top must feed every slice's ``clk`` pin earlier than the mean arrival at
+its own registers by that delay, so that the slice's registers and the
+top's registers see the clock together. The top's flow reads the delay from
+the model (``slice_insertion`` in ``flow/top/setup.tcl``) and fails on a
+model that was written with an ideal clock. Models from the first routed
+slice gave 310.7 ps at SS and 172.1 ps at FF (record Engine clock tree). For
+the present views, the top's clock tree stage prints the figure on its
+``cts: slice model at`` lines, and ``make check-clock-engine`` on its
+``clock: slice model at`` lines. It has not been entered in a run record.
+
+``make check-clock-engine`` holds the arrival at each instance to the
+top. For every slice and corner it adds the arrival at the ``clk`` pin to
+the model's insertion delay and compares the sum with the mean arrival at
+the top's registers. The bound is 35 ps. The check prints one line for each
+instance.
+
+============================================= ======================================== ===============================
+Figure at SS                                  Measured                                 Record
+============================================= ======================================== ===============================
+Slices from the top's register mean, routed   +65.5 to +91.0 ps against 35 ps, FAIL    README, Targets and results
+Top's registers, routed                       871.0 to 1,128.6 ps                      README, Targets and results
+Top's registers, tapped tree, placement       725 to 919 ps                            Engine, first sign-off
+Port skew at the top's port registers, routed 132.6 ps against 58.8 ps                 Engine, first sign-off
+============================================= ======================================== ===============================
+
+The routed figures come from the top's earlier clock tree, one tree grown
+from the west port. The flow now builds a tapped tree. A trunk runs from the
+clock port to the middle of the center channel and splits into halves,
+quarters and eight taps at equal wire length. Every register hangs on its
+nearest tap, and the slices are fed from the halves, so each slice shares
+the trunk and the first split with the registers that talk to it. Delay
+buffers level the taps and the slices' pins against the latest of them, and
+the tree's buffers are marked do-not-touch so that timing repair keeps
+them. The tapped tree has not reached a routed layout, so its arrivals at
+the slices have not been measured. The port skew above is at the top's own
+ports (the skid buffer's six registers at the east edge). Inside the slice,
+the port registers pass the bound of the slice's own sign-off.
+
+Port budgets
+------------
+
+The slice's constraint set holds the port budgets. Every input and output
+delay counts from the mean clock arrival at the slice's registers, so the
+budget is the time that the top may use between the station register and
+the slice's boundary. The first version splits the 1,176 ps period and is
+the one in force in both modes.
+
+=========== ============ ============ ====================================================
+Direction   Top's part   Slice's part Ports
+=========== ============ ============ ====================================================
+input       350 ps       826 ps       ``rst_n``, ``upd_*``, ``cmd_*``, ``scan_start``,
+                                      ``snap_credit``, ``scan_en``, ``scan_in[*]``
+output      350 ps       826 ps       ``slice_ready``, ``res_*``, ``rsp_*``, ``snap_*``,
+                                      ``scan_out[*]``
+=========== ============ ============ ====================================================
+
+The minimum delay is 0 on every port. The slice's constraints drive its
+inputs from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF, so the
+station's driver must be at least that strong and the wire and station input
+at most that load. The timing models leave the port driving cell out,
+because on ``clk`` it would be counted into every arc. In functional mode
+``scan_en`` is held at 0, and shift mode times it at 10 ns.
+
+The single rebudget from flat timing has not been made. When it is, the
+constraint set carries the second version beside the first and selects it,
+and the table of the second version is written below.
+
+.. Port budgets, version 2: the rebudget writes its table between these
+   two markers and replaces nothing else.
+.. rebudget-version-2-begin
+
+Version 2 has not been written yet.
+
+.. rebudget-version-2-end
+
+Scan chains and resets
+----------------------
+
+The slice has four scan chains (``scan_in[3:0]`` to ``scan_out[3:0]``), all
+on ``core_clk``, with ``scan_en`` on the scan flip-flops and on the test
+enable of every clock gate. In shift mode ``scan_en`` is held at 1 and the
+clock runs at 10 ns.
+
+The top has five chains. Chains 0 to 3 run from ``scan_in[i]`` through
+chain *i* of ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``,
+``u_slice7``, ``u_slice6``, ``u_slice5`` and ``u_slice4``, as the RTL joins
+them, and then through a share of the top's core-clock flip-flops to
+``scan_out[i]``. Chain 4 holds the APB-domain flip-flops. In shift mode
+``test_mode`` is high, which also takes both reset synchronizers out of the
+path. The routed top still has the earlier stitching, with top flip-flops
+ahead of ``u_slice0``, so four slice inputs differ from the RTL there
+(pending list, ``fcm_engine:equiv:macros``). Scan shift through every chain
+and the four-state reset simulation pass on the routed netlists of both
+levels (README, Targets and results).
+
+The slice's ``rst_n`` is a synchronous reset, active low, timed as an
+ordinary input under the budget above. The top asserts ``rst_n`` at its pin
+asynchronously, releases it through a two-flop synchronizer and carries it to
+every slice through the stations, so all eight slices leave reset in the same
+cycle. After the release the slice clears its counters, meter state,
+configuration and ages in 128 cycles and then raises ``slice_ready``. The
+engine's ``req_ready`` stays low until every slice has done so. The minimum
+reset lengths are given in the specification (Resets).
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the final databases of both levels.
+From a clean checkout it runs the whole flow of the slice and then of the
+top through their stage targets, so it takes hours. The slice's views go to
+``build/fcm_slice/views`` and the top's to ``build/fcm_engine/views``.
+
+====================================== ========================================================== ============================================
+Slice file                             Contents                                                   Written by
+====================================== ========================================================== ============================================
+``fcm_slice.gds``                      layout with the kit's cells, the SRAM cell empty as the    ``slice-gds`` (``flow/common/stream_gds.py``),
+                                       kit ships it                                               copied by ``slice-final-views``
+``fcm_slice.lef``                      abstract: size, symmetry X and Y, pins, supply pins,       ``slice-final-views``
+                                       obstructions with the M6 band open                         (``flow/slice/8_views.tcl``)
+``fcm_slice_ss.lib`` (tt, ff)          timing model of one corner, from the functional            ``slice-final-views``, one session
+                                       constraints with the built clock tree                      for each corner
+``fcm_slice.v``                        gate netlist without taps, fill and decap cells            ``slice-finish``, copied by ``slice-final-views``
+``fcm_slice_ss.spef`` (tt, ff)         extracted parasitics of each corner                        ``slice-finish``, copied by ``slice-final-views``
+``fcm_slice_func.sdc`` (shift)         constraint set of each mode, with its budget version       ``views-slice`` (``flow/views.mk``)
+====================================== ========================================================== ============================================
+
+====================================== ========================================================== ============================================
+Engine file                            Contents                                                   Written by
+====================================== ========================================================== ============================================
+``fcm_engine.gds``                     assembled layout with the eight slices merged              ``top-gds`` (``flow/top/stream_gds.py``),
+                                                                                                  copied by ``views-engine``
+``fcm_engine.v``                       gate netlist without taps and fill, slices as              ``top-finish``, copied by ``views-engine``
+                                       ``fcm_slice`` instances
+``fcm_engine_ss.spef`` (tt, ff)        the top's own extracted parasitics of each corner          ``views-engine`` (``flow/top/8_views.tcl``),
+                                                                                                  one session for each corner
+``fcm_engine_func.sdc`` (shift)        the top's constraints of each mode                         ``views-engine`` (``flow/views.mk``)
+====================================== ========================================================== ============================================
+
+Each slice timing model is written in an OpenROAD session that has loaded
+its own corner only. With several corners loaded, the fast model would take
+the slow clock-to-output delays and hide hold misses at the top.
+
+The kit has one set of extraction rules, so each level's SPEF files hold
+the same extraction under the name of each corner. The engine's SPEF holds
+only the top's own wires. To time both levels flat, read both netlists, link
+``fcm_engine``, read the engine's SPEF and then the slice's once for each
+instance with ``-path u_sliceN``. ``checks/flat_timing.sh`` does this at SS
+and FF.
+
+The SDC files are copies of ``constraints/fcm_slice`` and
+``constraints/fcm_engine``. Each slice file selects its own budget version,
+and ``views-slice`` prints the version it found and fails on a file that
+selects none. The files source the sign-off command's ``sdc.tcl`` for
+``at_mean_arrival``, so a tool that reads them needs that command installed.
+
+The engine's GDS step checks that the slice GDS merged into the top is the
+slice's hand-off GDS and fails if they differ. The top's sign-off
+(``signoff/fcm_engine.toml``) reads the slice's abstract, models and GDS
+from ``build/fcm_slice/views``, and ``make check-flat-timing`` reads the
+netlists and SPEF of both views folders. ``make signoff`` builds the views
+before it runs those checks.
+
+To write the top's views of a built layout somewhere else, name the folders
+on the command line, for example
+``make views-engine ENGINE_VIEWS=/tmp/engine_views VIEW_LOGS=/tmp/engine_views/logs``.
+``SLICE_SDC_VIEWS`` moves the slice's SDC files in the same way. The slice's
+other views stay where its own flow writes them.
+
+Estimates
+---------
+
+The SRAM macros have a typical-only Liberty view, which the constraints
+derate by 10%, and every macro is taken at 1.5 mW for power and IR drop.
+Every figure that rests on them is an estimate.
+
+=============================================== ===================================== ==============================
+Figure                                          Value                                 Record
+=============================================== ===================================== ==============================
+Slice setup at SS, into a macro's read address  -25.3 ps on 3 endpoints               Slice, second pass
+Slice hold at SS and FF                         +47.5 ps and +15.7 ps                 Slice, second pass
+Slice power, engine workload                    84.6 mW, 74.8 mW of it in the macros  README, Targets and results
+Slice IR drop                                   0.73%                                 Slice, second pass
+Top power, engine workload                      681.8 mW, each slice at 84.65 mW      README, Targets and results
+Top IR drop, own check                          4.60% VDD, 11.73% VSS                 Engine, first sign-off
+Flat timing inside the slices                   -25.3 ps setup, hold down to -70.8 ps Engine, first sign-off
+=============================================== ===================================== ==============================
+
+Every slice port is registered, so no arc of the slice's timing models
+passes through a macro.
+
+What was run
+------------
+
+``make -n views`` was run on a checkout and lists the whole chain of stages
+of both levels before the view steps. The steps that ``flow/views.mk`` adds
+were run on the routed slice of record Slice, second pass and the routed top
+of record Engine route, with their outputs in a scratch folder: the slice's
+SDC copies, the engine's GDS and netlist copies, the three extractions of the
+top, and the engine's SDC copies. Each SPEF of the top equals the finish
+stage's own extraction except for its date line. ``checks/flat_timing.sh``
+was run on those views at SS and FF. It read every loaded driver's
+parasitics, and its table equals the one in record Engine, first sign-off.
+Both checks in ``flow/views.mk`` were seen to fail, on a slice SDC that
+selects no budget version and on a merged slice GDS that differs from the
+hand-off one. The slice's own view steps wrote ``build/fcm_slice/views``,
+which that top reads.
+
+``make views`` has not been run end to end from a clean checkout. The top's
+views so far come from a routed top on the earlier clock tree and grid,
+which fails sign-off. The tapped tree and the present grid have no routed
+database, and so no views, sign-off or flat timing yet.
