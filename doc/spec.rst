@@ -398,9 +398,7 @@ beat that the last station sent in the cycle before arrives as well. At most
 four beats arrive after the stall rises, which makes six. Once the builder
 has passed a record on and holds fewer than two beats, the stall falls and
 the row moves again three cycles later. A row may therefore wait, but it
-never loses a beat, and every pass ends with its 4,096th record. With
-``rec_tready`` held high the two rows together deliver about two records in
-three cycles.
+never loses a beat, and every pass ends with its 4,096th record.
 
 When all 4,096 records of a pass have left on the record stream, the next
 pass starts if scanning is still enabled. Clearing ``scan_enable`` lets the
@@ -508,8 +506,11 @@ clears its counters, meter state, configuration and ages in 128 cycles, and
 ``req_ready`` stays low until every slice has finished. ``res_valid`` and
 ``rec_tvalid`` are low from the cycle after the synchronized reset reaches
 them until new traffic produces a result or a record. A record that was
-half sent is lost. ``rst_n`` must stay low for at least 4 cycles of ``clk``.
-The synchronized reset then stays low for at least six cycles at every
+half sent is lost. ``rst_n`` must stay low for at least 7 cycles of ``clk``.
+The synchronized reset reaches the east end and the stations five registers
+after the synchronizer and the slices' own registers six after it, so at
+that length every register has been reset before ``rst_n`` rises, and no
+port shows a value from before the reset. The synchronized reset then stays low for at least nine cycles at every
 register it reaches, which also clears the three-cycle stall path and the
 ready path before either is used again.
 

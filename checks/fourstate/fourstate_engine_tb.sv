@@ -5,7 +5,8 @@ module fourstate_engine_tb;
 
   localparam real CORE_PERIOD = 1.176;
   localparam real APB_PERIOD = 8.0;
-  localparam int RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 7;
+  localparam int APB_RESET_CYCLES = 4;
   localparam int CLEAR_LIMIT = 1000;
   localparam int REQUESTS = 32;
   localparam int TRAILING_CYCLES = 400;
@@ -189,18 +190,18 @@ module fourstate_engine_tb;
     // Hold each reset for its minimum length
     fork
       begin
-        repeat (RESET_CYCLES) @(posedge clk);
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
         core_checking = 1'b1;
-        $display("fourstate: rst_n released after %0d clk cycles at %0.3f ns", RESET_CYCLES, $realtime);
+        $display("fourstate: rst_n released after %0d clk cycles at %0.3f ns", CORE_RESET_CYCLES, $realtime);
       end
       begin
-        repeat (RESET_CYCLES) @(posedge apb_pclk);
+        repeat (APB_RESET_CYCLES) @(posedge apb_pclk);
         @(negedge apb_pclk);
         apb_presetn = 1'b1;
         apb_checking = 1'b1;
-        $display("fourstate: apb_presetn released after %0d apb_pclk cycles at %0.3f ns", RESET_CYCLES,
+        $display("fourstate: apb_presetn released after %0d apb_pclk cycles at %0.3f ns", APB_RESET_CYCLES,
                  $realtime);
       end
     join
