@@ -131,14 +131,14 @@ class TestDecision(unittest.TestCase):
         self.assertEqual(meter.state(), MeterState(0, 0, 11))
 
         # Sample in cycle boundary - 1, still unit 11
-        self.assertEqual(meter.send(boundary - 7, 1), RED)
+        self.assertEqual(meter.send(boundary - 9, 1), RED)
         self.assertEqual(meter.state(), MeterState(0, 0, 11))
 
         # Sample in cycle boundary, unit 12, one cycle behind the last
-        self.assertEqual(meter.send(boundary - 6, 10), GREEN)
+        self.assertEqual(meter.send(boundary - 8, 10), GREEN)
         self.assertEqual(meter.state(), MeterState(0, 20, 12))
 
-        self.assertEqual(meter.send(boundary + 3 * UNIT - 6, 31), YELLOW)
+        self.assertEqual(meter.send(boundary + 3 * UNIT - 8, 31), YELLOW)
         self.assertEqual(meter.state(), MeterState(30, 79, 15))
 
     def test_full_width_wrap(self):
@@ -148,7 +148,7 @@ class TestDecision(unittest.TestCase):
         self.assertEqual(meter.send(start, 6400), GREEN)
         self.assertEqual(meter.state(), MeterState(0, 6400, (1 << 22) - 3))
 
-        self.assertEqual(meter.model.age(5, start + 5 * UNIT + 6), 1)
+        self.assertEqual(meter.model.age(5, start + 5 * UNIT + 8), 1)
         self.assertEqual(meter.send(start + 5 * UNIT, 500), GREEN)
         self.assertEqual(meter.state(), MeterState(0, 7400, 2))
 
@@ -168,7 +168,7 @@ class TestAge(unittest.TestCase):
 
     def drained(self, sample_time):
         meter = MeterSequence(configured(self.config, **self.widths))
-        self.assertEqual(meter.send(sample_time - 6, 64), GREEN)
+        self.assertEqual(meter.send(sample_time - 8, 64), GREEN)
         self.assertEqual(meter.state(), MeterState(0, 0, (sample_time >> 2) & 15))
         return meter
 
@@ -185,28 +185,28 @@ class TestAge(unittest.TestCase):
         print("test: idle below H, age 0")
         meter = self.drained(100)
         self.assertEqual(meter.model.age(5, 124), 0)
-        self.assertEqual(meter.send(118, 5), GREEN)
+        self.assertEqual(meter.send(116, 5), GREEN)
         self.assertEqual(meter.state(), MeterState(1, 7, 15))
 
     def test_idle_half_range(self):
         print("test: idle H, age 1, exact elapsed time")
         meter = self.drained(100)
         self.assertEqual(meter.model.age(5, 132), 1)
-        self.assertEqual(meter.send(126, 8), GREEN)
+        self.assertEqual(meter.send(124, 8), GREEN)
         self.assertEqual(meter.state(), MeterState(0, 8, 1))
 
     def test_idle_twice_half_range(self):
         print("test: idle 2H, age 2, full buckets")
         meter = self.drained(100)
         self.assertEqual(meter.model.age(5, 164), 2)
-        self.assertEqual(meter.send(158, 64), GREEN)
+        self.assertEqual(meter.send(156, 64), GREEN)
         self.assertEqual(meter.state(), MeterState(0, 0, 9))
 
     def test_idle_three_half_ranges(self):
         print("test: idle 3H, age 3, full buckets")
         meter = self.drained(100)
         self.assertEqual(meter.model.age(5, 196), 3)
-        self.assertEqual(meter.send(190, 64), GREEN)
+        self.assertEqual(meter.send(188, 64), GREEN)
 
     def test_late_clear(self):
         print("test: sample at H-1, tick in its S6 cycle, full buckets at 3H-1")
@@ -214,26 +214,26 @@ class TestAge(unittest.TestCase):
         self.assertEqual(meter.model.age(5, 4 * 7 + 4), 1)
         self.assertEqual(meter.state().last, 7)
         self.assertEqual(meter.model.age(5, 4 * 23), 2)
-        self.assertEqual(meter.send(4 * 23 - 6, 64), GREEN)
+        self.assertEqual(meter.send(4 * 23 - 8, 64), GREEN)
 
     def test_ticks_at_2h_and_3h(self):
         print("test: sample at H+1 then at 3H+1 finds full buckets")
         meter = self.drained(4 * 9)
         self.assertEqual(meter.model.age(5, 4 * 25), 2)
-        self.assertEqual(meter.send(4 * 25 - 6, 64), GREEN)
+        self.assertEqual(meter.send(4 * 25 - 8, 64), GREEN)
 
     def test_tick_in_sample_cycle(self):
         print("test: a tick in the S2 cycle counts for that sample")
         meter = self.drained(33)
         self.assertEqual(meter.model.age(5, 96), 2)
-        self.assertEqual(meter.send(90, 64), GREEN)
+        self.assertEqual(meter.send(88, 64), GREEN)
 
     def test_tick_during_write(self):
         print("test: a tick between S2 and S6 is kept by the write")
         meter = self.drained(30)
         self.assertEqual(meter.model.age(5, 34), 1)
         self.assertEqual(meter.model.age(5, 64), 2)
-        self.assertEqual(meter.send(58, 64), GREEN)
+        self.assertEqual(meter.send(56, 64), GREEN)
 
     def test_reset_and_configuration_age(self):
         print("test: reset and configuration writes set age 2")
@@ -252,15 +252,15 @@ class TestConfigurationWrite(unittest.TestCase):
         meter = MeterSequence(configured(old))
         write_time = 2000
 
-        self.assertEqual(meter.send(write_time - 20, 64), GREEN)
-        self.assertEqual(meter.send(write_time - 7, 64), YELLOW)
-        self.assertEqual(meter.send(write_time - 6, 1), RED)
+        self.assertEqual(meter.send(write_time - 22, 64), GREEN)
+        self.assertEqual(meter.send(write_time - 9, 64), YELLOW)
+        self.assertEqual(meter.send(write_time - 8, 1), RED)
         meter.model.write_config(5, new.pack(), write_time)
         self.assertEqual(meter.state(), MeterState(0, 0, 1))
 
-        self.assertEqual(meter.send(write_time - 5, 100), GREEN)
+        self.assertEqual(meter.send(write_time - 7, 100), GREEN)
         self.assertEqual(meter.state(), MeterState(28, 156, 1))
-        self.assertEqual(meter.send(write_time - 4, 100), YELLOW)
+        self.assertEqual(meter.send(write_time - 6, 100), YELLOW)
         self.assertEqual(meter.send(write_time + 20, 100), RED)
         self.assertEqual(meter.state(), MeterState(28, 56, 1))
 
@@ -269,8 +269,8 @@ class TestConfigurationWrite(unittest.TestCase):
         model = configured(MeterConfig())
         model.request(1000, request(13, 5, 1))
         with self.assertRaises(ValueError):
-            model.write_config(5, 0, 1005)
-        model.write_config(5, 0, 1006)
+            model.write_config(5, 0, 1007)
+        model.write_config(5, 0, 1008)
         with self.assertRaises(ValueError):
             model.request(1000, request(13, 5, 1))
 
@@ -320,19 +320,19 @@ class TestRequests(unittest.TestCase):
         model = FcmModel()
         model.preload_counts(7, MASK64 - 9, MASK64)
         model.request(100, request(7, 7, 15, meter_en=0))
-        self.assertEqual(model.snapshot(7, 106), Record(5, 0, 106, 7, 0))
-        self.assertEqual(model.snapshot(7, 105), Record(MASK64 - 9, MASK64, 105, 7, 0))
+        self.assertEqual(model.snapshot(7, 108), Record(5, 0, 108, 7, 0))
+        self.assertEqual(model.snapshot(7, 107), Record(MASK64 - 9, MASK64, 107, 7, 0))
 
     def test_snapshot_rule(self):
-        print("test: record holds requests accepted before T-5")
+        print("test: record holds requests accepted before T-7")
         model = FcmModel()
         for time, byte_count in ((100, 1), (101, 10), (105, 100)):
             model.request(time, request(0x40, 0, byte_count, meter_en=0))
         model.request(106, request(0x48, 0, 1000, meter_en=0))
-        self.assertEqual(model.snapshot(0x40, 105).packets, 0)
-        self.assertEqual(model.snapshot(0x40, 106, 3), Record(1, 1, 106, 0x40, 3))
-        self.assertEqual(model.snapshot(0x40, 107), Record(11, 2, 107, 0x40, 0))
-        self.assertEqual(model.snapshot(0x40, 111), Record(111, 3, 111, 0x40, 0))
+        self.assertEqual(model.snapshot(0x40, 107).packets, 0)
+        self.assertEqual(model.snapshot(0x40, 108, 3), Record(1, 1, 108, 0x40, 3))
+        self.assertEqual(model.snapshot(0x40, 109), Record(11, 2, 109, 0x40, 0))
+        self.assertEqual(model.snapshot(0x40, 113), Record(111, 3, 113, 0x40, 0))
         self.assertEqual(model.snapshot(0x48, 1 << 40).bytes, 1000)
 
     def test_requests_in_order(self):
@@ -341,7 +341,7 @@ class TestRequests(unittest.TestCase):
         model.request(10, request(1, 1, 1))
         with self.assertRaises(ValueError):
             model.request(10, request(1, 1, 1))
-        self.assertEqual(model.result_time(10), 22)
+        self.assertEqual(model.result_time(10), 26)
 
 
 class TestApb(unittest.TestCase):
@@ -386,10 +386,10 @@ class TestApb(unittest.TestCase):
 
         engine.request(1200, request(0x32, 0x2A, 64))
         apb.write(0x018, 3)
-        apb.finish(1209)
+        apb.finish(1211)
         self.assertEqual(apb.read(0x010)[0], 0)
         apb.write(0x018, 3)
-        apb.finish(1210)
+        apb.finish(1212)
         state = MeterState(tc=384, tp=448, last=1).pack()
         self.assertEqual(engine.read_state(0x2A), state)
         self.assertEqual((apb.read(0x010)[0], apb.read(0x014)[0]), (state & 0xFFFFFFFF, state >> 32))

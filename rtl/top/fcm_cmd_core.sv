@@ -42,13 +42,14 @@ module fcm_cmd_core (
   localparam logic [2:0] CODE_MISROUTED = 3'd4;
   localparam logic [2:0] CODE_TIME = 3'd5;
 
-  // Wait long enough for the high word to pass the station, the slice port
-  // register and S1, so the write is applied before the acknowledge leaves
-  localparam logic [2:0] WRITE_SETTLE = 3'd6;
+  // Wait long enough for the high word to pass the wire stations of column 3,
+  // its station, the slice port register and S1, so the write is applied in
+  // every column before the acknowledge leaves
+  localparam logic [3:0] WRITE_SETTLE = 4'd9;
 
   state_t      state;
   logic        request_sync;
-  logic [2:0]  settle_count;
+  logic [3:0]  settle_count;
   logic [31:0] misrouted_count;
   logic        response_valid;
   logic        response_fail;
@@ -154,7 +155,7 @@ module fcm_cmd_core (
   // Sequence the command
   assign take_low = (state == READ_LOW) && response_valid && !response_fail;
   assign take_high = (state == READ_HIGH) && response_valid;
-  assign finish = ((state == WRITE_WAIT) && (settle_count == 3'd0))
+  assign finish = ((state == WRITE_WAIT) && (settle_count == 4'd0))
                || ((state == READ_LOW) && response_valid && response_fail)
                || take_high;
 
@@ -182,7 +183,7 @@ module fcm_cmd_core (
           settle_count <= WRITE_SETTLE;
         end
         WRITE_WAIT: begin
-          settle_count <= settle_count - 3'd1;
+          settle_count <= settle_count - 4'd1;
         end
         ACKNOWLEDGE: begin
           if (!request_sync) begin

@@ -36,7 +36,7 @@ module fcm_engine (
   logic         slice_reset_n;
   logic         east_reset_n;
   logic         engine_ready;
-  logic [7:0]   station_ready;
+  logic [1:0]   row_ready;
   logic [63:0]  engine_time;
 
   // Request path
@@ -48,14 +48,15 @@ module fcm_engine (
   logic         update_meter_en;
   logic [15:0]  update_bytes;
   logic [1:0]   update_color;
+  logic [35:0]  update_bus;
   logic         update_any;
   logic [21:0]  update_tag;
   logic         update_forced_red;
   logic         misrouted_event;
   logic [21:0]  result_tag;
   logic         result_forced_red;
-  logic [7:0]   station_res_valid;
-  logic [15:0]  station_res_color;
+  logic [1:0]   row_result_valid;
+  logic [3:0]   row_result_color;
 
   // Commands
   logic         scan_enable;
@@ -70,9 +71,7 @@ module fcm_engine (
   logic [1:0]   cmd_op;
   logic [7:0]   cmd_meter;
   logic [31:0]  cmd_data;
-  logic [7:0]   chain_rsp_valid;
-  logic [7:0]   chain_rsp_retry;
-  logic [31:0]  chain_rsp_data [8];
+  logic [41:0]  command_bus;
 
   // Snapshots
   logic         scan_start;
@@ -89,6 +88,55 @@ module fcm_engine (
   logic [235:0] record_data;
   logic         record_last;
   logic [235:0] record_payload;
+  logic         sent_last;
+
+  // Wire stations along each row (0 north, 1 south), named by the boundary
+  // whose register drives them
+  logic         reset_at_01 [2];
+  logic         reset_at_12 [2];
+  logic         reset_at_23 [2];
+  logic [3:1]   update_valid_at_01 [2];
+  logic [35:0]  update_bus_at_01 [2];
+  logic         update_valid_at_23 [2];
+  logic [35:0]  update_bus_at_23 [2];
+  logic [3:1]   command_valid_at_01 [2];
+  logic [41:0]  command_bus_at_01 [2];
+  logic [3:2]   command_valid_at_12 [2];
+  logic [41:0]  command_bus_at_12 [2];
+  logic         command_valid_at_23 [2];
+  logic [41:0]  command_bus_at_23 [2];
+  logic         start_at_01 [2];
+  logic         start_at_12 [2];
+  logic         start_at_23 [2];
+  logic         result_valid_at_23 [2];
+  logic [1:0]   result_color_at_23 [2];
+  logic         response_valid_at_01 [2];
+  logic         response_retry_at_01 [2];
+  logic [31:0]  response_data_at_01 [2];
+  logic         response_valid_at_12 [2];
+  logic         response_retry_at_12 [2];
+  logic [31:0]  response_data_at_12 [2];
+  logic         response_valid_at_23 [2];
+  logic         response_retry_at_23 [2];
+  logic [31:0]  response_data_at_23 [2];
+  logic         ready_at_01 [2];
+  logic         ready_at_12 [2];
+  logic         ready_at_23 [2];
+  logic         row_stall [2];
+  logic         stall_at_01 [2];
+  logic         stall_at_12 [2];
+  logic         stall_at_23 [2];
+  logic         done_at_01;
+  logic         done_at_12;
+  logic         done_at_23;
+
+  // Station outputs toward the top
+  logic [7:0]   station_res_valid;
+  logic [1:0]   station_res_color [8];
+  logic [7:0]   station_rsp_valid;
+  logic [7:0]   station_rsp_retry;
+  logic [31:0]  station_rsp_data [8];
+  logic [7:0]   station_ready;
 
   // Station to slice
   logic [7:0]   slice_rst_n;
@@ -127,11 +175,10 @@ module fcm_engine (
     .apb_pclk      (apb_pclk),
     .apb_presetn   (apb_presetn),
     .test_mode     (test_mode),
-    .slice_ready   (station_ready),
+    .row_ready     (row_ready),
     .core_reset_n  (core_reset_n),
     .apb_reset_n   (apb_reset_n),
     .slice_reset_n (slice_reset_n),
-    .east_reset_n  (east_reset_n),
     .engine_ready  (engine_ready),
     .req_ready     (req_ready)
   );
@@ -139,7 +186,7 @@ module fcm_engine (
   fcm_timestamp u_timestamp (
     .clk          (clk),
     .core_reset_n (core_reset_n),
-    .slice_ready  (station_ready),
+    .row_ready    (row_ready),
     .engine_ready (engine_ready),
     .engine_time  (engine_time)
   );
@@ -173,6 +220,8 @@ module fcm_engine (
     .misrouted_event   (misrouted_event)
   );
 
+  assign update_bus = {update_flow, update_meter, update_meter_en, update_bytes, update_color};
+
   fcm_tag_pipe u_tag_pipe (
     .clk            (clk),
     .core_reset_n   (core_reset_n),
@@ -185,15 +234,15 @@ module fcm_engine (
   );
 
   fcm_result_merge u_result_merge (
-    .clk           (clk),
-    .core_reset_n  (core_reset_n),
-    .scan_en       (scan_en),
-    .station_valid (station_res_valid),
-    .station_color (station_res_color),
-    .tag           (result_tag),
-    .forced_red    (result_forced_red),
-    .res_valid     (res_valid),
-    .res_data      (res_data)
+    .clk          (clk),
+    .core_reset_n (core_reset_n),
+    .scan_en      (scan_en),
+    .row_valid    (row_result_valid),
+    .row_color    (row_result_color),
+    .tag          (result_tag),
+    .forced_red   (result_forced_red),
+    .res_valid    (res_valid),
+    .res_data     (res_data)
   );
 
   fcm_apb_regs u_apb_regs (
@@ -218,7 +267,7 @@ module fcm_engine (
     .response_data   (response_data)
   );
 
-  // Serve commands, with the responses of both rows ORed
+  // Serve commands, with the read data of both rows ORed
   fcm_cmd_core u_cmd_core (
     .clk             (clk),
     .core_reset_n    (core_reset_n),
@@ -237,39 +286,248 @@ module fcm_engine (
     .cmd_op          (cmd_op),
     .cmd_meter       (cmd_meter),
     .cmd_data        (cmd_data),
-    .rsp_valid       (chain_rsp_valid[0] || chain_rsp_valid[4]),
-    .rsp_retry       (chain_rsp_retry[0] || chain_rsp_retry[4]),
-    .rsp_data        (chain_rsp_data[0] | chain_rsp_data[4])
+    .rsp_valid       (station_rsp_valid[0] || station_rsp_valid[4]),
+    .rsp_retry       (station_rsp_retry[0] || station_rsp_retry[4]),
+    .rsp_data        (station_rsp_data[0] | station_rsp_data[4])
   );
+
+  assign command_bus = {cmd_op, cmd_meter, cmd_data};
 
   fcm_scan_ctrl u_scan_ctrl (
     .clk          (clk),
     .core_reset_n (core_reset_n),
     .scan_enable  (scan_enable),
     .engine_ready (engine_ready),
-    .pass_done    (pass_done),
+    .pass_done    (done_at_01),
     .scan_start   (scan_start)
   );
 
-  // North row stations, west to east. Snapshot beats run east and read
-  // responses are ORed westward along the row.
+  // Each row's ready is the AND along its bus, with column 0 added at the
+  // west end
+  assign row_ready[0] = ready_at_01[0] && station_ready[0];
+  assign row_ready[1] = ready_at_01[1] && station_ready[4];
+
+  assign row_stall[0] = north_stall;
+  assign row_stall[1] = south_stall;
+
+  // North row, boundary between columns 0 and 1
+  fcm_wire_west u_wire_station_01_north (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset_in           (slice_reset_n),
+    .reset_out          (reset_at_01[0]),
+    .update_valid_in    (update_valid[3:1]),
+    .update_data_in     (update_bus),
+    .update_valid_out   (update_valid_at_01[0]),
+    .update_data_out    (update_bus_at_01[0]),
+    .command_valid_in   (cmd_valid[3:1]),
+    .command_data_in    (command_bus),
+    .command_valid_out  (command_valid_at_01[0]),
+    .command_data_out   (command_bus_at_01[0]),
+    .start_in           (scan_start),
+    .start_out          (start_at_01[0]),
+    .result_valid_in    ({result_valid_at_23[0], station_res_valid[2], station_res_valid[1], station_res_valid[0]}),
+    .result_color_in    ({result_color_at_23[0], station_res_color[2], station_res_color[1], station_res_color[0]}),
+    .result_valid_out   (row_result_valid[0]),
+    .result_color_out   (row_result_color[0 +: 2]),
+    .response_valid_in  (station_rsp_valid[1]),
+    .response_retry_in  (station_rsp_retry[1]),
+    .response_data_in   (station_rsp_data[1]),
+    .response_valid_out (response_valid_at_01[0]),
+    .response_retry_out (response_retry_at_01[0]),
+    .response_data_out  (response_data_at_01[0]),
+    .ready_in           (ready_at_12[0]),
+    .station_ready      (station_ready[1]),
+    .ready_out          (ready_at_01[0]),
+    .stall_in           (stall_at_12[0]),
+    .stall_out          (stall_at_01[0]),
+    .done_in            (done_at_12),
+    .done_out           (done_at_01)
+  );
+
+  // North row, boundary between columns 1 and 2
+  fcm_wire_middle u_wire_station_12_north (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset_in           (reset_at_01[0]),
+    .reset_out          (reset_at_12[0]),
+    .command_valid_in   (command_valid_at_01[0][3:2]),
+    .command_data_in    (command_bus_at_01[0]),
+    .command_valid_out  (command_valid_at_12[0]),
+    .command_data_out   (command_bus_at_12[0]),
+    .start_in           (start_at_01[0]),
+    .start_out          (start_at_12[0]),
+    .response_valid_in  (station_rsp_valid[2]),
+    .response_retry_in  (station_rsp_retry[2]),
+    .response_data_in   (station_rsp_data[2]),
+    .response_valid_out (response_valid_at_12[0]),
+    .response_retry_out (response_retry_at_12[0]),
+    .response_data_out  (response_data_at_12[0]),
+    .ready_in           (ready_at_23[0]),
+    .station_ready      (station_ready[2]),
+    .ready_out          (ready_at_12[0]),
+    .stall_in           (stall_at_23[0]),
+    .stall_out          (stall_at_12[0]),
+    .done_in            (done_at_23),
+    .done_out           (done_at_12)
+  );
+
+  // North row, boundary between columns 2 and 3
+  fcm_wire_east u_wire_station_23_north (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset_in           (reset_at_12[0]),
+    .reset_out          (reset_at_23[0]),
+    .east_reset_n       (east_reset_n),
+    .update_valid_in    (update_valid_at_01[0][3]),
+    .update_data_in     (update_bus_at_01[0]),
+    .update_valid_out   (update_valid_at_23[0]),
+    .update_data_out    (update_bus_at_23[0]),
+    .command_valid_in   (command_valid_at_12[0][3]),
+    .command_data_in    (command_bus_at_12[0]),
+    .command_valid_out  (command_valid_at_23[0]),
+    .command_data_out   (command_bus_at_23[0]),
+    .start_in           (start_at_12[0]),
+    .start_out          (start_at_23[0]),
+    .result_valid_in    (station_res_valid[3]),
+    .result_color_in    (station_res_color[3]),
+    .result_valid_out   (result_valid_at_23[0]),
+    .result_color_out   (result_color_at_23[0]),
+    .response_valid_in  (station_rsp_valid[3]),
+    .response_retry_in  (station_rsp_retry[3]),
+    .response_data_in   (station_rsp_data[3]),
+    .response_valid_out (response_valid_at_23[0]),
+    .response_retry_out (response_retry_at_23[0]),
+    .response_data_out  (response_data_at_23[0]),
+    .station_ready      (station_ready[3]),
+    .ready_out          (ready_at_23[0]),
+    .stall_in           (row_stall[0]),
+    .stall_out          (stall_at_23[0]),
+    .done_in            (pass_done),
+    .done_out           (done_at_23)
+  );
+
+  // South row, boundary between columns 0 and 1. Only the north row carries
+  // the end of a pass and the east end's reset.
+  fcm_wire_west u_wire_station_01_south (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset_in           (slice_reset_n),
+    .reset_out          (reset_at_01[1]),
+    .update_valid_in    (update_valid[7:5]),
+    .update_data_in     (update_bus),
+    .update_valid_out   (update_valid_at_01[1]),
+    .update_data_out    (update_bus_at_01[1]),
+    .command_valid_in   (cmd_valid[7:5]),
+    .command_data_in    (command_bus),
+    .command_valid_out  (command_valid_at_01[1]),
+    .command_data_out   (command_bus_at_01[1]),
+    .start_in           (scan_start),
+    .start_out          (start_at_01[1]),
+    .result_valid_in    ({result_valid_at_23[1], station_res_valid[6], station_res_valid[5], station_res_valid[4]}),
+    .result_color_in    ({result_color_at_23[1], station_res_color[6], station_res_color[5], station_res_color[4]}),
+    .result_valid_out   (row_result_valid[1]),
+    .result_color_out   (row_result_color[2 +: 2]),
+    .response_valid_in  (station_rsp_valid[5]),
+    .response_retry_in  (station_rsp_retry[5]),
+    .response_data_in   (station_rsp_data[5]),
+    .response_valid_out (response_valid_at_01[1]),
+    .response_retry_out (response_retry_at_01[1]),
+    .response_data_out  (response_data_at_01[1]),
+    .ready_in           (ready_at_12[1]),
+    .station_ready      (station_ready[5]),
+    .ready_out          (ready_at_01[1]),
+    .stall_in           (stall_at_12[1]),
+    .stall_out          (stall_at_01[1]),
+    .done_in            (1'b0),
+    .done_out           ()
+  );
+
+  // South row, boundary between columns 1 and 2
+  fcm_wire_middle u_wire_station_12_south (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset_in           (reset_at_01[1]),
+    .reset_out          (reset_at_12[1]),
+    .command_valid_in   (command_valid_at_01[1][3:2]),
+    .command_data_in    (command_bus_at_01[1]),
+    .command_valid_out  (command_valid_at_12[1]),
+    .command_data_out   (command_bus_at_12[1]),
+    .start_in           (start_at_01[1]),
+    .start_out          (start_at_12[1]),
+    .response_valid_in  (station_rsp_valid[6]),
+    .response_retry_in  (station_rsp_retry[6]),
+    .response_data_in   (station_rsp_data[6]),
+    .response_valid_out (response_valid_at_12[1]),
+    .response_retry_out (response_retry_at_12[1]),
+    .response_data_out  (response_data_at_12[1]),
+    .ready_in           (ready_at_23[1]),
+    .station_ready      (station_ready[6]),
+    .ready_out          (ready_at_12[1]),
+    .stall_in           (stall_at_23[1]),
+    .stall_out          (stall_at_12[1]),
+    .done_in            (1'b0),
+    .done_out           ()
+  );
+
+  // South row, boundary between columns 2 and 3
+  fcm_wire_east u_wire_station_23_south (
+    .clk                (clk),
+    .scan_en            (scan_en),
+    .reset_in           (reset_at_12[1]),
+    .reset_out          (reset_at_23[1]),
+    .east_reset_n       (),
+    .update_valid_in    (update_valid_at_01[1][3]),
+    .update_data_in     (update_bus_at_01[1]),
+    .update_valid_out   (update_valid_at_23[1]),
+    .update_data_out    (update_bus_at_23[1]),
+    .command_valid_in   (command_valid_at_12[1][3]),
+    .command_data_in    (command_bus_at_12[1]),
+    .command_valid_out  (command_valid_at_23[1]),
+    .command_data_out   (command_bus_at_23[1]),
+    .start_in           (start_at_12[1]),
+    .start_out          (start_at_23[1]),
+    .result_valid_in    (station_res_valid[7]),
+    .result_color_in    (station_res_color[7]),
+    .result_valid_out   (result_valid_at_23[1]),
+    .result_color_out   (result_color_at_23[1]),
+    .response_valid_in  (station_rsp_valid[7]),
+    .response_retry_in  (station_rsp_retry[7]),
+    .response_data_in   (station_rsp_data[7]),
+    .response_valid_out (response_valid_at_23[1]),
+    .response_retry_out (response_retry_at_23[1]),
+    .response_data_out  (response_data_at_23[1]),
+    .station_ready      (station_ready[7]),
+    .ready_out          (ready_at_23[1]),
+    .stall_in           (row_stall[1]),
+    .stall_out          (stall_at_23[1]),
+    .done_in            (1'b0),
+    .done_out           ()
+  );
+
+  // Stations of the north row, west to east. Each takes its signals from the
+  // part of the row's buses that passes it.
 
   fcm_station #(
-    .SLICE (0)
+    .SLICE        (0),
+    .UPDATE_DELAY (2),
+    .RESULT_DELAY (1),
+    .RESET_DELAY  (3),
+    .STALL_DELAY  (0)
   ) u_station0 (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset_n            (slice_reset_n),
     .upd_valid          (update_valid[0]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
+    .upd_flow           (update_bus[35:27]),
+    .upd_meter          (update_bus[26:19]),
+    .upd_meter_en       (update_bus[18]),
+    .upd_bytes          (update_bus[17:2]),
+    .upd_color          (update_bus[1:0]),
     .cmd_valid          (cmd_valid[0]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
+    .cmd_op             (command_bus[41:40]),
+    .cmd_meter          (command_bus[39:32]),
+    .cmd_data           (command_bus[31:0]),
     .scan_start         (scan_start),
     .slice_rst_n        (slice_rst_n[0]),
     .slice_upd_valid    (slice_upd_valid[0]),
@@ -295,15 +553,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[0]),
     .slice_ready        (slice_ready[0]),
     .res_valid          (station_res_valid[0]),
-    .res_color          (station_res_color[0 +: 2]),
-    .rsp_valid_in       (chain_rsp_valid[1]),
-    .rsp_retry_in       (chain_rsp_retry[1]),
-    .rsp_data_in        (chain_rsp_data[1]),
-    .rsp_valid_out      (chain_rsp_valid[0]),
-    .rsp_retry_out      (chain_rsp_retry[0]),
-    .rsp_data_out       (chain_rsp_data[0]),
+    .res_color          (station_res_color[0]),
+    .rsp_valid_in       (response_valid_at_01[0]),
+    .rsp_retry_in       (response_retry_at_01[0]),
+    .rsp_data_in        (response_data_at_01[0]),
+    .rsp_valid_out      (station_rsp_valid[0]),
+    .rsp_retry_out      (station_rsp_retry[0]),
+    .rsp_data_out       (station_rsp_data[0]),
     .ready              (station_ready[0]),
-    .row_stall          (north_stall),
+    .row_stall          (stall_at_01[0]),
     .beat_in_valid      (1'b0),
     .beat_in_second     (1'b0),
     .beat_in_slice      (3'd0),
@@ -317,22 +575,26 @@ module fcm_engine (
   );
 
   fcm_station #(
-    .SLICE (1)
+    .SLICE        (1),
+    .UPDATE_DELAY (1),
+    .RESULT_DELAY (1),
+    .RESET_DELAY  (2),
+    .STALL_DELAY  (1)
   ) u_station1 (
     .clk                (clk),
     .scan_en            (scan_en),
-    .reset_n            (slice_reset_n),
-    .upd_valid          (update_valid[1]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
-    .cmd_valid          (cmd_valid[1]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
-    .scan_start         (scan_start),
+    .reset_n            (reset_at_01[0]),
+    .upd_valid          (update_valid_at_01[0][1]),
+    .upd_flow           (update_bus_at_01[0][35:27]),
+    .upd_meter          (update_bus_at_01[0][26:19]),
+    .upd_meter_en       (update_bus_at_01[0][18]),
+    .upd_bytes          (update_bus_at_01[0][17:2]),
+    .upd_color          (update_bus_at_01[0][1:0]),
+    .cmd_valid          (command_valid_at_01[0][1]),
+    .cmd_op             (command_bus_at_01[0][41:40]),
+    .cmd_meter          (command_bus_at_01[0][39:32]),
+    .cmd_data           (command_bus_at_01[0][31:0]),
+    .scan_start         (start_at_01[0]),
     .slice_rst_n        (slice_rst_n[1]),
     .slice_upd_valid    (slice_upd_valid[1]),
     .slice_upd_flow     (slice_upd_flow[1]),
@@ -357,15 +619,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[1]),
     .slice_ready        (slice_ready[1]),
     .res_valid          (station_res_valid[1]),
-    .res_color          (station_res_color[2 +: 2]),
-    .rsp_valid_in       (chain_rsp_valid[2]),
-    .rsp_retry_in       (chain_rsp_retry[2]),
-    .rsp_data_in        (chain_rsp_data[2]),
-    .rsp_valid_out      (chain_rsp_valid[1]),
-    .rsp_retry_out      (chain_rsp_retry[1]),
-    .rsp_data_out       (chain_rsp_data[1]),
+    .res_color          (station_res_color[1]),
+    .rsp_valid_in       (response_valid_at_12[0]),
+    .rsp_retry_in       (response_retry_at_12[0]),
+    .rsp_data_in        (response_data_at_12[0]),
+    .rsp_valid_out      (station_rsp_valid[1]),
+    .rsp_retry_out      (station_rsp_retry[1]),
+    .rsp_data_out       (station_rsp_data[1]),
     .ready              (station_ready[1]),
-    .row_stall          (north_stall),
+    .row_stall          (stall_at_12[0]),
     .beat_in_valid      (beat_valid[0]),
     .beat_in_second     (beat_second[0]),
     .beat_in_slice      (beat_slice[0]),
@@ -379,22 +641,26 @@ module fcm_engine (
   );
 
   fcm_station #(
-    .SLICE (2)
+    .SLICE        (2),
+    .UPDATE_DELAY (1),
+    .RESULT_DELAY (1),
+    .RESET_DELAY  (1),
+    .STALL_DELAY  (2)
   ) u_station2 (
     .clk                (clk),
     .scan_en            (scan_en),
-    .reset_n            (slice_reset_n),
-    .upd_valid          (update_valid[2]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
-    .cmd_valid          (cmd_valid[2]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
-    .scan_start         (scan_start),
+    .reset_n            (reset_at_12[0]),
+    .upd_valid          (update_valid_at_01[0][2]),
+    .upd_flow           (update_bus_at_01[0][35:27]),
+    .upd_meter          (update_bus_at_01[0][26:19]),
+    .upd_meter_en       (update_bus_at_01[0][18]),
+    .upd_bytes          (update_bus_at_01[0][17:2]),
+    .upd_color          (update_bus_at_01[0][1:0]),
+    .cmd_valid          (command_valid_at_12[0][2]),
+    .cmd_op             (command_bus_at_12[0][41:40]),
+    .cmd_meter          (command_bus_at_12[0][39:32]),
+    .cmd_data           (command_bus_at_12[0][31:0]),
+    .scan_start         (start_at_12[0]),
     .slice_rst_n        (slice_rst_n[2]),
     .slice_upd_valid    (slice_upd_valid[2]),
     .slice_upd_flow     (slice_upd_flow[2]),
@@ -419,15 +685,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[2]),
     .slice_ready        (slice_ready[2]),
     .res_valid          (station_res_valid[2]),
-    .res_color          (station_res_color[4 +: 2]),
-    .rsp_valid_in       (chain_rsp_valid[3]),
-    .rsp_retry_in       (chain_rsp_retry[3]),
-    .rsp_data_in        (chain_rsp_data[3]),
-    .rsp_valid_out      (chain_rsp_valid[2]),
-    .rsp_retry_out      (chain_rsp_retry[2]),
-    .rsp_data_out       (chain_rsp_data[2]),
+    .res_color          (station_res_color[2]),
+    .rsp_valid_in       (response_valid_at_23[0]),
+    .rsp_retry_in       (response_retry_at_23[0]),
+    .rsp_data_in        (response_data_at_23[0]),
+    .rsp_valid_out      (station_rsp_valid[2]),
+    .rsp_retry_out      (station_rsp_retry[2]),
+    .rsp_data_out       (station_rsp_data[2]),
     .ready              (station_ready[2]),
-    .row_stall          (north_stall),
+    .row_stall          (stall_at_23[0]),
     .beat_in_valid      (beat_valid[1]),
     .beat_in_second     (beat_second[1]),
     .beat_in_slice      (beat_slice[1]),
@@ -441,22 +707,26 @@ module fcm_engine (
   );
 
   fcm_station #(
-    .SLICE (3)
+    .SLICE        (3),
+    .UPDATE_DELAY (0),
+    .RESULT_DELAY (0),
+    .RESET_DELAY  (0),
+    .STALL_DELAY  (3)
   ) u_station3 (
     .clk                (clk),
     .scan_en            (scan_en),
-    .reset_n            (slice_reset_n),
-    .upd_valid          (update_valid[3]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
-    .cmd_valid          (cmd_valid[3]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
-    .scan_start         (scan_start),
+    .reset_n            (reset_at_23[0]),
+    .upd_valid          (update_valid_at_23[0]),
+    .upd_flow           (update_bus_at_23[0][35:27]),
+    .upd_meter          (update_bus_at_23[0][26:19]),
+    .upd_meter_en       (update_bus_at_23[0][18]),
+    .upd_bytes          (update_bus_at_23[0][17:2]),
+    .upd_color          (update_bus_at_23[0][1:0]),
+    .cmd_valid          (command_valid_at_23[0]),
+    .cmd_op             (command_bus_at_23[0][41:40]),
+    .cmd_meter          (command_bus_at_23[0][39:32]),
+    .cmd_data           (command_bus_at_23[0][31:0]),
+    .scan_start         (start_at_23[0]),
     .slice_rst_n        (slice_rst_n[3]),
     .slice_upd_valid    (slice_upd_valid[3]),
     .slice_upd_flow     (slice_upd_flow[3]),
@@ -481,15 +751,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[3]),
     .slice_ready        (slice_ready[3]),
     .res_valid          (station_res_valid[3]),
-    .res_color          (station_res_color[6 +: 2]),
+    .res_color          (station_res_color[3]),
     .rsp_valid_in       (1'b0),
     .rsp_retry_in       (1'b0),
     .rsp_data_in        (32'd0),
-    .rsp_valid_out      (chain_rsp_valid[3]),
-    .rsp_retry_out      (chain_rsp_retry[3]),
-    .rsp_data_out       (chain_rsp_data[3]),
+    .rsp_valid_out      (station_rsp_valid[3]),
+    .rsp_retry_out      (station_rsp_retry[3]),
+    .rsp_data_out       (station_rsp_data[3]),
     .ready              (station_ready[3]),
-    .row_stall          (north_stall),
+    .row_stall          (row_stall[0]),
     .beat_in_valid      (beat_valid[2]),
     .beat_in_second     (beat_second[2]),
     .beat_in_slice      (beat_slice[2]),
@@ -502,24 +772,29 @@ module fcm_engine (
     .beat_out_data      (beat_data[3])
   );
 
-  // South row stations, west to east
+  // Stations of the south row, west to east. Each takes its signals from the
+  // part of the row's buses that passes it.
 
   fcm_station #(
-    .SLICE (4)
+    .SLICE        (4),
+    .UPDATE_DELAY (2),
+    .RESULT_DELAY (1),
+    .RESET_DELAY  (3),
+    .STALL_DELAY  (0)
   ) u_station4 (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset_n            (slice_reset_n),
     .upd_valid          (update_valid[4]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
+    .upd_flow           (update_bus[35:27]),
+    .upd_meter          (update_bus[26:19]),
+    .upd_meter_en       (update_bus[18]),
+    .upd_bytes          (update_bus[17:2]),
+    .upd_color          (update_bus[1:0]),
     .cmd_valid          (cmd_valid[4]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
+    .cmd_op             (command_bus[41:40]),
+    .cmd_meter          (command_bus[39:32]),
+    .cmd_data           (command_bus[31:0]),
     .scan_start         (scan_start),
     .slice_rst_n        (slice_rst_n[4]),
     .slice_upd_valid    (slice_upd_valid[4]),
@@ -545,15 +820,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[4]),
     .slice_ready        (slice_ready[4]),
     .res_valid          (station_res_valid[4]),
-    .res_color          (station_res_color[8 +: 2]),
-    .rsp_valid_in       (chain_rsp_valid[5]),
-    .rsp_retry_in       (chain_rsp_retry[5]),
-    .rsp_data_in        (chain_rsp_data[5]),
-    .rsp_valid_out      (chain_rsp_valid[4]),
-    .rsp_retry_out      (chain_rsp_retry[4]),
-    .rsp_data_out       (chain_rsp_data[4]),
+    .res_color          (station_res_color[4]),
+    .rsp_valid_in       (response_valid_at_01[1]),
+    .rsp_retry_in       (response_retry_at_01[1]),
+    .rsp_data_in        (response_data_at_01[1]),
+    .rsp_valid_out      (station_rsp_valid[4]),
+    .rsp_retry_out      (station_rsp_retry[4]),
+    .rsp_data_out       (station_rsp_data[4]),
     .ready              (station_ready[4]),
-    .row_stall          (south_stall),
+    .row_stall          (stall_at_01[1]),
     .beat_in_valid      (1'b0),
     .beat_in_second     (1'b0),
     .beat_in_slice      (3'd0),
@@ -567,22 +842,26 @@ module fcm_engine (
   );
 
   fcm_station #(
-    .SLICE (5)
+    .SLICE        (5),
+    .UPDATE_DELAY (1),
+    .RESULT_DELAY (1),
+    .RESET_DELAY  (2),
+    .STALL_DELAY  (1)
   ) u_station5 (
     .clk                (clk),
     .scan_en            (scan_en),
-    .reset_n            (slice_reset_n),
-    .upd_valid          (update_valid[5]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
-    .cmd_valid          (cmd_valid[5]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
-    .scan_start         (scan_start),
+    .reset_n            (reset_at_01[1]),
+    .upd_valid          (update_valid_at_01[1][1]),
+    .upd_flow           (update_bus_at_01[1][35:27]),
+    .upd_meter          (update_bus_at_01[1][26:19]),
+    .upd_meter_en       (update_bus_at_01[1][18]),
+    .upd_bytes          (update_bus_at_01[1][17:2]),
+    .upd_color          (update_bus_at_01[1][1:0]),
+    .cmd_valid          (command_valid_at_01[1][1]),
+    .cmd_op             (command_bus_at_01[1][41:40]),
+    .cmd_meter          (command_bus_at_01[1][39:32]),
+    .cmd_data           (command_bus_at_01[1][31:0]),
+    .scan_start         (start_at_01[1]),
     .slice_rst_n        (slice_rst_n[5]),
     .slice_upd_valid    (slice_upd_valid[5]),
     .slice_upd_flow     (slice_upd_flow[5]),
@@ -607,15 +886,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[5]),
     .slice_ready        (slice_ready[5]),
     .res_valid          (station_res_valid[5]),
-    .res_color          (station_res_color[10 +: 2]),
-    .rsp_valid_in       (chain_rsp_valid[6]),
-    .rsp_retry_in       (chain_rsp_retry[6]),
-    .rsp_data_in        (chain_rsp_data[6]),
-    .rsp_valid_out      (chain_rsp_valid[5]),
-    .rsp_retry_out      (chain_rsp_retry[5]),
-    .rsp_data_out       (chain_rsp_data[5]),
+    .res_color          (station_res_color[5]),
+    .rsp_valid_in       (response_valid_at_12[1]),
+    .rsp_retry_in       (response_retry_at_12[1]),
+    .rsp_data_in        (response_data_at_12[1]),
+    .rsp_valid_out      (station_rsp_valid[5]),
+    .rsp_retry_out      (station_rsp_retry[5]),
+    .rsp_data_out       (station_rsp_data[5]),
     .ready              (station_ready[5]),
-    .row_stall          (south_stall),
+    .row_stall          (stall_at_12[1]),
     .beat_in_valid      (beat_valid[4]),
     .beat_in_second     (beat_second[4]),
     .beat_in_slice      (beat_slice[4]),
@@ -629,22 +908,26 @@ module fcm_engine (
   );
 
   fcm_station #(
-    .SLICE (6)
+    .SLICE        (6),
+    .UPDATE_DELAY (1),
+    .RESULT_DELAY (1),
+    .RESET_DELAY  (1),
+    .STALL_DELAY  (2)
   ) u_station6 (
     .clk                (clk),
     .scan_en            (scan_en),
-    .reset_n            (slice_reset_n),
-    .upd_valid          (update_valid[6]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
-    .cmd_valid          (cmd_valid[6]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
-    .scan_start         (scan_start),
+    .reset_n            (reset_at_12[1]),
+    .upd_valid          (update_valid_at_01[1][2]),
+    .upd_flow           (update_bus_at_01[1][35:27]),
+    .upd_meter          (update_bus_at_01[1][26:19]),
+    .upd_meter_en       (update_bus_at_01[1][18]),
+    .upd_bytes          (update_bus_at_01[1][17:2]),
+    .upd_color          (update_bus_at_01[1][1:0]),
+    .cmd_valid          (command_valid_at_12[1][2]),
+    .cmd_op             (command_bus_at_12[1][41:40]),
+    .cmd_meter          (command_bus_at_12[1][39:32]),
+    .cmd_data           (command_bus_at_12[1][31:0]),
+    .scan_start         (start_at_12[1]),
     .slice_rst_n        (slice_rst_n[6]),
     .slice_upd_valid    (slice_upd_valid[6]),
     .slice_upd_flow     (slice_upd_flow[6]),
@@ -669,15 +952,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[6]),
     .slice_ready        (slice_ready[6]),
     .res_valid          (station_res_valid[6]),
-    .res_color          (station_res_color[12 +: 2]),
-    .rsp_valid_in       (chain_rsp_valid[7]),
-    .rsp_retry_in       (chain_rsp_retry[7]),
-    .rsp_data_in        (chain_rsp_data[7]),
-    .rsp_valid_out      (chain_rsp_valid[6]),
-    .rsp_retry_out      (chain_rsp_retry[6]),
-    .rsp_data_out       (chain_rsp_data[6]),
+    .res_color          (station_res_color[6]),
+    .rsp_valid_in       (response_valid_at_23[1]),
+    .rsp_retry_in       (response_retry_at_23[1]),
+    .rsp_data_in        (response_data_at_23[1]),
+    .rsp_valid_out      (station_rsp_valid[6]),
+    .rsp_retry_out      (station_rsp_retry[6]),
+    .rsp_data_out       (station_rsp_data[6]),
     .ready              (station_ready[6]),
-    .row_stall          (south_stall),
+    .row_stall          (stall_at_23[1]),
     .beat_in_valid      (beat_valid[5]),
     .beat_in_second     (beat_second[5]),
     .beat_in_slice      (beat_slice[5]),
@@ -691,22 +974,26 @@ module fcm_engine (
   );
 
   fcm_station #(
-    .SLICE (7)
+    .SLICE        (7),
+    .UPDATE_DELAY (0),
+    .RESULT_DELAY (0),
+    .RESET_DELAY  (0),
+    .STALL_DELAY  (3)
   ) u_station7 (
     .clk                (clk),
     .scan_en            (scan_en),
-    .reset_n            (slice_reset_n),
-    .upd_valid          (update_valid[7]),
-    .upd_flow           (update_flow),
-    .upd_meter          (update_meter),
-    .upd_meter_en       (update_meter_en),
-    .upd_bytes          (update_bytes),
-    .upd_color          (update_color),
-    .cmd_valid          (cmd_valid[7]),
-    .cmd_op             (cmd_op),
-    .cmd_meter          (cmd_meter),
-    .cmd_data           (cmd_data),
-    .scan_start         (scan_start),
+    .reset_n            (reset_at_23[1]),
+    .upd_valid          (update_valid_at_23[1]),
+    .upd_flow           (update_bus_at_23[1][35:27]),
+    .upd_meter          (update_bus_at_23[1][26:19]),
+    .upd_meter_en       (update_bus_at_23[1][18]),
+    .upd_bytes          (update_bus_at_23[1][17:2]),
+    .upd_color          (update_bus_at_23[1][1:0]),
+    .cmd_valid          (command_valid_at_23[1]),
+    .cmd_op             (command_bus_at_23[1][41:40]),
+    .cmd_meter          (command_bus_at_23[1][39:32]),
+    .cmd_data           (command_bus_at_23[1][31:0]),
+    .scan_start         (start_at_23[1]),
     .slice_rst_n        (slice_rst_n[7]),
     .slice_upd_valid    (slice_upd_valid[7]),
     .slice_upd_flow     (slice_upd_flow[7]),
@@ -731,15 +1018,15 @@ module fcm_engine (
     .slice_snap_data    (slice_snap_data[7]),
     .slice_ready        (slice_ready[7]),
     .res_valid          (station_res_valid[7]),
-    .res_color          (station_res_color[14 +: 2]),
+    .res_color          (station_res_color[7]),
     .rsp_valid_in       (1'b0),
     .rsp_retry_in       (1'b0),
     .rsp_data_in        (32'd0),
-    .rsp_valid_out      (chain_rsp_valid[7]),
-    .rsp_retry_out      (chain_rsp_retry[7]),
-    .rsp_data_out       (chain_rsp_data[7]),
+    .rsp_valid_out      (station_rsp_valid[7]),
+    .rsp_retry_out      (station_rsp_retry[7]),
+    .rsp_data_out       (station_rsp_data[7]),
     .ready              (station_ready[7]),
-    .row_stall          (south_stall),
+    .row_stall          (row_stall[1]),
     .beat_in_valid      (beat_valid[6]),
     .beat_in_second     (beat_second[6]),
     .beat_in_slice      (beat_slice[6]),
@@ -1029,9 +1316,7 @@ module fcm_engine (
     .record_ready (record_ready),
     .record_data  (record_data),
     .record_last  (record_last),
-    .rec_tvalid   (rec_tvalid),
-    .rec_tready   (rec_tready),
-    .rec_tlast    (rec_tlast),
+    .sent_last    (sent_last),
     .pass_done    (pass_done)
   );
 
@@ -1048,7 +1333,8 @@ module fcm_engine (
     .out_valid (rec_tvalid),
     .out_ready (rec_tready),
     .out_data  (record_payload),
-    .out_last  (rec_tlast)
+    .out_last  (rec_tlast),
+    .sent_last (sent_last)
   );
 
   // Reserved record bits read as zero

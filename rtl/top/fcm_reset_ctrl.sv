@@ -6,11 +6,10 @@ module fcm_reset_ctrl (
   input  logic       apb_pclk,
   input  logic       apb_presetn,
   input  logic       test_mode,
-  input  logic [7:0] slice_ready,
+  input  logic [1:0] row_ready,
   output logic       core_reset_n,
   output logic       apb_reset_n,
   output logic       slice_reset_n,
-  output logic       east_reset_n,
   output logic       engine_ready,
   output logic       req_ready
 );
@@ -37,10 +36,9 @@ module fcm_reset_ctrl (
   assign core_reset_n = test_mode ? rst_n : core_release;
   assign apb_reset_n = test_mode ? apb_presetn : apb_release;
 
-  // Pipeline the reset toward the stations and the east end
+  // Start the reset on its way to the stations and the east end
   always_ff @(posedge clk) begin
     slice_reset_n <= core_reset_n;
-    east_reset_n <= slice_reset_n;
   end
 
   // Wait for every slice to finish its clear
@@ -48,7 +46,7 @@ module fcm_reset_ctrl (
     if (!core_reset_n)
       engine_ready <= 1'b0;
     else
-      engine_ready <= &slice_ready;
+      engine_ready <= &row_ready;
   end
 
   // The synchronizer output falls with rst_n itself, so no request is taken

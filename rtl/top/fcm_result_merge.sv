@@ -4,8 +4,8 @@ module fcm_result_merge (
   input  logic        clk,
   input  logic        core_reset_n,
   input  logic        scan_en,
-  input  logic [7:0]  station_valid,
-  input  logic [15:0] station_color,
+  input  logic [1:0]  row_valid,
+  input  logic [3:0]  row_color,
   input  logic [21:0] tag,
   input  logic        forced_red,
   output logic        res_valid,
@@ -16,24 +16,17 @@ module fcm_result_merge (
 
   logic       merge_valid;
   logic [1:0] merge_color;
-  logic [1:0] any_color;
   logic       result_clk;
 
-  // OR the stations together, since every slice has the same latency and at
-  // most one returns a result in a cycle
-  always_comb begin
-    any_color = '0;
-    for (int s = 0; s < 8; s++)
-      any_color = any_color | station_color[2*s +: 2];
-  end
-
+  // OR the rows together, since every slice has the same latency and at most
+  // one returns a result in a cycle
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       merge_valid <= 1'b0;
       merge_color <= '0;
     end else begin
-      merge_valid <= |station_valid;
-      merge_color <= any_color;
+      merge_valid <= |row_valid;
+      merge_color <= row_color[1:0] | row_color[3:2];
     end
   end
 

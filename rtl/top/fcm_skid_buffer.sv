@@ -13,64 +13,84 @@ module fcm_skid_buffer #(
   output logic             out_valid,
   input  logic             out_ready,
   output logic [WIDTH-1:0] out_data,
-  output logic             out_last
+  output logic             out_last,
+  output logic             sent_last
 );
 
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_data;
-  logic             skid_last;
-  logic             out_open;
-  logic             out_load;
-  logic             skid_load;
-  logic             out_clk;
-  logic             skid_clk;
+  logic             ready_reg;
+  logic             shown;
+  logic             shown_last;
+  logic             taken;
+  logic [1:0]       count;
+  logic [1:0]       count_now;
+  logic             head;
+  logic             head_now;
+  logic             tail;
+  logic             push;
+  logic [WIDTH-1:0] entry_data [2];
+  logic [1:0]       entry_last;
 
-  // Accept only while the skid entry is free, so in_ready comes from a flop
-  assign in_ready = !skid_valid;
-
-  assign out_open = !out_valid || out_ready;
-  assign out_load = out_open && (skid_valid || in_valid);
-  assign skid_load = !out_open && in_valid && !skid_valid;
-
-  // Track both entries
+  // Register the port's ready before it drives anything. The buffer learns
+  // one cycle late whether the last edge moved the record it showed.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      out_valid <= 1'b0;
-      out_last <= 1'b0;
-      skid_valid <= 1'b0;
-      skid_last <= 1'b0;
-    end else if (out_open) begin
-      out_valid <= skid_valid || in_valid;
-      out_last <= skid_valid ? skid_last : in_last;
-      skid_valid <= 1'b0;
-    end else if (skid_load) begin
-      skid_valid <= 1'b1;
-      skid_last <= in_last;
+      ready_reg <= 1'b0;
+      shown <= 1'b0;
+      shown_last <= 1'b0;
+    end else begin
+      ready_reg <= out_ready;
+      shown <= out_valid;
+      shown_last <= out_last;
     end
   end
 
-  // Load the output register
-  clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (out_load),
-    .test_en (scan_en),
-    .gclk    (out_clk)
-  );
+  assign taken = shown && ready_reg;
+  assign sent_last = taken && shown_last;
 
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
+  // Drop the record that moved and show the next one
+  assign count_now = count - {1'b0, taken};
+  assign head_now = head ^ taken;
+  assign out_valid = count_now != 2'd0;
+  assign out_data = entry_data[head_now];
+  assign out_last = entry_last[head_now];
+
+  // Accept while an entry is free
+  assign in_ready = count_now != 2'd2;
+  assign push = in_valid && in_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      count <= '0;
+      head <= 1'b0;
+      tail <= 1'b0;
+      entry_last <= '0;
+    end else begin
+      count <= count_now + {1'b0, push};
+      head <= head_now;
+      if (push) begin
+        tail <= !tail;
+        entry_last[tail] <= in_last;
+      end
+    end
   end
 
-  // Park a record while the output is held
-  clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .test_en (scan_en),
-    .gclk    (skid_clk)
-  );
+  // Load the entry at the tail
+  for (genvar i = 0; i < 2; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] data;
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .en      (push && (tail == 1'(i))),
+      .test_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= in_data;
+    end
+
+    assign entry_data[i] = data;
   end
 
 endmodule

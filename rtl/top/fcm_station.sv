@@ -1,7 +1,11 @@
 // Slice station
 
 module fcm_station #(
-  parameter int SLICE = 0
+  parameter int SLICE = 0,
+  parameter int UPDATE_DELAY = 0,
+  parameter int RESULT_DELAY = 0,
+  parameter int RESET_DELAY = 0,
+  parameter int STALL_DELAY = 0
 ) (
   input  logic        clk,
   input  logic        scan_en,
@@ -75,6 +79,8 @@ module fcm_station #(
   logic                   update_clk;
   logic                   command_clk;
   logic                   rsp_valid_reg;
+  logic                   result_valid;
+  logic [1:0]             result_color;
   logic                   rsp_retry_reg;
   logic [31:0]            rsp_data_reg;
   logic [ENTRY_WIDTH-1:0] entries [DEPTH];
@@ -92,10 +98,61 @@ module fcm_station #(
   logic                   take_second;
   logic                   next_valid;
   logic                   beat_clk;
+  logic                   reset_line [RESET_DELAY+1];
+  logic                   update_valid_line [UPDATE_DELAY+1];
+  logic [35:0]            update_data_line [UPDATE_DELAY+1];
+  logic                   result_valid_line [RESULT_DELAY+1];
+  logic [1:0]             result_color_line [RESULT_DELAY+1];
+  logic                   stall_line [STALL_DELAY+1];
+  logic                   row_stall_seen;
+
+  // Delay the reset to the cycle that every column shares
+  assign reset_line[0] = reset_n;
+
+  for (genvar i = 0; i < RESET_DELAY; i++) begin : g_reset_delay
+    logic delayed;
+
+    always_ff @(posedge clk) begin
+      delayed <= reset_line[i];
+    end
+
+    assign reset_line[i+1] = delayed;
+  end
 
   // Register the reset on its way to the slice
   always_ff @(posedge clk) begin
-    slice_rst_n <= reset_n;
+    slice_rst_n <= reset_line[RESET_DELAY];
+  end
+
+  // Delay the update to the cycle that every column shares
+  assign update_valid_line[0] = upd_valid;
+  assign update_data_line[0] = {upd_flow, upd_meter, upd_meter_en, upd_bytes, upd_color};
+
+  for (genvar i = 0; i < UPDATE_DELAY; i++) begin : g_update_delay
+    logic        delayed_valid;
+    logic [35:0] delayed_data;
+    logic        delay_clk;
+
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n)
+        delayed_valid <= 1'b0;
+      else
+        delayed_valid <= update_valid_line[i];
+    end
+
+    clock_gate u_delay_gate (
+      .clk     (clk),
+      .en      (update_valid_line[i]),
+      .test_en (scan_en),
+      .gclk    (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      delayed_data <= update_data_line[i];
+    end
+
+    assign update_valid_line[i+1] = delayed_valid;
+    assign update_data_line[i+1] = delayed_data;
   end
 
   // Register the update
@@ -103,22 +160,18 @@ module fcm_station #(
     if (!slice_rst_n)
       slice_upd_valid <= 1'b0;
     else
-      slice_upd_valid <= upd_valid;
+      slice_upd_valid <= update_valid_line[UPDATE_DELAY];
   end
 
   clock_gate u_update_gate (
     .clk     (clk),
-    .en      (upd_valid),
+    .en      (update_valid_line[UPDATE_DELAY]),
     .test_en (scan_en),
     .gclk    (update_clk)
   );
 
   always_ff @(posedge update_clk) begin
-    slice_upd_flow <= upd_flow;
-    slice_upd_meter <= upd_meter;
-    slice_upd_meter_en <= upd_meter_en;
-    slice_upd_bytes <= upd_bytes;
-    slice_upd_color <= upd_color;
+    {slice_upd_flow, slice_upd_meter, slice_upd_meter_en, slice_upd_bytes, slice_upd_color} <= update_data_line[UPDATE_DELAY];
   end
 
   // Register the command beat
@@ -147,17 +200,42 @@ module fcm_station #(
     if (!slice_rst_n) begin
       slice_scan_start <= 1'b0;
       ready <= 1'b0;
-      res_valid <= 1'b0;
-      res_color <= '0;
+      result_valid <= 1'b0;
+      result_color <= '0;
       rsp_valid_reg <= 1'b0;
     end else begin
       slice_scan_start <= scan_start;
       ready <= slice_ready;
-      res_valid <= slice_res_valid;
-      res_color <= slice_res_valid ? slice_res_color : 2'd0;
+      result_valid <= slice_res_valid;
+      result_color <= slice_res_valid ? slice_res_color : 2'd0;
       rsp_valid_reg <= slice_rsp_valid;
     end
   end
+
+  // Delay the result to the cycle that every column shares
+  assign result_valid_line[0] = result_valid;
+  assign result_color_line[0] = result_color;
+
+  for (genvar i = 0; i < RESULT_DELAY; i++) begin : g_result_delay
+    logic       delayed_valid;
+    logic [1:0] delayed_color;
+
+    always_ff @(posedge clk) begin
+      if (!slice_rst_n) begin
+        delayed_valid <= 1'b0;
+        delayed_color <= '0;
+      end else begin
+        delayed_valid <= result_valid_line[i];
+        delayed_color <= result_color_line[i];
+      end
+    end
+
+    assign result_valid_line[i+1] = delayed_valid;
+    assign result_color_line[i+1] = delayed_color;
+  end
+
+  assign res_valid = result_valid_line[RESULT_DELAY];
+  assign res_color = result_color_line[RESULT_DELAY];
 
   // Zero idle responses so the row can OR them
   always_ff @(posedge clk) begin
@@ -209,11 +287,28 @@ module fcm_station #(
     end
   end
 
+  // Delay the row stall so that every station of the row sees it in the same
+  // cycle. The stall needs no reset, because the record builder's reset
+  // clears the whole path within the reset pulse.
+  assign stall_line[0] = row_stall;
+
+  for (genvar i = 0; i < STALL_DELAY; i++) begin : g_stall_delay
+    logic delayed;
+
+    always_ff @(posedge clk) begin
+      delayed <= stall_line[i];
+    end
+
+    assign stall_line[i+1] = delayed;
+  end
+
+  assign row_stall_seen = stall_line[STALL_DELAY];
+
   // Insert a local snapshot into an empty pair of row slots. Every station of
   // a row moves together and flips its parity on each move, so pairs stay
   // aligned and a first beat enters this station only when the parity equals
   // the slice number's low bit.
-  assign move = !row_stall;
+  assign move = !row_stall_seen;
   assign take_first = move && !sending_second && (parity == FIRST_PARITY) && !beat_in_valid && head_valid && !head[ENTRY_WIDTH-1];
   assign take_second = move && sending_second;
   assign pop = take_first || take_second;

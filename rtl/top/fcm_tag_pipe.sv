@@ -1,7 +1,7 @@
 // Tag pipe
 
 module fcm_tag_pipe #(
-  parameter int LENGTH = 9
+  parameter int LENGTH = 13
 ) (
   input  logic        clk,
   input  logic        core_reset_n,

@@ -3,6 +3,10 @@
 module top_smoke_tb;
 
   localparam int CORE_HALF = 588;
+  localparam int LATENCY = 16;
+  localparam int READY_DELAY = 5;
+  localparam logic [63:0] READY_TIME = 64'd3;
+  localparam int ROW_BEATS = 6;
   localparam int APB_HALF = 4000;
   localparam logic [31:0] ENGINE_ID = 32'h4643_4D31;
 
@@ -67,6 +71,13 @@ module top_smoke_tb;
   bit          checks_open = 1'b0;
   logic [31:0] read_data;
   logic        read_error;
+  int          command_start = -1;
+  int          command_column = 0;
+  logic [2:0]  command_kind = 3'd0;
+  logic        ack_before = 1'b0;
+  logic [7:0]  writes_timed = 8'd0;
+  logic [7:0]  reads_timed = 8'd0;
+  int          row_beats_max = 0;
 
   // The real slice meters for real, so its colors and state words are not
   // predicted here and only the plumbing around them is checked
@@ -92,6 +103,13 @@ module top_smoke_tb;
     return word[41:40] == 2'd3 ? 2'd0 : word[41:40];
   endfunction
 
+  // Stop a run that hangs, at about twenty times the length of a good one
+  initial begin
+    #(64'd1_000_000_000);
+    $display("FAIL: watchdog at cycle %0d", cycle);
+    $finish;
+  end
+
   // Check every transfer at the rising edge
   always @(posedge clk) begin
     if (checks_open && req_valid && req_ready) begin
@@ -110,7 +128,7 @@ module top_smoke_tb;
       end else begin
         expected_t head;
         head = expected.pop_front();
-        if (cycle - head.cycle != 12)
+        if (cycle - head.cycle != LATENCY)
           fail($sformatf("latency %0d", cycle - head.cycle));
         if (real_slice && head.data[1:0] == 2'd3) begin
           if (res_data[23:2] != head.data[23:2] || res_data[1:0] == 2'd3)
@@ -145,11 +163,45 @@ module top_smoke_tb;
     end
     if (req_ready && ready_cycle < 0) begin
       ready_cycle = cycle;
-      if (u_engine.engine_time != 64'd0)
+      if (u_engine.engine_time != READY_TIME)
         fail($sformatf("engine time %0d at first req_ready", u_engine.engine_time));
-      if (u_engine.u_slice5.time_now != 64'd0)
+      if (u_engine.u_slice5.time_now != u_engine.engine_time)
         fail("slice copy differs from engine time");
     end
+    if (checks_open && req_ready && !scan_en && u_engine.u_slice2.time_now != u_engine.engine_time)
+      fail("slice copy drifted from engine time");
+
+    // Time commands by the column of their slice
+    if (u_engine.u_cmd_core.start) begin
+      command_start = cycle;
+      command_column = int'(u_engine.u_cmd_core.command_index[1:0]);
+      command_kind = u_engine.u_cmd_core.command_code;
+    end
+    for (int s = 0; s < 8; s++) begin
+      if (u_engine.slice_cmd_valid[s] && u_engine.slice_cmd_op[s] == 2'd1) begin
+        if (cycle - command_start != 3 + s % 4)
+          fail($sformatf("high word reached slice %0d %0d cycles after the start", s, cycle - command_start));
+        writes_timed[s] = 1'b1;
+      end
+    end
+    if (u_engine.command_ack && !ack_before && command_start >= 0) begin
+      if (command_kind == 3'd1 && cycle - command_start != 12)
+        fail($sformatf("write acknowledged %0d cycles after the start", cycle - command_start));
+      if (real_slice && command_kind == 3'd2) begin
+        if (cycle - command_start != 10 + 2 * command_column)
+          fail($sformatf("read in column %0d acknowledged %0d cycles after the start", command_column, cycle - command_start));
+        reads_timed[u_engine.u_cmd_core.held_index[2:0]] = 1'b1;
+      end
+    end
+    ack_before = u_engine.command_ack;
+
+    // Row buffers never hold more than the derived depth
+    if (int'(u_engine.u_record_builder.u_north_buffer.count) > row_beats_max)
+      row_beats_max = int'(u_engine.u_record_builder.u_north_buffer.count);
+    if (int'(u_engine.u_record_builder.u_south_buffer.count) > row_beats_max)
+      row_beats_max = int'(u_engine.u_record_builder.u_south_buffer.count);
+    if (row_beats_max > ROW_BEATS)
+      fail($sformatf("record builder holds %0d beats of a row", row_beats_max));
 
     cycle++;
   end
@@ -286,7 +338,7 @@ module top_smoke_tb;
     core_cycles(1);
     if (!req_ready)
       fail("req_ready never rose");
-    if (ready_cycle - slice_ready_cycle != 2)
+    if (ready_cycle - slice_ready_cycle != READY_DELAY)
       fail($sformatf("req_ready %0d cycles after slice_ready", ready_cycle - slice_ready_cycle));
     $display("req_ready %0d cycles after slice_ready, %0d cycles after rst_n release", ready_cycle - slice_ready_cycle, ready_cycle - 7);
 
@@ -349,6 +401,27 @@ module top_smoke_tb;
       apb_expect(1'b0, 12'h010, 32'd0, 32'h5A5A_5A5D, 1'b0);
     end
 
+    // Write and read back one meter in every slice, so that each column's
+    // command timing is checked
+    $display("commands in every column");
+    for (int s = 0; s < 8; s++) begin
+      apb_expect(1'b1, 12'h00C, 32'(8 * (40 + s) + s), 32'd0, 1'b0);
+      apb_expect(1'b1, 12'h010, 32'hA5C3_0000 + 32'(s), 32'd0, 1'b0);
+      apb_expect(1'b1, 12'h014, 32'h0F1E_0000 + 32'(s), 32'd0, 1'b0);
+      run_command(3'd1, retry);
+      apb_expect(1'b1, 12'h010, 32'd0, 32'd0, 1'b0);
+      apb_expect(1'b1, 12'h014, 32'd0, 32'd0, 1'b0);
+      run_command(3'd2, retry);
+      if (retry)
+        fail($sformatf("retry on configuration read in slice %0d", s));
+      apb_expect(1'b0, 12'h010, 32'd0, 32'hA5C3_0000 + 32'(s), 1'b0);
+      apb_expect(1'b0, 12'h014, 32'd0, 32'h0F1E_0000 + 32'(s), 1'b0);
+    end
+    if (writes_timed != 8'hFF)
+      fail($sformatf("write timing seen in slices %b only", writes_timed));
+    if (real_slice && reads_timed != 8'hFF)
+      fail($sformatf("read timing seen in slices %b only", reads_timed));
+
     // Misrouted counter and engine time
     run_command(3'd4, retry);
     apb_expect(1'b0, 12'h010, 32'd0, misrouted, 1'b0);
@@ -393,6 +466,23 @@ module top_smoke_tb;
     rec_tready = 1'b1;
     wait_passes(1);
     $display("%0d records in %0d passes", records, last_flags);
+
+    // One pass with rec_tready held high, for the record rate
+    begin
+      int first_cycle;
+      int first_records;
+      apb_expect(1'b1, 12'h004, 32'd1, 32'd0, 1'b0);
+      apb_expect(1'b1, 12'h004, 32'd0, 32'd0, 1'b0);
+      for (int i = 0; i < 20000 && !rec_tvalid; i++)
+        core_cycles(1);
+      if (!rec_tvalid)
+        fail("no record after scan_enable was set");
+      first_cycle = cycle;
+      first_records = records;
+      wait_passes(1);
+      $display("%0d records in %0d cycles with rec_tready high, row buffers held at most %0d beats",
+               records - first_records, cycle - first_cycle, row_beats_max);
+    end
     check_counts = 1'b0;
 
     // Access in the first cycle after the APB reset
@@ -462,7 +552,7 @@ module top_smoke_tb;
     for (int i = 0; i < 400 && !req_ready; i++)
       core_cycles(1);
     core_cycles(1);
-    if (ready_cycle - slice_ready_cycle != 2)
+    if (ready_cycle - slice_ready_cycle != READY_DELAY)
       fail("req_ready after the second reset");
     for (int i = 0; i < 50 && read_data[0]; i++)
       apb_access(1'b0, 12'h008, 32'd0, read_data, read_error);
