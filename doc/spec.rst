@@ -510,9 +510,9 @@ half sent is lost. ``rst_n`` must stay low for at least 7 cycles of ``clk``.
 The synchronized reset reaches the east end and the stations five registers
 after the synchronizer and the slices' own registers six after it, so at
 that length every register has been reset before ``rst_n`` rises, and no
-port shows a value from before the reset. The synchronized reset then stays low for at least nine cycles at every
-register it reaches, which also clears the three-cycle stall path and the
-ready path before either is used again.
+port shows a value from before the reset. The synchronized reset then stays
+low for at least nine cycles at every register it reaches, which also clears
+the three-cycle stall path and the ready path before either is used again.
 
 While the core domain is in reset, an APB command waits with ``busy`` high and
 is carried out once the clear has finished. The APB side keeps working.
@@ -639,11 +639,20 @@ flat timing, is recorded beside this first version in the constraints.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b4b36b7, the last change under ``rtl/``. The
-slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0% after
-placement) and the top's die is 723.6 by 194.4 um; both stand as goals in the
-sign-off configurations. A later RTL change needs a reason from a report, a
-review finding or a failing test.
+The RTL was frozen at commit b4b36b7. It has changed once since, at commit
+f7d4843, which is now the last change under ``rtl/``. The reason was the
+routed top's paths of one cycle across the die, which the run record Engine,
+first sign-off lists for the tapped clock tree at global route. Stations 3
+and 7 reached the command core at -66.0 ps, a record builder register
+reached stations 4 and 5 at -42.4 ps, and ``rec_tready`` reached the skid
+buffer's clock gate at -44.5 ps. The change added the wire stations, took
+the four reserved cycles of latency and registered ``rec_tready``. It left
+the slice as it was.
+
+The slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0%
+after placement) and the top's die is 723.6 by 194.4 um. Both stand as goals
+in the sign-off configurations. A later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 Verification
 ------------

@@ -2,7 +2,7 @@
 
 `fcm_engine` counts bytes and packets for 4,096 flows and polices traffic
 with 2,048 color-aware two-rate three-color meters, in ASAP7 at 850 MHz. It
-takes one update per cycle, returns each color 12 cycles later, streams
+takes one update per cycle, returns each color 16 cycles later, streams
 counter snapshots over AXI4-Stream and is configured over APB on its own
 clock. Eight placed copies of one hardened slice, `fcm_slice`, hold all
 state in 96 register-file macros. The specification (Flow counter and meter
@@ -73,9 +73,12 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 
 ## Status
 
-The RTL is frozen at commit b4b36b7 (the last change under `rtl/`), and the
-outlines (slice 164.16 x 82.08 um, top 723.6 x 194.4 um) stand as goals in
-the sign-off configurations. Open items, the sign-off ones also in
+The RTL was frozen at commit b4b36b7 and changed once since, at f7d4843
+(now the last change under `rtl/`), to add wire stations in the center
+channel for the paths that crossed the die in one cycle (specification, RTL
+freeze). The layouts, sign-off figures and bench figures above predate that
+change. The outlines (slice 164.16 x 82.08 um, top 723.6 x 194.4 um) stand
+as goals in the sign-off configurations. Open items, the sign-off ones also in
 `signoff/pending`:
 
 - Slice setup at SS (-25.3 ps on 3 endpoints) and slew (23 pins). The ECO
