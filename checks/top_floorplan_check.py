@@ -10,7 +10,7 @@ GRID_X = 0.432
 GRID_Y = 8.64
 PLAIN_CHANNEL_MAX = 12.0
 PLAIN_CHANNEL_PLANNED = 11.664
-CENTER_CHANNEL = 12.96
+CENTER_CHANNEL = 21.6
 TOP_ROUTING_LAYER = 7
 EDGES = {
     "west": re.compile(r"^(req_|res_|clk$|rst_n$)"),

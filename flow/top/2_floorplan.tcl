@@ -23,7 +23,13 @@ puts [format "floorplan: slice %.3f x %.3f um" $slice_width $slice_height]
 set grid_x 0.432
 set grid_y 8.64
 set plain_channel 11.664
-set center_channel 12.96
+
+# Center channel width
+# At 12.96 um the stations filled 39 to 44% of the channel and global routing
+# overflowed along it beside the second and third columns, where every bus
+# from both ends passes the stations' own wiring. The next step of the grid
+# rule, 21.6 um, gives the channel two thirds more tracks below M6.
+set center_channel 21.6
 set edge_margin 8.64
 set die_height [expr {2 * $slice_height + $center_channel + 2 * $edge_margin}]
 
@@ -206,7 +212,9 @@ set west_high [expr {$channel_middle + 40.0}]
 set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
 set_io_pin_constraint -pin_names $east_pins -region right:*
 set_io_pin_constraint -pin_names $apb_pins -region top:0-$apb_end
-set_io_pin_constraint -pin_names $test_pins -region top:*
+# The scan pins stand above the west end too. Placed along the whole edge,
+# their wires crossed the first north slice on M7 under the supply straps.
+set_io_pin_constraint -pin_names $test_pins -region top:0-$apb_end
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # Insert taps

@@ -207,9 +207,25 @@ foreach side {0 1} {
     }
   }
 }
+
+# Give the east end a tap of its own
+# The record builder's registers stand in a strip as tall as the die. On
+# the last eighth's tree they shared one buffer over the strip, with 89 ps
+# of clock slew at SS, so the strip gets a ninth tap at its middle, fed from
+# the last quarter like its neighbours.
+set east_x 0
+foreach iterm $slice_pins {
+  set east_x [expr {max($east_x, [[[$iterm getInst] getBBox] xMax])}]
+}
+set east_tap_x [expr {($east_x + $die_x1) / 2 - [$master getWidth] / 2}]
+dict set tap_net 8 [clock_buffer clock_tap8 $master $quarter_net $east_tap_x $channel_y]
 foreach iterm $sinks {
   lassign [[$iterm getInst] getLocation] x y
-  set tap [expr {max(0, min(7, int(($x - $die_x0) / $eighth)))}]
+  if {$x >= $east_x} {
+    set tap 8
+  } else {
+    set tap [expr {max(0, min(7, int(($x - $die_x0) / $eighth)))}]
+  }
   $iterm connect [dict get $tap_net $tap]
 }
 join_fences cts
@@ -325,7 +341,7 @@ proc add_delay {name buffer_name count} {
 foreach pass {1 2 3 4} {
   set tap_arrival [dict create]
   set latest -1e9
-  for {set tap 0} {$tap < 8} {incr tap} {
+  foreach tap [dict keys $tap_net] {
     dict set tap_arrival $tap [tap_mean $tap ss]
     set latest [expr {max($latest, [dict get $tap_arrival $tap])}]
   }

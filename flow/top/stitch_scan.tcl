@@ -46,6 +46,32 @@ proc order_strip {flops} {
   return $order
 }
 
+# Order flops in a loop along the die
+# The south half is walked east and the north half back west, in columns of
+# 2 um, so a chain that starts at the last slice's output on the west side
+# ends beside its output pin above the west end.
+proc order_loop {flops} {
+  set band [ord::microns_to_dbu 2.0]
+  set heights [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+  set middle_y [lindex $heights [expr {[llength $heights] / 2}]]
+  set order {}
+  foreach half {south north} {
+    set keyed {}
+    foreach flop $flops {
+      lassign $flop x y inst
+      if {($half eq "south") != ($y < $middle_y)} {
+        continue
+      }
+      set column [expr {$x / $band}]
+      lappend keyed [list [expr {$half eq "south" ? $column : -$column}] [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    foreach flop [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
+      lappend order [lindex $flop 2]
+    }
+  }
+  return $order
+}
+
 # Thread SI from a net through the flops, returning the last QN net
 proc thread_chain {net order} {
   foreach inst $order {
@@ -71,10 +97,18 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 set report [open $report_dir/scan_chains.rpt w]
+# Each chain takes every fourth flop from west to east, so that all four
+# run the length of the die and end near their pins. Shares cut by column
+# left the eastern chains' last flops 600 um from their pins.
 set core_flops [lsort -integer -index 0 $core_flops]
-set count [llength $core_flops]
+set shares [dict create 0 {} 1 {} 2 {} 3 {}]
+set index 0
+foreach flop $core_flops {
+  dict lappend shares [expr {$index % 4}] $flop
+  incr index
+}
 for {set chain 0} {$chain < 4} {incr chain} {
-  set order [order_strip [lrange $core_flops [expr {$chain * $count / 4}] [expr {($chain + 1) * $count / 4 - 1}]]]
+  set order [order_loop [dict get $shares $chain]]
   set out_term [$block findBTerm "scan_out\[$chain\]"]
   set slice_net [$out_term getNet]
   set slice_term {}
