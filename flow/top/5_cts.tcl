@@ -241,7 +241,7 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
-  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 25 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
   -distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells"
