@@ -311,7 +311,9 @@ module fcm_engine (
   assign row_stall[1] = south_stall;
 
   // North row, boundary between columns 0 and 1
-  fcm_wire_west u_wire_station_01_north (
+  fcm_wire_west #(
+    .NORTH_ROW (1'b1)
+  ) u_wire_station_01_north (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset_in           (slice_reset_n),
@@ -346,7 +348,9 @@ module fcm_engine (
   );
 
   // North row, boundary between columns 1 and 2
-  fcm_wire_middle u_wire_station_12_north (
+  fcm_wire_middle #(
+    .NORTH_ROW (1'b1)
+  ) u_wire_station_12_north (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset_in           (reset_at_01[0]),
@@ -373,7 +377,9 @@ module fcm_engine (
   );
 
   // North row, boundary between columns 2 and 3
-  fcm_wire_east u_wire_station_23_north (
+  fcm_wire_east #(
+    .NORTH_ROW (1'b1)
+  ) u_wire_station_23_north (
     .clk                (clk),
     .scan_en            (scan_en),
     .reset_in           (reset_at_12[0]),

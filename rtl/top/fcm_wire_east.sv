@@ -1,6 +1,8 @@
 // Wire station between columns 2 and 3
 
-module fcm_wire_east (
+module fcm_wire_east #(
+  parameter bit NORTH_ROW = 1'b0
+) (
   input  logic        clk,
   input  logic        scan_en,
 
@@ -47,11 +49,19 @@ module fcm_wire_east (
   logic command_clk;
   logic response_clk;
 
-  // Pass the reset on, and once more to the east end, which then leaves reset
-  // in the same cycle as the stations
+  // Pass the reset on
   always_ff @(posedge clk) begin
     reset_out <= reset_in;
-    east_reset_n <= reset_out;
+  end
+
+  // Register the reset once more for the east end, which then leaves reset in
+  // the same cycle as the stations. The north row drives it.
+  if (NORTH_ROW) begin : g_east_reset
+    always_ff @(posedge clk) begin
+      east_reset_n <= reset_out;
+    end
+  end else begin : g_no_east_reset
+    assign east_reset_n = 1'b1;
   end
 
   // Register the update bus for column 3
@@ -128,12 +138,22 @@ module fcm_wire_east (
     if (!reset_out) begin
       start_out <= 1'b0;
       ready_out <= 1'b0;
-      done_out <= 1'b0;
     end else begin
       start_out <= start_in;
       ready_out <= station_ready;
-      done_out <= done_in;
     end
+  end
+
+  // Only the north row carries the end of a pass
+  if (NORTH_ROW) begin : g_done
+    always_ff @(posedge clk) begin
+      if (!reset_out)
+        done_out <= 1'b0;
+      else
+        done_out <= done_in;
+    end
+  end else begin : g_no_done
+    assign done_out = 1'b0;
   end
 
   // Keep the stall through reset

@@ -1,6 +1,8 @@
 // Wire station between columns 0 and 1
 
-module fcm_wire_west (
+module fcm_wire_west #(
+  parameter bit NORTH_ROW = 1'b0
+) (
   input  logic        clk,
   input  logic        scan_en,
 
@@ -128,12 +130,22 @@ module fcm_wire_west (
     if (!reset_out) begin
       start_out <= 1'b0;
       ready_out <= 1'b0;
-      done_out <= 1'b0;
     end else begin
       start_out <= start_in;
       ready_out <= ready_in && station_ready;
-      done_out <= done_in;
     end
+  end
+
+  // Only the north row carries the end of a pass
+  if (NORTH_ROW) begin : g_done
+    always_ff @(posedge clk) begin
+      if (!reset_out)
+        done_out <= 1'b0;
+      else
+        done_out <= done_in;
+    end
+  end else begin : g_no_done
+    assign done_out = 1'b0;
   end
 
   // The stall keeps its value through reset, so that the stations of a row
