@@ -639,8 +639,9 @@ flat timing, is recorded beside this first version in the constraints.
 RTL freeze
 ----------
 
-The RTL was frozen at commit b4b36b7. It has changed once since, at commit
-f7d4843, which is now the last change under ``rtl/``. The reason was the
+The RTL was frozen at commit b4b36b7. It has changed for one reason since,
+in commits f7d4843 and 5181f6f, the second of which is now the last change
+under ``rtl/``. The reason was the
 routed top's paths of one cycle across the die, which the run record Engine,
 first sign-off lists for the tapped clock tree at global route. Stations 3
 and 7 reached the command core at -66.0 ps, a record builder register

@@ -73,8 +73,8 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 
 ## Status
 
-The RTL was frozen at commit b4b36b7 and changed once since, at f7d4843
-(now the last change under `rtl/`), to add wire stations in the center
+The RTL was frozen at commit b4b36b7 and changed since, in f7d4843 and
+5181f6f (now the last change under `rtl/`), to add wire stations in the center
 channel for the paths that crossed the die in one cycle (specification, RTL
 freeze). The layouts, sign-off figures and bench figures above predate that
 change. The outlines (slice 164.16 x 82.08 um, top 723.6 x 194.4 um) stand
