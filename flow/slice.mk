@@ -1,6 +1,8 @@
 # Slice flow
 
-SLICE_DIR := build/fcm_slice
+SLICE_BUILD_DIR ?= build/fcm_slice
+export SLICE_BUILD_DIR
+SLICE_DIR := $(SLICE_BUILD_DIR)
 SLICE_LOGS := $(SLICE_DIR)/logs
 SLICE_VIEWS := $(SLICE_DIR)/views
 SLICE_RTL := $(wildcard rtl/common/*.sv) $(wildcard rtl/slice/*.sv)

@@ -177,13 +177,10 @@ set start [clock seconds]
 repair_timing -setup -skip_last_gasp
 puts "cts: setup repair took [expr {[clock seconds] - $start}] s"
 
-# Repair hold at both corners
-# The margin covers the gap between estimated and extracted wires.
-set cells_before [llength [$block getInsts]]
-set start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
-set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]
-puts "cts: hold repair took [expr {[clock seconds] - $start}] s, $hold_buffers buffers"
+# Leave hold to global routing
+# Hold cells placed here on placement estimates sat on paths whose setup
+# then fell by up to 65 ps on routed wires, where setup repair could not
+# take them off again. Hold is repaired after global routing instead.
 
 # Legalize
 detailed_placement
@@ -202,7 +199,6 @@ report_clock_skew -setup -digits 1 > $report_dir/5_cts.skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/5_cts.skew.rpt
 report_clock_latency -digits 1 > $report_dir/5_cts.latency.rpt
 set summary [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
-lappend summary "hold buffers $hold_buffers"
 foreach corner {ss ff} {
     lappend summary [format "mean clock arrival at %s %.1f ps" $corner [mean_clock_arrival core_clk $corner]]
 }

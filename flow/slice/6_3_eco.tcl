@@ -56,18 +56,18 @@ read_constraints $func_sdc
 est::set_parasitics_src placement
 set_wire_rc -signal -resistance [expr {1.5 * 3.23151e-2}] -capacitance [expr {1.5 * 1.73323e-1}]
 
-# Judge setup with scan_en at its functional value
-# Sign-off times the shift enable in shift mode at 10 ns; hold is judged
-# with it free, which covers the shift paths too.
-proc setup_summary {} {
+# Judge timing with scan_en at its functional value
+# Sign-off holds it constant in both modes, and the shift paths into SI
+# stay timed with it at 0.
+proc timing_summary {} {
     set_case_analysis 0 [get_ports scan_en]
-    set lines [slack_summary ss max]
-    set misses [sta::endpoint_violation_count max]
+    set lines [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
+    set setup_misses [sta::endpoint_violation_count max]
+    set hold_misses [sta::endpoint_violation_count min]
     unset_case_analysis [get_ports scan_en]
-    return [list $lines $misses]
+    return [list $lines $setup_misses $hold_misses]
 }
-lassign [setup_summary] setup_lines setup_misses
-set before [concat $setup_lines [slack_summary ss min] [slack_summary ff min]]
+lassign [timing_summary] before setup_misses hold_misses
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical_before.rpt
 foreach line $before {
     puts "eco: before $line"
@@ -78,7 +78,6 @@ foreach line $before {
 # as long as the first routing, so it only runs for a real miss.
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
-set hold_misses [sta::endpoint_violation_count min]
 puts "eco: $slew_misses slew, $capacitance_misses capacitance, $setup_misses setup and $hold_misses hold misses"
 # The patch is off unless SLICE_ECO is 1: its detailed route, which reroutes
 # every net, stopped once with "checkConnectivity break" on a port net.
@@ -139,9 +138,7 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 set setup_cells [expr {[llength [$block getInsts]] - $cells_before}]
-set cells_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent 5
-set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+set hold_cells [repair_hold $eco_hold_margin 5 0]
 puts "eco: repair_design added $design_cells cells, setup repair $setup_cells, hold repair $hold_cells"
 
 # Legalize the new and resized cells among the held ones
@@ -264,8 +261,8 @@ foreach corner {ss ff} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $report_dir/6_3_eco.electrical.rpt
 puts "eco: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance misses after"
 set report [open $report_dir/6_3_eco.timing.rpt w]
-lassign [setup_summary] setup_lines setup_misses
-foreach line [concat $setup_lines [slack_summary ss min] [slack_summary ff min]] {
+lassign [timing_summary] after setup_misses hold_misses
+foreach line $after {
     puts $report $line
     puts "eco: after $line"
 }

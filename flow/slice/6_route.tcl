@@ -3,7 +3,6 @@
 source flow/common/platform.tcl
 source flow/slice/settings.tcl
 source flow/common/checks.tcl
-set_thread_count $route_threads
 
 # The stage runs as two sessions: global routing with its repair, judged
 # on overflow and timing, then detailed routing on a fresh read.
@@ -11,6 +10,7 @@ set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "de
 puts "route: $design, step $route_step"
 
 if {$route_step eq "global"} {
+    set_thread_count 4
 
     # Read the clock tree at SS and FF
     read_db $build_dir/5_cts.odb
@@ -36,33 +36,51 @@ if {$route_step eq "global"} {
     puts "route: global route took [expr {[clock seconds] - $start}] s"
 
     # Repair on routed wires
-    # Setup is judged and repaired with scan_en at its functional value, as
-    # sign-off times the shift enable in shift mode at 10 ns. Hold repair
-    # sees the shift paths too.
+    # Timing is judged and repaired with scan_en at its functional value, as
+    # sign-off holds it constant in both modes. Slew repair sees its net.
     estimate_parasitics -global_routing
     set_case_analysis 0 [get_ports scan_en]
-    set before [slack_summary ss max]
+    set before [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
     unset_case_analysis [get_ports scan_en]
-    foreach line [concat $before [slack_summary ss min] [slack_summary ff min]] {
+    foreach line $before {
         puts "route: before repair $line"
     }
     set block [ord::get_db_block]
     set cells_before [llength [$block getInsts]]
-    repair_design -slew_margin $slew_margin
+    repair_design -slew_margin $route_slew_margin
     set_case_analysis 0 [get_ports scan_en]
-    repair_timing -setup -skip_last_gasp
+    repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
     unset_case_analysis [get_ports scan_en]
-    # A 15 ps margin here left -6 ps at FF after legalization and -8.5 ps
-    # once extracted, so the margin after global routing is doubled.
-    set route_hold_margin 30
-    repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 20
+    set hold_cells_added [repair_hold $route_hold_margin 20 $route_hold_setup_margin]
+    puts "route: hold repair added $hold_cells_added cells"
     detailed_placement
 
     # Route again in full
     # An incremental route after repair stopped on congestion that a full
     # route, with its rip-up passes, clears.
     global_route -congestion_report_file $report_dir/6_1_global.congestion_repair.rpt -verbose
-    puts "route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+
+    # Repair what the new routes moved
+    # Legalization and the full route moved FF hold by up to -20 ps on a few
+    # endpoints, so a second, incremental round follows.
+    estimate_parasitics -global_routing
+    set_case_analysis 0 [get_ports scan_en]
+    set moved [concat [slack_summary ss max] [slack_summary ff min]]
+    unset_case_analysis [get_ports scan_en]
+    foreach line $moved {
+        puts "route: after the full route $line"
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -skip_last_gasp -setup_margin $route_setup_margin
+    unset_case_analysis [get_ports scan_en]
+    set second_hold_cells [repair_hold $route_hold_margin 5 $route_hold_setup_margin]
+    puts "route: second hold repair added $second_hold_cells cells"
+    incr hold_cells_added $second_hold_cells
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/6_1_global.congestion_incremental.rpt
+    puts "route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells, $hold_cells_added for hold"
 
     # Report timing at global route
     estimate_parasitics -global_routing
@@ -74,9 +92,9 @@ if {$route_step eq "global"} {
     set_case_analysis 0 [get_ports scan_en]
     report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
         > $report_dir/6_1_global.paths.rpt
-    set setup [slack_summary ss max]
+    set summary [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
     unset_case_analysis [get_ports scan_en]
-    foreach line [concat $setup [slack_summary ss min] [slack_summary ff min]] {
+    foreach line $summary {
         puts $report $line
         puts "route: $line"
     }
@@ -88,6 +106,7 @@ if {$route_step eq "global"} {
 }
 
 # Read the global routes
+set_thread_count $route_threads
 read_db $build_dir/6_1_global.odb
 read_corner_libraries ss
 set_dont_use $dont_use_cells

@@ -49,6 +49,8 @@ foreach corner {ss tt ff} {
 # Time the extracted slice
 set ::clock_tree_built 1
 read_constraints $func_sdc
+# Hold scan_en at 0 again, as sign-off's functional mode does
+set_case_analysis 0 [get_ports scan_en]
 check_timing_setup $report_dir/7_final.check_setup.rpt
 report_checks -path_delay max -scenes ss -group_path_count 20 -fields {slew cap input_pins fanout} -digits 1 \
     > $report_dir/7_final.paths.rpt

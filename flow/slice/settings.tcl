@@ -42,7 +42,6 @@ set scan_chain_count 4
 # Clock tree
 set cts_root_buffer BUFx12_ASAP7_75t_R
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R}
-set hold_margin 15
 set slew_margin 15
 
 # Routing
@@ -50,9 +49,43 @@ set slew_margin 15
 set min_clock_layer M4
 set route_layer_adjustment 0.15
 set route_threads 8
+
+# Repair margins after global routing
+# FF hold slack of 8,469 endpoints moved by -0.9 ps at the median, -12.5 ps
+# at the 0.1% tail and -24.2 ps at worst from global routing to extraction.
+# Hold cells keep 20 ps of setup slack clear, and setup repair works to
+# 10 ps, so that neither is undone by the routes that follow. Routed long
+# nets reached 0.4265 ns where slew repair had held them under 0.272 ns, so
+# slew repair here keeps a margin of 30%.
+set route_hold_margin 15
+set route_hold_setup_margin 20
+set route_setup_margin 10
+set route_slew_margin 30
+
 set cts_macro_buffer BUFx12_ASAP7_75t_R
 set cts_trunk_buffer BUFx12_ASAP7_75t_R
 set macro_branch_skip 3
+
+# Hold repair
+# The platform's dont-use list bars every *xp* cell, the kit's hold cells
+# among them. Hold repair alone may use them: the repair picks HB4xp67,
+# about 43 ps at FF, and on the same tree and margin needed 1,927 cells
+# where BUFx2 needed 2,920.
+# scan_en is held at 0 as in the functional constraints. Sign-off holds it
+# constant in both modes and never times its paths to the SE pins, while
+# the shift paths into SI stay timed either way.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc repair_hold {margin max_percent setup_margin} {
+    set block [ord::get_db_block]
+    set before [llength [$block getInsts]]
+    set_case_analysis 0 [get_ports scan_en]
+    unset_dont_use $::hold_cells
+    repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $max_percent
+    set_dont_use $::hold_cells
+    unset_case_analysis [get_ports scan_en]
+    return [expr {[llength [$block getInsts]] - $before}]
+}
 
 # ECO on the routed slice
 set eco_hold_margin 10
