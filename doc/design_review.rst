@@ -186,3 +186,115 @@ N3  engine run ``resets``: first-cycle reads of ID and an unmapped address     p
 
 R11's hold buffer count is two and a half times the plan's 1,500. The
 clock-tree record gives the cause once the slice is routed.
+
+Wire stations
+-------------
+
+The change that put wire stations into the center channel (RTL commits
+f7d4843 and 5181f6f, with the specification's sections Latency, Stations and
+wire stations, Engine time, Snapshot flow control, Configuration and status
+and Resets) was worked through in the same way. The cases were run cycle by
+cycle on the RTL at commit 5181f6f in Icarus and Verilator simulations that
+are not kept in the repository. Rows W1 to W3 are the faults found, and k is
+the column of the target slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and state
+   * - W1
+     - A state read of a meter in slice 3 waits under a one-bank flood, and
+       the core side starts it in cycle *c*. ``apb_presetn`` falls at
+       *c* + 8 for four cycles, and a write of 5 to COMMAND (read engine
+       time) is the first transfer after it, so the synchronized request is
+       high again from about *c* + 62. The dropped read ends with retry at
+       *c* + 77, finds the request high and acknowledges it. The time read
+       then ends with ``STATUS.retry`` set and zero data, and it is never
+       served. With COMMAND = 1 instead (INDEX and DATA are zero after the
+       reset), the write ends with STATUS 0, but meter 0 still reads
+       0x000012340BADCAFE. Every column fails. The fault predates the change,
+       which widens the window by 2\ *k* cycles.
+     - high
+     - ``fcm_cmd_core`` records a fall of the synchronized request while a
+       command is in progress. Such a command finishes without an
+       acknowledge even if the request is high again, and the new request
+       starts from IDLE after it. The core must still wait for the dropped
+       read's response, so that the next read cannot take it. The
+       specification (APB reset) then states that a command written after an
+       APB reset waits with ``busy`` high until the dropped one has ended, at
+       most *c* + 71 + 2\ *k*.
+     - Test to be added: in engine run ``apb_reset``, an APB reset during a
+       state read that waits under a one-bank flood in columns 0 and 3,
+       followed at once by a time read, and in a second case by a
+       configuration write that is read back. The present run passes because
+       it reads five registers (about 68 core cycles) before its next
+       command. Open.
+   * - W2
+     - ``rec_tready`` is high and records are waiting when ``rst_n`` falls.
+       The east end takes the reset five registers after the synchronizer,
+       so ``rec_tvalid`` can stay high for the first six edges of the reset
+       (three before the change). In 60 random minimum-length resets, up to
+       five records moved in one reset while ``rst_n`` was low. If the DMA
+       uses ``rst_n`` as its stream reset, this breaks the rule of the AMBA
+       AXI4-Stream Protocol Specification (Reset) that TVALID is low during
+       reset, and the records belong to a pass that the reset abandons.
+     - low
+     - Gate ``rec_tvalid`` at the east edge with a copy of the core reset
+       that ``rst_n`` clears asynchronously (a reset synchronizer at the east
+       end, as ``req_ready`` is gated at the west end). Otherwise the
+       interface must name the receiver's reset and say that records can move
+       for six edges after ``rst_n`` falls. The specification (Core reset)
+       describes the present behaviour, so either way it changes.
+     - Test to be added: in engine run ``resets``, ``rec_tvalid`` low at
+       every edge at which ``rst_n`` is low (the bench allows six edges
+       now). Open.
+   * - W3
+     - The specification (Stations and wire stations) says that no
+       one-cycle path runs along more than about one column (175.8 um) plus
+       the logic of a station. Updates run from ``u_wire_station_01`` to
+       ``u_wire_station_23`` and to the update delays of stations 1 and 2,
+       and results run from the delay register of station 2 through an OR
+       to ``u_wire_station_01``. These hops span up to two columns (about
+       352 um), as the same section states further down.
+     - low
+     - State the bound as two columns for updates and results and one
+       column for the other groups, and treat the two-column hops as the
+       paths to watch in the top's timing.
+     - Top timing at SS on these hops, on a top routed with this RTL. Not
+       run yet.
+
+No fault was found in the cases below. The counts come from the same
+simulations, and the engine bench runs ``records``, ``resets``,
+``apb_reset`` and ``handshake`` pass at commit 07e70b8.
+
+================== ======================================================= ======================================
+Area               Cases worked                                            Result
+================== ======================================================= ======================================
+Snapshot path      All eight slices scanning without traffic, with          Station FIFOs reach 4 of 4 beats, row
+                   ``rec_tready`` high, toggling every cycle, high one      buffers 6 of 6. No overflow, no beat
+                   cycle in 3, 4 or 7, low one in 3, random, and in random  overwritten, no record dropped or
+                   stalls of 1 to 40 cycles                                 repeated, one ``rec_tlast`` per pass
+Checks can fail    The same run with the row stall at 3 beats instead of 2  Row buffer overflow and a repeated
+                                                                            record
+Core reset         60 resets of 7 cycles at random points, 50% random       Every result 16 cycles after its
+                   traffic, scanning on                                     request, none for a request from
+                                                                            before a reset, a whole pass after
+                                                                            the last reset
+Engine time        Every cycle of the same run                              3 in the first ``req_ready`` cycle;
+                                                                            slices 0, 1, 3, 4, 6 and 7 equal to
+                                                                            the top's count
+Reset arrival      Delays of every station, wire station and the east end   Slices, stations and east end all 4
+                                                                            registers after ``slice_reset_n``
+Commands           Write, read and read under a one-bank flood to each of   As the specification's table: c + 5 +
+                   the eight slices                                         k, c + 12, c + 10 + 2k, c + 71 + 2k
+================== ======================================================= ======================================
+
+The credit loop stays between each slice and its own station, so the
+east-most and the west-most slices see the same loop. The record timing rule
+follows from the lookup, which takes updates in C2 to C4 and the window, so
+exactly those accepted before *T* - 7. The engine run ``records`` checks it.
