@@ -49,6 +49,8 @@ module fcm_cmd_core (
 
   state_t      state;
   logic        request_sync;
+  logic        in_progress;
+  logic        request_dropped;
   logic [3:0]  settle_count;
   logic [31:0] misrouted_count;
   logic        response_valid;
@@ -152,6 +154,21 @@ module fcm_cmd_core (
     cmd_data <= send_high ? held_high : command_data[31:0];
   end
 
+  // Note a fall of the request during a command
+  // After an APB reset the request can rise again for the next command while
+  // the dropped one still runs. The dropped one must then end without an
+  // acknowledge, or the next command would take its result.
+  assign in_progress = (state != IDLE) && (state != ACKNOWLEDGE);
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n)
+      request_dropped <= 1'b0;
+    else if (finish)
+      request_dropped <= 1'b0;
+    else if (in_progress && !request_sync)
+      request_dropped <= 1'b1;
+  end
+
   // Sequence the command
   assign take_low = (state == READ_LOW) && response_valid && !response_fail;
   assign take_high = (state == READ_HIGH) && response_valid;
@@ -199,8 +216,9 @@ module fcm_cmd_core (
         end
       endcase
 
-      // Acknowledge only a request that is still up, and drop the others
-      if (finish && request_sync) begin
+      // Acknowledge only a request that stayed up throughout, and drop the
+      // others, so that a new request starts from IDLE
+      if (finish && request_sync && !request_dropped) begin
         state <= ACKNOWLEDGE;
         command_ack <= 1'b1;
       end else if (finish) begin

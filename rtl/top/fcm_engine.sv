@@ -1331,6 +1331,8 @@ module fcm_engine (
   ) u_skid_buffer (
     .clk       (clk),
     .reset_n   (east_reset_n),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
     .scan_en   (scan_en),
     .in_valid  (record_valid),
     .in_ready  (record_ready),

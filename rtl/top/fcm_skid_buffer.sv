@@ -5,6 +5,8 @@ module fcm_skid_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset_n,
+  input  logic             rst_n,
+  input  logic             test_mode,
   input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
@@ -17,6 +19,8 @@ module fcm_skid_buffer #(
   output logic             sent_last
 );
 
+  logic             stream_release;
+  logic             stream_open;
   logic             ready_reg;
   logic             shown;
   logic             shown_last;
@@ -29,6 +33,19 @@ module fcm_skid_buffer #(
   logic             push;
   logic [WIDTH-1:0] entry_data [2];
   logic [1:0]       entry_last;
+
+  // Close the stream as soon as rst_n falls
+  // The buffer's own reset comes through the wire stations and arrives up to
+  // six edges later, so a copy of the core reset that rst_n clears at once
+  // holds out_valid low until then. Test mode bypasses it like the core's.
+  sync_2ff u_stream_reset_sync (
+    .clk   (clk),
+    .clr_n (rst_n),
+    .d     (1'b1),
+    .q     (stream_release)
+  );
+
+  assign stream_open = test_mode ? rst_n : stream_release;
 
   // Register the port's ready before it drives anything. The buffer learns
   // one cycle late whether the last edge moved the record it showed.
@@ -50,7 +67,7 @@ module fcm_skid_buffer #(
   // Drop the record that moved and show the next one
   assign count_now = count - {1'b0, taken};
   assign head_now = head ^ taken;
-  assign out_valid = count_now != 2'd0;
+  assign out_valid = (count_now != 2'd0) && stream_open;
   assign out_data = entry_data[head_now];
   assign out_last = entry_last[head_now];
 

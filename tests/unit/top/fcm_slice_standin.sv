@@ -36,6 +36,11 @@ module fcm_slice #(
   // cycle of slice_ready, 128 cycles after the registered reset is released.
   localparam logic [63:0] TIME_AT_RESET = 64'hFFFF_FFFF_FFFF_FF7E;
 
+  // A state read of local meter 254 waits as one under a one-bank flood
+  // would, and then ends with retry. Meter 255 retries at once.
+  localparam logic [6:0] READ_DELAY = 7'd5;
+  localparam logic [6:0] FLOOD_DELAY = 7'd64;
+
   logic        reset_n;
   logic [63:0] time_now;
   logic [7:0]  clear_count;
@@ -45,7 +50,7 @@ module fcm_slice #(
   logic [63:0] packet_count [512];
   logic [63:0] config_word [256];
   logic [31:0] write_low;
-  logic [3:0]  read_delay;
+  logic [6:0]  read_delay;
   logic [1:0]  read_op;
   logic [7:0]  read_meter;
   logic        read_high;
@@ -110,7 +115,7 @@ module fcm_slice #(
   assign res_valid = pipe_valid[5];
   assign res_color = pipe_color[5];
 
-  // Commands: local meter 255 always reports retry on a state read
+  // Commands
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_delay <= '0;
@@ -127,21 +132,21 @@ module fcm_slice #(
       if (cmd_valid && cmd_op == 2'd1)
         config_word[cmd_meter] <= {cmd_data, write_low};
       if (cmd_valid && cmd_op[1]) begin
-        read_delay <= 4'd5;
+        read_delay <= (cmd_op == 2'd3 && cmd_meter == 8'd254) ? FLOOD_DELAY : READ_DELAY;
         read_op <= cmd_op;
         read_meter <= cmd_meter;
       end
-      if (read_delay != 4'd0) begin
-        read_delay <= read_delay - 4'd1;
-        if (read_delay == 4'd1) begin
+      if (read_delay != 7'd0) begin
+        read_delay <= read_delay - 7'd1;
+        if (read_delay == 7'd1) begin
           rsp_valid <= 1'b1;
-          if (read_op == 2'd3 && read_meter == 8'd255)
+          if (read_op == 2'd3 && read_meter[7:1] == 7'h7F)
             rsp_retry <= 1'b1;
           else if (read_op == 2'd2)
             rsp_data <= config_word[read_meter][31:0];
           else
             rsp_data <= {24'h5A5A5A, read_meter};
-          read_high <= !(read_op == 2'd3 && read_meter == 8'd255);
+          read_high <= !(read_op == 2'd3 && read_meter[7:1] == 7'h7F);
         end
       end
       if (read_high) begin

@@ -1,35 +1,50 @@
 #!/bin/sh
-# Smoke test of the engine top with a behavioural slice
+# Engine top tests with a behavioural slice
 
 set -e
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build=$root/build/unit/top
+# RTL_DIR and OUT_DIR let a modified copy of the RTL run against these benches
+rtl="${RTL_DIR:-$root/rtl}"
+build="${OUT_DIR:-$root/build/unit/top}"
 
 slice=$root/tests/unit/top/fcm_slice_standin.sv
 plusargs=
+benches="top_smoke_tb top_reset_tb"
 if [ "$1" = "--real-slice" ]; then
-  slice="$root/rtl/slice/*.sv"
+  slice="$rtl/slice/*.sv"
   plusargs=+real_slice
   build=$build/real
+  benches=top_smoke_tb
 fi
 
-mkdir -p "$build"
-echo "building in $build"
-verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module top_smoke_tb -Mdir "$build/obj" \
-  "$root"/rtl/common/*.sv "$root"/tb/models/*.sv "$root"/rtl/top/*.sv $slice \
-  "$root"/tests/unit/top/top_smoke_tb.sv > "$build/build.log" 2>&1 || {
-  tail -20 "$build/build.log"
-  echo "FAIL: build"
+failed=
+for bench in $benches; do
+  work=$build/$bench
+  mkdir -p "$work"
+  echo "$bench: building in $work"
+  if ! verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module $bench -Mdir "$work/obj" \
+      "$rtl"/common/*.sv "$root"/tb/models/*.sv "$rtl"/top/*.sv $slice \
+      "$root/tests/unit/top/$bench.sv" > "$work/build.log" 2>&1; then
+    tail -20 "$work/build.log"
+    echo "$bench: FAIL (build)"
+    failed="$failed $bench"
+    continue
+  fi
+
+  echo "$bench: running"
+  "$work/obj/V$bench" $plusargs | tee "$work/run.log"
+  if grep -q "^PASS" "$work/run.log"; then
+    echo "$bench: PASS"
+  else
+    echo "$bench: FAIL"
+    failed="$failed $bench"
+  fi
+done
+
+if [ -n "$failed" ]; then
+  echo "engine top tests failed:$failed"
   exit 1
-}
-
-echo "running"
-"$build/obj/Vtop_smoke_tb" $plusargs | tee "$build/run.log"
-if grep -q "^PASS" "$build/run.log"; then
-  echo "top smoke test: PASS"
-  exit 0
 fi
-echo "top smoke test: FAIL"
-exit 1
+echo "engine top tests: PASS"
