@@ -228,12 +228,17 @@ the column of the target slice.
        specification (APB reset) then states that a command written after an
        APB reset waits with ``busy`` high until the dropped one has ended, at
        most *c* + 71 + 2\ *k*.
-     - Test to be added: in engine run ``apb_reset``, an APB reset during a
-       state read that waits under a one-bank flood in columns 0 and 3,
-       followed at once by a time read, and in a second case by a
-       configuration write that is read back. The present run passes because
-       it reads five registers (about 68 core cycles) before its next
-       command. Open.
+     - Unit test ``top_reset_tb`` (``tests/unit/top/run.sh``), with a
+       stand-in slice whose state read of local meter 254 waits 64 cycles
+       and ends with retry. In columns 0 and 3 an APB reset falls during
+       that read and is followed at once by a time read, a configuration
+       write of zero to meter 0 and a configuration read of meter 0. On the
+       RTL at commit 5181f6f the time and configuration reads ended with
+       retry and zero data, the write was lost and the next command started
+       before the dropped read ended. With the fix in commit 1b24f3c each
+       next command starts one cycle after the dropped read ends (*c* + 70
+       in column 0, *c* + 76 in column 3) and returns the right result.
+       Fixed. The engine bench's run ``apb_reset`` has no such case yet.
    * - W2
      - ``rec_tready`` is high and records are waiting when ``rst_n`` falls.
        The east end takes the reset five registers after the synchronizer,
@@ -250,9 +255,14 @@ the column of the target slice.
        interface must name the receiver's reset and say that records can move
        for six edges after ``rst_n`` falls. The specification (Core reset)
        describes the present behaviour, so either way it changes.
-     - Test to be added: in engine run ``resets``, ``rec_tvalid`` low at
-       every edge at which ``rst_n`` is low (the bench allows six edges
-       now). Open.
+     - Unit test ``top_reset_tb``: 40 core resets at random points of
+       snapshot passes, with ``rec_tready`` high three times in four, check
+       ``rec_tvalid`` just after ``rst_n`` falls and at every edge while it
+       is low. On the RTL at commit 5181f6f ``rec_tvalid`` was high at 175
+       of 366 such edges and a record moved at 121. With the synchronizer
+       ``u_skid_buffer.u_stream_reset_sync`` of commit 1b24f3c it is high at
+       none. Fixed. The engine bench's run ``resets`` still allows six
+       edges.
    * - W3
      - The specification (Stations and wire stations) says that no
        one-cycle path runs along more than about one column (175.8 um) plus
@@ -265,8 +275,10 @@ the column of the target slice.
      - State the bound as two columns for updates and results and one
        column for the other groups, and treat the two-column hops as the
        paths to watch in the top's timing.
-     - Top timing at SS on these hops, on a top routed with this RTL. Not
-       run yet.
+     - The specification (Stations and wire stations) now states the
+       two-column hop of updates and results as the exception. Top timing
+       at SS on these hops, on a top routed with this RTL, is not run yet.
+       Open.
 
 No fault was found in the cases below. The counts come from the same
 simulations, and the engine bench runs ``records``, ``resets``,

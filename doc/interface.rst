@@ -51,6 +51,10 @@ waiting follows in the next cycle. ``rec_tready`` enters the engine through one
 register at the east edge and drives nothing else. The three outputs come
 from a buffer of two records through a select that this register and other
 registers drive, so each output leaves a register through a select of two.
+``rec_tvalid`` then passes one AND gate with a reset synchronizer at the east
+end, which ``rst_n`` clears directly. It is therefore low from the moment
+``rst_n`` is asserted, and the record shown then is lost with its pass. If
+you reset the receiver with ``rst_n``, no record moves during the reset.
 
 APB registers
 -------------
@@ -168,7 +172,8 @@ APB read against updates                      The read takes an idle slot within
 Configuration write and read of the same row  The wrapper bypass gives the written word.
 Same row read and written by state write-back The wrapper bypass gives the written word.
 Core reset during a command                   The command waits and runs after the clear.
-APB reset during a command                    The command is dropped; an applied write stays.
-Core reset during a record transfer           The record is lost; ``rec_tvalid`` falls.
+APB reset during a command                    The command runs to its end unacknowledged; a started
+                                              write is applied, and the next command waits for it.
+Core reset during a record transfer           ``rec_tvalid`` falls with ``rst_n``; the record is lost.
 Both resets together                          Each domain clears; no command survives.
 ============================================= =====================================================

@@ -132,8 +132,9 @@ Each slice has a station in the center channel beside its ports, with one
 register stage for every signal in each direction (``u_station0`` to
 ``u_station7``). Between the west end and the stations, and between the
 stations and the east end, the top's signals are registered again at the
-boundaries between columns, so that no path of one cycle runs along more than
-about one column (175.8 um) plus the logic of a station. Column *k* of a row
+boundaries between columns. A path of one cycle then runs along at most about
+one column (175.8 um) plus the logic of a station, except the middle hop of
+updates and results, which runs two columns as described below. Column *k* of a row
 holds slice *k* (north) or 4 + *k* (south). Each row has its own wire
 stations in its half of the center channel, at the junctions with the plain
 channels, because no station fence covers a junction and the junctions lie
@@ -177,8 +178,9 @@ The latency bound leaves updates and results two wire station registers each
 way, so they skip boundary 1/2. Their middle hop runs two columns (about
 352 um) between the registers at 0/1 and 2/3. On the way east it ends in a
 register at 2/3 or in the update delay of station 1 or 2, and on the way west
-it passes one OR gate that adds the delayed results of columns 0 to 2. Every
-other hop is at most one column.
+it passes one OR gate that adds the delayed results of columns 0 to 2. These
+two-column hops are the top's longest paths of one cycle along a row, so
+watch them first in the top's timing.
 
 Commands, scan start and read data have no station delays, so a slice in
 column *k* sees them *k* cycles after a slice in column 0 (see `Configuration
@@ -499,14 +501,24 @@ synchronizer in its own domain. Functional flip-flops use synchronous resets.
 Core reset
 ~~~~~~~~~~
 
-``req_ready`` falls as soon as ``rst_n`` is asserted. The synchronized reset
-travels to the slices through the wire stations and the stations, and
-reaches every slice and the east end in the same cycle. After it is released each slice
-clears its counters, meter state, configuration and ages in 128 cycles, and
-``req_ready`` stays low until every slice has finished. ``res_valid`` and
-``rec_tvalid`` are low from the cycle after the synchronized reset reaches
-them until new traffic produces a result or a record. A record that was
-half sent is lost. ``rst_n`` must stay low for at least 7 cycles of ``clk``.
+``req_ready`` and ``rec_tvalid`` fall as soon as ``rst_n`` is asserted. The
+synchronized reset travels to the slices through the wire stations and the
+stations, and reaches every slice and the east end in the same cycle. After
+it is released each slice clears its counters, meter state, configuration
+and ages in 128 cycles, and ``req_ready`` stays low until every slice has
+finished. ``res_valid`` is low from the cycle after the synchronized reset
+reaches it until new traffic produces a result.
+
+The east end takes the synchronized reset five registers after the
+synchronizer, so its own registers clear up to six edges after ``rst_n``
+falls. To keep ``rec_tvalid`` low for those edges, the skid buffer holds a
+second synchronizer of ``rst_n`` (``u_skid_buffer.u_stream_reset_sync``),
+which ``rst_n`` clears at once and which gates ``rec_tvalid``. The record
+shown when ``rst_n`` falls does not move, even if ``rec_tready`` is high,
+and it is lost with the rest of its pass, as AXI4-Stream allows at a reset.
+``rec_tvalid`` stays low until a new pass produces a record.
+
+``rst_n`` must stay low for at least 7 cycles of ``clk``.
 The synchronized reset reaches the east end and the stations five registers
 after the synchronizer and the slices' own registers six after it, so at
 that length every register has been reset before ``rst_n`` rises, and no
@@ -522,11 +534,19 @@ APB reset
 
 ``pready`` is low while the APB domain is in reset, so no APB transfer
 completes then. ``apb_presetn`` must stay low for at least 4 cycles of
-``apb_pclk``. A command in progress is dropped: the APB side lowers its
-request, and the core side abandons the command when its synchronized request
-falls. A configuration write that had already been applied stays applied.
-After the reset ``busy`` is 0 and every APB register holds its reset value.
-The core domain keeps counting and metering throughout.
+``apb_pclk``. A command in progress is dropped. The APB side lowers its
+request, and the core side notes the fall of its synchronized request but
+still finishes the command, so that a read's late response cannot reach a
+later command. It then ends the command without an acknowledge and returns
+to idle, even if a new request has risen in the meantime. A configuration
+write that the core side has started is applied in full. After the reset
+``busy`` is 0 and every APB register holds its reset value. The core domain
+keeps counting and metering throughout.
+
+A command that you write after the reset can find the dropped one still
+running, most often a read that waits for an idle slot. It then waits with
+``busy`` high, and the core side starts it in the cycle in which the dropped
+command would have been acknowledged (see `Configuration and status`_).
 
 A transfer that starts in the first cycle after ``apb_presetn`` rises may see
 the domain still in reset. It then waits in its access phase with ``pready``
@@ -546,7 +566,7 @@ The slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all on
 ``core_clk``. The top has five: chains 0 to 3 run through the top's own
 core-clock flip-flops and then through chain *i* of ``u_slice0`` to
 ``u_slice7``, and chain 4 holds the APB domain. In shift mode ``test_mode``
-is high, which also takes both reset synchronizers out of the path.
+is high, which also takes the reset synchronizers out of the path.
 
 Floorplan
 ---------
@@ -639,9 +659,8 @@ flat timing, is recorded beside this first version in the constraints.
 RTL freeze
 ----------
 
-The RTL was frozen at commit b4b36b7. It has changed for one reason since,
-in commits f7d4843 and 5181f6f, the second of which is now the last change
-under ``rtl/``. The reason was the
+The RTL was frozen at commit b4b36b7. It has changed for two reasons since.
+The first, in commits f7d4843 and 5181f6f, was the
 routed top's paths of one cycle across the die, which the run record Engine,
 first sign-off lists for the tapped clock tree at global route. Stations 3
 and 7 reached the command core at -66.0 ps, a record builder register
@@ -649,6 +668,16 @@ reached stations 4 and 5 at -42.4 ps, and ``rec_tready`` reached the skid
 buffer's clock gate at -44.5 ps. The change added the wire stations, took
 the four reserved cycles of latency and registered ``rec_tready``. It left
 the slice as it was.
+
+The second, in commit 1b24f3c, now the last change under ``rtl/``, was two
+faults that the design review found in the wire-station change (rows W1 and
+W2). After an APB reset during a read that waited for a slot, the dropped
+read acknowledged the next command with its own result, so a time read
+ended with retry and a configuration write was lost. The command core now
+ends without an acknowledge any command whose request fell while it ran.
+``rec_tvalid`` stayed high for up to six edges after ``rst_n`` fell, and the
+skid buffer now gates it with its own reset synchronizer. The unit test
+``top_reset_tb`` fails on the RTL before the change and passes after it.
 
 The slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0%
 after placement) and the top's die is 723.6 by 194.4 um. Both stand as goals
