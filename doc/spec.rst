@@ -599,19 +599,28 @@ macros, with the meter macros in the middle. Its ports are on M5 along the
 south edge. The south third of the slice (27.36 um, 427 M6 tracks) carries no
 M6 of its own: that band belongs to the top's east-west buses.
 
-The top's die is 723.6 by 194.4 um: a west end of 21.6 um and an east end
+The top's die is 723.6 by 203.04 um: a west end of 21.6 um and an east end
 of 10.368 um, four slices and three plain channels per row, two rows with
-the 12.96 um center channel between them, and an 8.64 um margin at the north
+the 21.6 um center channel between them, and an 8.64 um margin at the north
 and south edges. The west end is wider than its cells need because it also
 carries the vertical wires between the APB pins above it, the west-edge
 ports and the center channel; over the slices only M7 runs north and south.
 The request and result pins stand on the west edge within 40 um of the
-center channel, and the APB pins and ``test_mode`` on the north edge above
-the west end. Each station is fenced
-into the half of the center channel next to its slice, across the slice's
-full width. The plain channels between slices are 11.664 um wide. The center channel is
-12.96 um wide, the nearest width that the grid rule allows above the 4.32 um
-that would leave no room for the stations.
+center channel, and the APB pins, ``test_mode`` and the scan pins on the
+north edge above the west end. Each station is fenced into the half of the
+center channel next to its slice, across the slice's full width, and each
+wire station into its row's half of the channel where the plain channel
+between its two columns meets it, reaching 21.6 um up the plain channel. The
+plain channels between slices are 11.664 um wide.
+
+The center channel was first 12.96 um wide, the nearest width that the grid
+rule allows above the 4.32 um that would leave no room for the stations. On
+that channel the stations filled 39 to 44% of it, and global routing of the
+tapped clock tree overflowed in 1,511 gcells, most of them along the channel
+beside the second and third columns, where the buses from both ends pass the
+stations' own wiring. The next width that the grid rule allows, 21.6 um,
+gives the channel two thirds more tracks below M6. On the same netlist it
+routed globally with no overflow (run record Engine, closure floorplan).
 
 The partition routes on M1 to M6, the top on M1 to M7. M8 and M9 carry the
 top's power mesh, which reaches the slices' M6 power pins through M7 straps.
@@ -680,7 +689,9 @@ skid buffer now gates it with its own reset synchronizer. The unit test
 ``top_reset_tb`` fails on the RTL before the change and passes after it.
 
 The slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0%
-after placement) and the top's die is 723.6 by 194.4 um. Both stand as goals
+after placement) and the top's die is 723.6 by 203.04 um, since the center
+channel was widened from 12.96 to 21.6 um for the congestion that the
+Floorplan section describes. Both stand as goals
 in the sign-off configurations. A later RTL change needs a reason from a
 report, a review finding or a failing test.
 

@@ -98,5 +98,5 @@ max = 723.6
 
 [[goal]]
 figure = "die_height_um"
-min = 194.4
-max = 194.4
+min = 203.04
+max = 203.04

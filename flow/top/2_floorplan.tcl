@@ -43,9 +43,11 @@ source flow/scan/swap_scan_flops.tcl
 # Stations go in the center channel, the record path east and the rest west.
 set east_pattern {^u_(record_builder|skid_buffer)/}
 set station_pattern {^u_station(\d+)/}
+set wire_pattern {^u_wire_station_(\d)(\d)_(north|south)/}
 set west_area 0.0
 set east_area 0.0
 set station_area 0.0
+set wire_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -55,13 +57,16 @@ foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
   if {[regexp $station_pattern $name]} {
     set station_area [expr {$station_area + $area}]
+  } elseif {[regexp $wire_pattern $name]} {
+    set wire_area [expr {$wire_area + $area}]
   } elseif {[regexp $east_pattern $name]} {
     set east_area [expr {$east_area + $area}]
   } else {
     set west_area [expr {$west_area + $area}]
   }
 }
-puts [format "floorplan: cell area west %.1f, stations %.1f, east %.1f um2" $west_area $station_area $east_area]
+puts [format "floorplan: cell area west %.1f, stations %.1f, wire stations %.1f, east %.1f um2" $west_area \
+  $station_area $wire_area $east_area]
 
 # Size each end for half utilization
 # Half of the area stays free for repair buffers and hold cells. An end never
@@ -89,6 +94,7 @@ puts $geometry [format "slice            %8.3f x %.3f um" $slice_width $slice_he
 puts $geometry [format "west end         %8.3f um for %.1f um2 of cells" $west_width $west_area]
 puts $geometry [format "east end         %8.3f um for %.1f um2 of cells" $east_width $east_area]
 puts $geometry [format "stations         %8.1f um2 of cells" $station_area]
+puts $geometry [format "wire stations    %8.1f um2 of cells" $wire_area]
 puts $geometry [format "plain channel    %8.3f um" $plain_channel]
 puts $geometry [format "center channel   %8.3f um" $center_channel]
 puts $geometry [format "edge margin      %8.3f um" $edge_margin]
@@ -167,12 +173,49 @@ foreach inst [$block getInsts] {
   puts [format "floorplan: station%d fence %.3f %.3f %.3f %.3f, %d cells" $index {*}$fence $members]
 }
 
+# Fence each wire station at its junction
+# A wire station sits where the plain channel between its two columns meets
+# its row's half of the center channel, and reaches 21.6 um up the plain
+# channel, so that it lies between the station fences. The region is
+# inclusive, so repair buffers may use it too. Its reach is a whole number of
+# rows, since an end cap across a region's edge fails legalization.
+set reach 21.6
+foreach row {north south} {
+  for {set column 0} {$column < 3} {incr column} {
+    set west_slice [$block findInst u_slice[expr {$row eq "north" ? $column : $column + 4}]]
+    set east_slice [$block findInst u_slice[expr {$row eq "north" ? $column + 1 : $column + 5}]]
+    set low_x [expr {[[$west_slice getBBox] xMax] / double($unit)}]
+    set high_x [expr {[[$east_slice getBBox] xMin] / double($unit)}]
+    if {$row eq "north"} {
+      set fence [list $low_x $channel_middle $high_x [expr {$channel_top + $reach}]]
+    } else {
+      set fence [list $low_x [expr {$channel_bottom - $reach}] $high_x $channel_middle]
+    }
+    set name wire_station_$column[expr {$column + 1}]_$row
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $fence {expr {round($value * $unit)}}]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach cell [$block getInsts] {
+      if {[string match "u_$name/*" [$cell getName]]} {
+        $group addInst $cell
+        incr members
+      }
+    }
+    if {$members == 0} {
+      error "floorplan: no cells found for u_$name"
+    }
+    puts [format "floorplan: %s fence %.3f %.3f %.3f %.3f, %d cells" $name {*}$fence $members]
+  }
+}
+
 # Keep each end's blocks in its end
 # The regions are inclusive, so repair buffers may still use the ends.
 set core [$block getCoreArea]
 set west_box [list [$core xMin] [$core yMin] [expr {round($west_width * $unit)}] [$core yMax]]
 set east_box [list [expr {round(($west_width + $row_span) * $unit)}] [$core yMin] [$core xMax] [$core yMax]]
-foreach {name box pattern} [list west_end $west_box {^u_(?!station|record_builder|skid_buffer)[a-z_]+/} \
+foreach {name box pattern} [list west_end $west_box {^u_(?!station|wire_station|record_builder|skid_buffer)[a-z_]+/} \
     east_end $east_box $east_pattern] {
   set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE

@@ -80,7 +80,7 @@ proc slice_insertion {corner} {
 # Move new cells off the slices
 # Repair and clock buffers are put down on the straight line of their net,
 # often over a slice, and the detailed placer then carried them up to 80 um
-# along the row. Each goes to the slice's nearer long edge instead, which
+# along the row. Each goes to the nearest edge of the slice instead, which
 # for most is the center channel at the same x.
 proc move_off_slices {stage} {
   set block [ord::get_db_block]
@@ -95,19 +95,24 @@ proc move_off_slices {stage} {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
       continue
     }
+    # Take every cell that overlaps a slice, not only those centered on one.
+    # A buffer hanging 60 nm over a slice's edge stayed out of the station
+    # fence beside it, and the detailed placer carried it 85 um to the die's
+    # edge. A cell that overlaps a side edge goes out sideways if that is
+    # the shorter move.
     set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
     foreach slice $slices {
-      if {$x < [$slice xMin] || $x >= [$slice xMax] || $y < [$slice yMin] || $y >= [$slice yMax]} {
+      if {[$box xMax] <= [$slice xMin] || [$box xMin] >= [$slice xMax] ||
+          [$box yMax] <= [$slice yMin] || [$box yMin] >= [$slice yMax]} {
         continue
       }
-      if {$y - [$slice yMin] < [$slice yMax] - $y} {
-        set new_y [expr {[$slice yMin] - [$box getDY]}]
-      } else {
-        set new_y [$slice yMax]
-      }
-      $inst setLocation [$box xMin] $new_y
+      set moves [list \
+        [list [expr {[$box yMax] - [$slice yMin]}] [$box xMin] [expr {[$slice yMin] - [$box getDY]}]] \
+        [list [expr {[$slice yMax] - [$box yMin]}] [$box xMin] [$slice yMax]] \
+        [list [expr {[$box xMax] - [$slice xMin]}] [expr {[$slice xMin] - [$box getDX]}] [$box yMin]] \
+        [list [expr {[$slice xMax] - [$box xMin]}] [$slice xMax] [$box yMin]]]
+      set best [lindex [lsort -integer -index 0 $moves] 0]
+      $inst setLocation [lindex $best 1] [lindex $best 2]
       incr moved
       break
     }
