@@ -21,14 +21,11 @@ module fcm_skid_buffer #(
 
   logic             stream_release;
   logic             stream_open;
-  logic             ready_reg;
-  logic             shown;
-  logic             shown_last;
+  logic             moved;
   logic             taken;
-  logic [1:0]       count;
-  logic [1:0]       count_now;
+  logic             taken_last;
   logic             head;
-  logic             head_now;
+  logic [1:0]       level;
   logic             tail;
   logic             push;
   logic [WIDTH-1:0] entry_data [2];
@@ -47,47 +44,45 @@ module fcm_skid_buffer #(
 
   assign stream_open = test_mode ? rst_n : stream_release;
 
-  // Register the port's ready before it drives anything. The buffer learns
-  // one cycle late whether the last edge moved the record it showed.
+  // Register the port's ready before it drives anything
+  // A record moves at an edge where out_valid and out_ready are both high.
+  // The entry on show and the fill level for the next cycle are registered
+  // at that edge, so the ready reaches only these few registers, and the
+  // outputs come from the entries through one select from a register.
+  assign moved = out_valid && out_ready;
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      ready_reg <= 1'b0;
-      shown <= 1'b0;
-      shown_last <= 1'b0;
+      taken <= 1'b0;
+      taken_last <= 1'b0;
+      head <= 1'b0;
+      level <= '0;
     end else begin
-      ready_reg <= out_ready;
-      shown <= out_valid;
-      shown_last <= out_last;
+      taken <= moved;
+      taken_last <= out_last;
+      head <= head ^ moved;
+      level <= level + {1'b0, push} - {1'b0, moved};
     end
   end
 
-  assign taken = shown && ready_reg;
-  assign sent_last = taken && shown_last;
+  assign sent_last = taken && taken_last;
 
-  // Drop the record that moved and show the next one
-  assign count_now = count - {1'b0, taken};
-  assign head_now = head ^ taken;
-  assign out_valid = (count_now != 2'd0) && stream_open;
-  assign out_data = entry_data[head_now];
-  assign out_last = entry_last[head_now];
+  // Show the entry at the head
+  assign out_valid = (level != 2'd0) && stream_open;
+  assign out_data = entry_data[head];
+  assign out_last = entry_last[head];
 
   // Accept while an entry is free
-  assign in_ready = count_now != 2'd2;
+  assign in_ready = level != 2'd2;
   assign push = in_valid && in_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      count <= '0;
-      head <= 1'b0;
       tail <= 1'b0;
       entry_last <= '0;
-    end else begin
-      count <= count_now + {1'b0, push};
-      head <= head_now;
-      if (push) begin
-        tail <= !tail;
-        entry_last[tail] <= in_last;
-      end
+    end else if (push) begin
+      tail <= !tail;
+      entry_last[tail] <= in_last;
     end
   end
 
