@@ -47,10 +47,11 @@ otherwise. The engine never stalls requests for any other reason.
 ``rec_tvalid``, once high, stays high with ``rec_tdata`` and ``rec_tlast``
 unchanged until ``rec_tready`` is high, as AXI4-Stream requires. A record
 moves at every edge at which both are high, and a record that is already
-waiting follows in the next cycle. ``rec_tready`` enters the engine through one
-register at the east edge and drives nothing else. The three outputs come
-from a buffer of two records through a select that this register and other
-registers drive, so each output leaves a register through a select of two.
+waiting follows in the next cycle. ``rec_tready`` enters the engine only at
+four registers at the east edge, through the AND with ``rec_tvalid`` that
+marks a record as moved. The three outputs come from a buffer of two records
+through a select that one of those registers drives, so each output leaves a
+register through a select of two.
 ``rec_tvalid`` then passes one AND gate with a reset synchronizer at the east
 end, which ``rst_n`` clears directly. It is therefore low from the moment
 ``rst_n`` is asserted, and the record shown then is lost with its pass. If

@@ -678,7 +678,7 @@ buffer's clock gate at -44.5 ps. The change added the wire stations, took
 the four reserved cycles of latency and registered ``rec_tready``. It left
 the slice as it was.
 
-The second, in commit 1b24f3c, now the last change under ``rtl/``, was two
+The second, in commit 1b24f3c, was two
 faults that the design review found in the wire-station change (rows W1 and
 W2). After an APB reset during a read that waited for a slot, the dropped
 read acknowledged the next command with its own result, so a time read
@@ -687,6 +687,16 @@ ends without an acknowledge any command whose request fell while it ran.
 ``rec_tvalid`` stayed high for up to six edges after ``rst_n`` fell, and the
 skid buffer now gates it with its own reset synchronizer. The unit test
 ``top_reset_tb`` fails on the RTL before the change and passes after it.
+
+The third, in commit f8d0c47, now the last change under ``rtl/``, was the record
+stream's outputs at global routing of the wire-station netlist (run record
+Engine, closure floorplan). The skid buffer chose the record on show by an
+exclusive OR of the registered ready and two other registers, and that
+select, buffered out to 237 multiplexers, left ``rec_tdata`` 131.5 ps short
+of its 650 ps output budget. The head and the fill level for the next cycle
+are now registered at the edge that moves a record, so the select comes
+straight from a register. The record stream's behavior at the ports is
+unchanged, and the unit tests and the engine bench pass on it.
 
 The slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0%
 after placement) and the top's die is 723.6 by 203.04 um, since the center

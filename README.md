@@ -75,10 +75,12 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 
 The RTL was frozen at commit b4b36b7 and changed since, in f7d4843 and
 5181f6f to add wire stations in the center channel for the paths that
-crossed the die in one cycle, and in 1b24f3c (now the last change under
-`rtl/`) to fix the APB reset during a waiting read and `rec_tvalid` in a core
-reset (review rows W1 and W2; specification, RTL freeze). The layouts,
-sign-off figures and bench figures above predate these changes. The outlines (slice 164.16 x 82.08 um, top 723.6 x 194.4 um) stand
+crossed the die in one cycle, in 1b24f3c to fix the APB reset during a
+waiting read and `rec_tvalid` in a core reset (review rows W1 and W2), and in
+f8d0c47 (now the last change under `rtl/`) to drive the record outputs' select
+from a register (specification, RTL freeze). The layouts, sign-off figures
+and bench figures above predate these changes. The outlines (slice 164.16 x
+82.08 um, top 723.6 x 203.04 um after the center channel was widened) stand
 as goals in the sign-off configurations. Open items, the sign-off ones also in
 `signoff/pending`:
 
