@@ -60,3 +60,4 @@ fcm_engine      global route -94.1      -902.8    +3.8       0          n/a     
 .. include:: engine-route.rst
 .. include:: engine-signoff-first.rst
 .. include:: engine-closure-floorplan.rst
+.. include:: bench-wire-stations.rst
