@@ -242,23 +242,7 @@ set middle_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
 place_pin -pin_name scan_en -layer M5 -location [list $middle_x $die_height] -pin_size {0.024 0.024} -force_to_die_boundary
 
 # Place the other pins by edge
-# test_mode joins the APB pins above the west end, where the reset control is.
-set west_pins [get_ports {req_* res_*}]
-set east_pins [get_ports {rec_*}]
-set apb_pins [get_ports {apb_* test_mode}]
-set test_pins [get_ports {scan_in* scan_out*}]
-set apb_end $west_width
-# The request and result pins stand on the west edge beside the center
-# channel, so that the west end's logic gathers where it meets the stations.
-set west_low [expr {$channel_middle - 40.0}]
-set west_high [expr {$channel_middle + 40.0}]
-set_io_pin_constraint -pin_names $west_pins -region left:$west_low-$west_high
-set_io_pin_constraint -pin_names $east_pins -region right:*
-set_io_pin_constraint -pin_names $apb_pins -region top:0-$apb_end
-# The scan pins stand above the west end too. Placed along the whole edge,
-# their wires crossed the first north slice on M7 under the supply straps.
-set_io_pin_constraint -pin_names $test_pins -region top:0-$apb_end
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+place_edge_pins $west_width $channel_middle
 
 # Insert taps
 tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master

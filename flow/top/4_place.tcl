@@ -33,9 +33,30 @@ if {$step eq "global"} {
   repair_tie_fanout $tie_low_cell/L
   repair_tie_fanout $tie_high_cell/H
 
-  # Place globally
-  # Each cell gets a site of padding on both sides for pin access.
+  # Place globally, then the pins, then globally again with the pins
+  # Each cell gets a site of padding on both sides for pin access. Pins
+  # placed before any cell was ordered by nothing, and the record outputs'
+  # logic then stood up to 180 um from its pins along the east end.
   global_placement -density 0.60 -pad_left 1 -pad_right 1 -skip_io
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set west_width 1e9
+  set south_top 0
+  set north_bottom 1e9
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set west_width [expr {min($west_width, [$box xMin] / double($unit))}]
+    if {[$inst getOrient] eq "MX"} {
+      set south_top [expr {max($south_top, [$box yMax] / double($unit))}]
+    } else {
+      set north_bottom [expr {min($north_bottom, [$box yMin] / double($unit))}]
+    }
+  }
+  place_edge_pins $west_width [expr {($south_top + $north_bottom) / 2}]
+  global_placement -density 0.60 -pad_left 1 -pad_right 1
   puts "place: global placement done"
 
   # Stitch the top's scan chains by location

@@ -423,8 +423,10 @@ set hold_margin 15
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 # A repair that runs out of its buffer allowance leaves the rest of the
-# misses in the report below rather than stopping the stage.
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10} message]} {
+# misses in the report below rather than stopping the stage. At 10% of the
+# cells it ran out (RSZ-0060) once the wire stations had added 1,900 flops,
+# most of whose scan inputs take one buffer.
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20} message]} {
   puts "cts: hold repair stopped early, $message"
 }
 set hold_buffers [expr {[llength [$block getInsts]] - $cells_before}]

@@ -76,6 +76,24 @@ proc slice_insertion {corner} {
   return [list $insertion [dict get $tree min] [dict get $tree max] $earliest_output]
 }
 
+# Place the pins by edge
+# The floorplan places them once for a start, and global placement places
+# them again where the placed logic wants them, within the same regions.
+# test_mode joins the APB pins above the west end, where the reset control
+# is. The request and result pins stand on the west edge beside the center
+# channel, so that the west end's logic gathers where it meets the stations.
+# The scan pins stand above the west end too: placed along the whole edge,
+# their wires crossed the first north slice on M7 under the supply straps.
+proc place_edge_pins {west_width channel_middle} {
+  set west_low [expr {$channel_middle - 40.0}]
+  set west_high [expr {$channel_middle + 40.0}]
+  set_io_pin_constraint -pin_names [get_ports {req_* res_*}] -region left:$west_low-$west_high
+  set_io_pin_constraint -pin_names [get_ports {rec_*}] -region right:*
+  set_io_pin_constraint -pin_names [get_ports {apb_* test_mode}] -region top:0-$west_width
+  set_io_pin_constraint -pin_names [get_ports {scan_in* scan_out*}] -region top:0-$west_width
+  place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+}
+
 # Fence new buffers with the region they land in
 # Move new cells off the slices
 # Repair and clock buffers are put down on the straight line of their net,
