@@ -65,3 +65,45 @@ registers behind a clock gate, which that change also rebuilds. Hold repair
 at the tree stage took 2,942 buffers, 2,830 of them chain heads, and 2,700
 of those feed a scan input. Not run on these trials: detailed routing,
 extraction, the IR check and sign-off.
+
+The wire-station netlist (RTL up to the skid buffer's select change) went
+the same way on this floorplan, with each wire station fenced where the
+plain channel between its two columns meets its row's half of the center
+channel. The paths that crossed the die in one cycle were gone at global
+routing, and two new faults showed.
+
+The record stream's outputs missed the 650 ps output budget by 131.5 ps
+(232 endpoints). The skid buffer chose the record on show through an
+exclusive OR of its registered ready and two other registers, and that
+select fanned out to 237 multiplexers. The head and the fill level are now
+registered at the edge that moves a record (specification, RTL freeze).
+The same outputs still missed by 59.6 ps at placement, with the multiplexers
+up to 180 um from their pins: the pins were placed at the floorplan, before
+any cell, and global placement ignored them (``-skip_io``). Placement now
+places the pins again, inside the same edge regions, after a first global
+placement, and then places the cells once more with the pins.
+
+Three long-wire buffers of a command bus hung 60 nm over the north edge of
+slice 6. The flow moved only cells centered on a slice, so these stayed
+outside the station fence beside them, and the detailed placer carried them
+85 um to the die's south edge. Every cell that overlaps a slice is now moved
+off it, to the nearest edge. The tree stage's hold repair also ran out of its
+allowance of 10% of the cells (RSZ-0060) once the wire stations had added
+1,900 flops, and may now take 20%.
+
+======================================== ============ ============ ============
+Figure                                   Wire (t9)    Select (t10) Pins (t11)
+======================================== ============ ============ ============
+Placement WNS at SS                      -199.8 ps    -59.6 ps     +7.2 ps
+Tree stage WNS at SS, after repair       -218.9 ps    -130.8 ps    -14.7 ps
+Hold buffers at the tree stage           3,700 (cap)  3,727 (cap)  4,714
+Congested gcells after global routing    398          10,924       95
+Setup WNS at SS at global route          -131.5 ps    n/a          +4.6 ps
+Hold WNS at FF at global route           +0.7 ps      n/a          +3.6 ps
+East end utilization at global route     60.0%        n/a          59.7%
+======================================== ============ ============ ============
+
+The 95 congested gcells at t11 are one net of wire station 2/3 in the north
+row, whose long-wire buffer stands in the north margin above slice 3, so the
+net crosses the slice on M7 under the supply straps. It was left to the
+detailed router.
