@@ -5,7 +5,7 @@ Benches on the wire stations
 
 The engine bench was brought to the specification of the wire stations
 (Latency, Engine time, Time unit and age, Snapshot scanner, Core reset, APB
-reset) and run on the RTL at commit 1b24f3c with the bench at commit
+reset) and run on the RTL at commit f8d0c47 with the bench at commit
 cffde1d. The slice RTL did not change, and the slice bench was run at commit
 f23f478. The figures below come from these runs::
 
@@ -18,9 +18,9 @@ Figure                     Engine                 Slice
 Bench runs                 12 of 12 pass          10 of 10 pass
 Updates per cycle          1.0                    1.0
 Result latency             16 cycles              6 cycles (port)
-Simulation, all runs       16.7 s                 0.8 s
-Line coverage              100% (1,034 of 1,034)  100% (539 of 539)
-Branch coverage            100% (401 of 401)      100% (195 of 195)
+Simulation, all runs       18.4 s                 0.8 s
+Line coverage              100% (1,031 of 1,031)  100% (539 of 539)
+Branch coverage            100% (400 of 400)      100% (195 of 195)
 Mutants, all modules       28 of 30               26 of 30 (1 set aside)
 Mutants, control logic     20 of 20               15 of 20 (1 equivalent)
 ========================== ====================== ======================
@@ -61,7 +61,7 @@ to meter 0 was lost (Design review, Wire stations, row W1)::
 ``rec_tvalid`` must now be low from the first edge after ``rst_n`` falls. On
 the same earlier RTL it stayed high for up to six edges (row W2), and the
 ``resets`` and ``handshake`` runs fail with ``rec_tvalid high in core reset``.
-Both runs pass at commit 1b24f3c.
+Both runs pass from commit 1b24f3c on.
 
 The slice run ``reset`` cuts a configuration write, a configuration read and
 a state read with a reset at each of the 15 cycles after the command beat, and
