@@ -116,7 +116,7 @@ Open points
 
 ``rec_tdata`` still shows the record it held when ``rst_n`` fell, with
 ``rec_tvalid`` low, through the reset and the clear (``resets`` run, first
-core reset at 2.3 us: flow 180 from the seventh edge on). The skid buffer's
+core reset at 2.3 us: the record of flow 2672, at commit f8d0c47). The skid buffer's
 two data entries have no reset. The specification (Core reset) says that no
 port shows a value from before the reset, while AXI4-Stream leaves TDATA free
 while TVALID is low. The bench does not check ``rec_tdata`` in reset until
