@@ -522,7 +522,10 @@ and it is lost with the rest of its pass, as AXI4-Stream allows at a reset.
 The synchronized reset reaches the east end and the stations five registers
 after the synchronizer and the slices' own registers six after it, so at
 that length every register has been reset before ``rst_n`` rises, and no
-port shows a value from before the reset. The synchronized reset then stays
+port shows a value from before the reset. The exceptions are ``rec_tdata``
+and ``rec_tlast``, which come from the skid buffer's two entries. The
+entries have no reset, so the outputs keep the last record's value while
+``rec_tvalid`` is low, which AXI4-Stream allows. The synchronized reset then stays
 low for at least nine cycles at every register it reaches, which also clears
 the three-cycle stall path and the ready path before either is used again.
 
