@@ -238,7 +238,11 @@ the column of the target slice.
        before the dropped read ended. With the fix in commit 1b24f3c each
        next command starts one cycle after the dropped read ends (*c* + 70
        in column 0, *c* + 76 in column 3) and returns the right result.
-       Fixed. The engine bench's run ``apb_reset`` has no such case yet.
+       Fixed. The engine bench's run ``apb_reset`` now has the case in
+       slices 0, 3, 4 and 7 (a time read and a write of zero to meter 0 in
+       the first cycle after the APB reset); it fails on the RTL before
+       commit 1b24f3c and passes after it (run record Bench, wire
+       stations).
    * - W2
      - ``rec_tready`` is high and records are waiting when ``rst_n`` falls.
        The east end takes the reset five registers after the synchronizer,
@@ -261,8 +265,10 @@ the column of the target slice.
        is low. On the RTL at commit 5181f6f ``rec_tvalid`` was high at 175
        of 366 such edges and a record moved at 121. With the synchronizer
        ``u_skid_buffer.u_stream_reset_sync`` of commit 1b24f3c it is high at
-       none. Fixed. The engine bench's run ``resets`` still allows six
-       edges.
+       none. Fixed. The engine bench's runs ``resets`` and ``handshake``
+       now require ``rec_tvalid`` low from the first edge after ``rst_n``
+       falls, fail on the RTL before commit 1b24f3c and pass after it (run
+       record Bench, wire stations).
    * - W3
      - The specification (Stations and wire stations) says that no
        one-cycle path runs along more than about one column (175.8 um) plus
