@@ -241,8 +241,7 @@ the column of the target slice.
        Fixed. The engine bench's run ``apb_reset`` now has the case in
        slices 0, 3, 4 and 7 (a time read and a write of zero to meter 0 in
        the first cycle after the APB reset); it fails on the RTL before
-       commit 1b24f3c and passes after it (run record Bench, wire
-       stations).
+       commit 1b24f3c and passes after it (run record Benches on the wire stations).
    * - W2
      - ``rec_tready`` is high and records are waiting when ``rst_n`` falls.
        The east end takes the reset five registers after the synchronizer,
@@ -268,7 +267,7 @@ the column of the target slice.
        none. Fixed. The engine bench's runs ``resets`` and ``handshake``
        now require ``rec_tvalid`` low from the first edge after ``rst_n``
        falls, fail on the RTL before commit 1b24f3c and pass after it (run
-       record Bench, wire stations).
+       record Benches on the wire stations).
    * - W3
      - The specification (Stations and wire stations) says that no
        one-cycle path runs along more than about one column (175.8 um) plus
