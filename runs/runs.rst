@@ -43,6 +43,7 @@ fcm_engine      placement    +1.2       0         n/a        n/a        n/a     
 fcm_engine      clock tree   -69.5      -123.3    -4.8       n/a        n/a      34,755    4,764      `engine-signoff-first`_ (tapped tree)
 fcm_engine      global route -66.0      -1,393.1  -14.5      1,205      n/a      35,052    4,805      `engine-signoff-first`_ (tapped tree)
 fcm_engine      global route -104.4     -236.4    -21.6      1,511      n/a      35,078    4,808      `engine-signoff-first`_ (denser grid)
+fcm_engine      global route -106.7     -16,213   -15.4      1,207      n/a      35,027    4,796      `engine-power-grid`_
 fcm_engine      global route -75.1      -504.3    +4.7       96         n/a      35,363    4,794      `engine-closure-floorplan`_ (21.6 um channel)
 fcm_engine      global route -94.1      -902.8    +3.8       0          n/a      35,060    4,764      `engine-closure-floorplan`_ (looped chains)
 fcm_engine      global route -131.5     -13,303.6 +0.7       399        n/a      41,241    5,894      `engine-closure-floorplan`_ (wire stations)
@@ -64,3 +65,4 @@ fcm_engine      global route +4.6       0         +3.6       95         n/a     
 .. include:: engine-signoff-first.rst
 .. include:: engine-closure-floorplan.rst
 .. include:: bench-wire-stations.rst
+.. include:: engine-power-grid.rst
