@@ -76,18 +76,20 @@ top of record Engine route was built on an earlier grid, in which each rail
 covered 7.4% of M8 and 3.7% of M9 (record Engine, first sign-off), and the
 figures measured on it are those of that grid.
 
-======= =============== =============== ============================================
+======= =============== =============== ====================================================================================
 Layer   Width           Pitch per rail  Use
-======= =============== =============== ============================================
-M5      0.12 um         5.4 um          the top's own rows, stopped at the slices
-M6      0.288 um        10.8 um         the top's own rows, stopped at the slices
-M7      0.544 um        5.4 um          across everything, via arrays onto the slices' M6 straps
-M8      1.6 um          5.4 um          mesh, 30% of the layer for each rail
+======= =============== =============== ====================================================================================
+M5      0.12 um         10.8 um         the top's own rows, stopped at the slices, 5.4 um east of the last slice column
+M6      0.288 um        10.8 um         the top's own rows, stopped at the slices, one more pair where a strip's edge is over 5.4 um from one
+M7      0.544 um        10.8 um         across everything, via arrays onto the slices' M6 straps
+M8      1.6 um          5.4 um          mesh, 30% of the layer for each rail, symmetric about the channel
 M9      1.6 um          5.4 um          mesh, 30% of the layer for each rail
-======= =============== =============== ============================================
+======= =============== =============== ====================================================================================
 
-Every crossing of an M7 strap and a slice strap has a V6 via array with a
-cut pitch of 0.078 um, wider than the generator's default, so that the
+Every M8 strap lies a multiple of 2.7 um from the channel's centre line, so
+the flipped row meets the same mesh as the north row (record Engine power
+grid). Every crossing of an M7 strap and a slice strap has a V6 via array
+with a cut pitch of 0.078 um, wider than the generator's default, so that the
 arrays meet the V6 spacing rule. Power bumps stand on a 43.2 um grid for each
 rail, each over the M9 strap of its rail nearest the grid column. A bump
 feeds its strap over a 16 um pad, taken as three points 8 um apart along the
