@@ -79,11 +79,10 @@ foreach line $before {
 set slew_misses [sta::max_slew_violation_count]
 set capacitance_misses [sta::max_capacitance_violation_count]
 puts "eco: $slew_misses slew, $capacitance_misses capacitance, $setup_misses setup and $hold_misses hold misses"
-# The patch is off unless SLICE_ECO is 1: its detailed route, which reroutes
-# every net, stopped once with "checkConnectivity break" on a port net.
-set patch_enabled [expr {[info exists ::env(SLICE_ECO)] && $::env(SLICE_ECO) eq "1"}]
+# SLICE_ECO=0 turns the patch off and passes the misses on.
+set patch_enabled [expr {![info exists ::env(SLICE_ECO)] || $::env(SLICE_ECO) ne "0"}]
 if {!$patch_enabled} {
-    puts "eco: WARNING patching is off (SLICE_ECO=1 turns it on), the misses above stay"
+    puts "eco: WARNING patching is off (SLICE_ECO=0), the misses above stay"
 }
 if {!$patch_enabled || $slew_misses + $capacitance_misses + $setup_misses + $hold_misses == 0} {
     file copy -force $build_dir/6_route.odb $build_dir/6_3_eco.odb
