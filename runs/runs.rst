@@ -24,6 +24,12 @@ fcm_slice       clock tree   +2.9       0         +8.9       n/a        n/a     
 fcm_slice       global route -34.7      -56.8     +17.8      0          n/a      n/a       n/a        `slice-second-pass`_
 fcm_slice       extracted    -25.3      -40.4     +15.7      0          0        39,239    4,770      `slice-second-pass`_
 fcm_slice       ECO          +6.0       0         +11.0      0          0        n/a       n/a        `slice-eco`_ (not taken)
+fcm_slice       clock tree   +2.9       0         -51.6      n/a        n/a      n/a       n/a        `slice-closure`_ (no hold repair)
+fcm_slice       global route +12.0      0         +5.2       0          n/a      33,765    4,444      `slice-closure`_
+fcm_slice       detail route n/a        n/a       n/a        0          0        33,765    4,444      `slice-closure`_
+fcm_slice       extracted    +11.9      0         +7.6       0          0        33,765    4,444      `slice-closure`_ (before ECO)
+fcm_slice       ECO          +12.1      0         +9.8       0          0        33,780    4,446      `slice-closure`_
+fcm_slice       sign-off     +12.1      0         +9.8       n/a        0        33,780    4,446      `slice-closure`_
 fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
 fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
 fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
@@ -59,6 +65,7 @@ fcm_engine      global route +4.6       0         +3.6       95         n/a     
 .. include:: slice-signoff-first.rst
 .. include:: slice-second-pass.rst
 .. include:: slice-eco.rst
+.. include:: slice-closure.rst
 .. include:: engine-clock-tree.rst
 .. include:: engine-global-route.rst
 .. include:: engine-route.rst
