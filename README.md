@@ -84,13 +84,14 @@ and bench figures above predate these changes. The outlines (slice 164.16 x
 as goals in the sign-off configurations. Open items, the sign-off ones also in
 `signoff/pending`:
 
-- Slice setup at SS (-25.3 ps on 3 endpoints) and slew (23 pins). The ECO
-  stage `flow/slice/6_3_eco.tcl` now meets setup (+4.8 ps) and hold, but
-  its rerouted nets detour through a crowded band and leave 18 slew pins at
-  SS, 14 at TT and 13 at FF (worst 0.628 ns), so it is off by default
-  (`SLICE_ECO=1`; record Slice ECO).
-- The slice has 7,694 hold buffers against the plan's 1,500 (review row
-  R11), most on the macros' inputs with a 30 ps margin after global routing.
+- The slice in `build/` is still the second pass: setup at SS misses by
+  25.3 ps on 3 endpoints, 23 pins exceed the slew limit, and it carries
+  7,694 hold buffers, three quarters of them on scan shift paths. The flow
+  now repairs hold only after global routing, with the kit's hold cells and
+  a margin measured against extraction, and runs the ECO stage by default.
+  Its run passed the slice's full sign-off with 2,055 hold cells, +12.1 ps
+  of setup and +9.8 ps of FF hold (record Slice closure), but that layout
+  has not replaced the one in `build/`, and the top has not been run on it.
 - The routed top (earlier clock tree, 23 router markers) fails 12 sign-off
   checks (record Engine, first sign-off). Structure and crossings were gaps
   in the configuration and pass on the same layout now that the reserved
