@@ -177,15 +177,20 @@ R7  engine run ``apb_reset``                                                   p
 R8  engine run ``resets``                                                      pass
 R9  ``make top-place`` floorplan check; center channel 36% utilized            pass
 R10 signal count (Budgets): 247 of 427 tracks, 58%; top not routed yet         open
-R11 macro derate in the constraints; 3,737 hold buffers at global route        open
+R11 macro derate in the constraints; 2,055 hold cells in the signed-off slice   open
 R12 top placement at SS: apb_clk slack +3,214 ps                               pass
 N1  meter unit test case ``late tick``; reference model ``test_late_clear``    pass
 N2  ``make model``; meter unit test cases 1 to 3; engine run ``collide``       pass
 N3  engine run ``resets``: first-cycle reads of ID and an unmapped address     pass
 === ========================================================================== ======
 
-R11's hold buffer count is two and a half times the plan's 1,500. The
-clock-tree record gives the cause once the slice is routed.
+R11's plan of 1,500 hold buffers was missed first by a factor of five (7,694
+in the second pass). Three quarters sat on scan shift paths, not at the
+macros, and the margins stacked after the tree and after global routing set
+the count. With hold repaired once, after global routing, to a margin taken
+from the measured shift to extraction, and with the kit's hold cells, the
+signed-off slice carries 2,055 (run record Slice closure), 1,553 of them on
+shift paths. The row stays open at that figure.
 
 Wire stations
 -------------
