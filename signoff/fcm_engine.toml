@@ -53,20 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and chains stitched after floorplan and global placement"
 
-# Record stream's copy of the core reset at the east end
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["*u_stream_reset_sync*"]
-modes = ["func"]
-reason = "rst_n clears the skid buffer's own two-flop synchronizer at once, so that rec_tvalid is low from the moment it is asserted, and the synchronizer releases it in the core domain"
-
 # Outside pins
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "apb_presetn"]
 modes = ["func"]
-reason = "each reset is asserted at its pin and released through a two-flop synchronizer in its own domain"
+reason = "each reset is asserted at its pin and released through a two-flop synchronizer in its own domain; rst_n has a second one in the skid buffer, which holds rec_tvalid low from the moment rst_n is asserted"
 
 # Command handshake between the APB and core clocks
 [[crossing]]
