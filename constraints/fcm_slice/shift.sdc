@@ -28,10 +28,35 @@ if {![info exists ::sdc_for_models] || !$::sdc_for_models} {
 set_load 10 [all_outputs]
 
 # Port budgets
-# Shift keeps the functional budgets, version 1: 350 ps on each side for the
-# station register and wire. The rebudget is added beside it and selected here.
-set budget_v1_input 350
-set budget_v1_output 350
+# Shift mode takes the functional budgets, and each version gives every port
+# group its earliest (min) and latest (max) delay in ps. Version 1 gives the
+# station register and wire 350 ps on each side. Version 2 comes from flat
+# timing of both levels in functional mode and is written by
+# checks/rebudget.py.
+set budget_v1_input {
+    reset    {min 0 max 350}
+    update   {min 0 max 350}
+    command  {min 0 max 350}
+    snapshot {min 0 max 350}
+    scan     {min 0 max 350}
+}
+set budget_v1_output {
+    reset    {min 0 max 350}
+    update   {min 0 max 350}
+    command  {min 0 max 350}
+    snapshot {min 0 max 350}
+    scan     {min 0 max 350}
+}
+
+# Read version 2 where it has been written
+# Selecting it without the file stops at the selection with an unknown
+# variable.
+set budget_v2_file [file join [file dirname [info script]] budget_v2.tcl]
+if {[file exists $budget_v2_file]} {
+    source $budget_v2_file
+}
+
+# Select the version
 set input_budget $budget_v1_input
 set output_budget $budget_v1_output
 
@@ -39,31 +64,31 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # Reset and ready
-set_input_delay {*}$outside -max $input_budget [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_output_delay {*}$outside -max $output_budget [get_ports slice_ready]
-set_output_delay {*}$outside -min 0 [get_ports slice_ready]
+set_input_delay {*}$outside -max [dict get $input_budget reset max] [get_ports rst_n]
+set_input_delay {*}$outside -min [dict get $input_budget reset min] [get_ports rst_n]
+set_output_delay {*}$outside -max [dict get $output_budget reset max] [get_ports slice_ready]
+set_output_delay {*}$outside -min [dict get $output_budget reset min] [get_ports slice_ready]
 
 # Update and result
-set_input_delay {*}$outside -max $input_budget [get_ports upd_*]
-set_input_delay {*}$outside -min 0 [get_ports upd_*]
-set_output_delay {*}$outside -max $output_budget [get_ports res_*]
-set_output_delay {*}$outside -min 0 [get_ports res_*]
+set_input_delay {*}$outside -max [dict get $input_budget update max] [get_ports upd_*]
+set_input_delay {*}$outside -min [dict get $input_budget update min] [get_ports upd_*]
+set_output_delay {*}$outside -max [dict get $output_budget update max] [get_ports res_*]
+set_output_delay {*}$outside -min [dict get $output_budget update min] [get_ports res_*]
 
 # Command and response
-set_input_delay {*}$outside -max $input_budget [get_ports cmd_*]
-set_input_delay {*}$outside -min 0 [get_ports cmd_*]
-set_output_delay {*}$outside -max $output_budget [get_ports rsp_*]
-set_output_delay {*}$outside -min 0 [get_ports rsp_*]
+set_input_delay {*}$outside -max [dict get $input_budget command max] [get_ports cmd_*]
+set_input_delay {*}$outside -min [dict get $input_budget command min] [get_ports cmd_*]
+set_output_delay {*}$outside -max [dict get $output_budget command max] [get_ports rsp_*]
+set_output_delay {*}$outside -min [dict get $output_budget command min] [get_ports rsp_*]
 
 # Snapshot stream
-set_input_delay {*}$outside -max $input_budget [get_ports {scan_start snap_credit}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_start snap_credit}]
-set_output_delay {*}$outside -max $output_budget [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
+set_input_delay {*}$outside -max [dict get $input_budget snapshot max] [get_ports {scan_start snap_credit}]
+set_input_delay {*}$outside -min [dict get $input_budget snapshot min] [get_ports {scan_start snap_credit}]
+set_output_delay {*}$outside -max [dict get $output_budget snapshot max] [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
+set_output_delay {*}$outside -min [dict get $output_budget snapshot min] [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
 
 # Scan
-set_input_delay {*}$outside -max $input_budget [get_ports scan_in[*]]
-set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max $output_budget [get_ports scan_out[*]]
-set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
+set_input_delay {*}$outside -max [dict get $input_budget scan max] [get_ports scan_in[*]]
+set_input_delay {*}$outside -min [dict get $input_budget scan min] [get_ports scan_in[*]]
+set_output_delay {*}$outside -max [dict get $output_budget scan max] [get_ports scan_out[*]]
+set_output_delay {*}$outside -min [dict get $output_budget scan min] [get_ports scan_out[*]]
