@@ -86,6 +86,15 @@ check-flat-timing:
 	set -o pipefail; SLICE_VIEWS=$(CHECK_SLICE_VIEWS) ENGINE_VIEWS=$(CHECK_ENGINE_VIEWS) bash checks/flat_timing.sh 2>&1 \
 		| tee $(CHECK_LOGS)/$@.log
 
+# Version 2 of the slice port budgets from flat timing of the final views
+# It is made once and is not part of checks. It writes
+# constraints/fcm_slice/budget_v2.tcl and the table in doc/integration.rst.
+.PHONY: rebudget
+rebudget:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; python3 checks/rebudget.py --slice-views $(CHECK_SLICE_VIEWS) --engine-views $(CHECK_ENGINE_VIEWS) 2>&1 \
+		| tee $(CHECK_LOGS)/$@.log
+
 # Static IR drop of the engine with each slice's current over its pins
 CHECK_IR_DIR ?= build/checks/ir
 CHECK_SLICE_REPORT ?= build/signoff/fcm_slice/report.json

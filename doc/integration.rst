@@ -175,7 +175,9 @@ Port budgets
 The slice's constraint set holds the port budgets. Every input and output
 delay counts from the mean clock arrival at the slice's registers, so the
 budget is the time that the top may use between the station register and
-the slice's boundary. The first version splits the 1,176 ps period and is
+the slice's boundary. Each port group (reset and ready, update and result,
+command and response, snapshot stream, scan) has its own minimum and maximum
+delay in each direction. The first version splits the 1,176 ps period and is
 the one in force in both modes.
 
 =========== ============ ============ ====================================================
@@ -194,9 +196,43 @@ at most that load. The timing models leave the port driving cell out,
 because on ``clk`` it would be counted into every arc. In functional mode
 ``scan_en`` is held at 0, and shift mode times it at 10 ns.
 
-The single rebudget from flat timing has not been made. When it is, the
-constraint set carries the second version beside the first and selects it,
-and the table of the second version is written below.
+The single rebudget from flat timing has not been made on the final engine.
+You make it once with ``make rebudget``, which runs ``checks/rebudget.py`` on
+the netlists and SPEF files of both views folders (``CHECK_SLICE_VIEWS`` and
+``CHECK_ENGINE_VIEWS`` name others). The script times the slice alone with
+its functional constraints, which must select version 1, and the engine flat
+as ``checks/flat_timing.sh`` does, with setup at SS and hold at SS and FF.
+For every slice port it searches the worst path through the port, in the
+slice alone and through the port's pin on each of the eight instances. A
+pin's own slack is not used, because with pessimism removal on it assumes
+the largest removal that any path through the pin could get.
+
+The version 2 delay of a port is the one at which the slice alone would show
+the flat slack of its worst instance. For a maximum delay this is the version
+1 delay plus the slice's own slack less the flat slack. For a minimum delay
+it is the version 1 delay less the slice's own slack plus the flat slack. The
+worst port of a group sets the group's figure, which is then rounded away
+from the slice to a 5 ps step, a maximum up and a minimum down. Because the
+figure comes from slack and not from arrival times alone, it takes in what
+the slice cannot see by itself: the derates on the top's clock path to each
+instance, the skew between a slice's clock pin and the station registers, and
+the real station drivers.
+
+The script then times the slice alone again with version 2 selected and fails
+unless every port shows at most its flat slack in every instance and corner.
+Only then does it write ``constraints/fcm_slice/budget_v2.tcl``, which both
+mode files read beside version 1, and the table below, and print matching
+``[[timing.port]]`` entries for ``signoff/fcm_slice.toml``. It fails on a
+missing input, a loaded driver without parasitics, a port delay in the
+constraints that it cannot read, a port group without a timed path in one of
+the instances, and constraints that already select version 2.
+
+To put version 2 in force, change the two selection lines
+(``set input_budget`` and ``set output_budget``) in each mode's file and
+enter the printed port entries in the sign-off configuration. The scan chains
+run from one slice straight into the next, so both ends of such a hop are the
+slice's own. Because every instance is the same slice, a later change that
+slows both the scan input and the scan output paths must be timed flat again.
 
 .. Port budgets, version 2: the rebudget writes its table between these
    two markers and replaces nothing else.
