@@ -59,10 +59,11 @@ top-check: $(TOP_DIR)/4_place.odb checks/top_floorplan_check.py
 # Back end
 # TOP_VIEWS may name other slice views for a trial, for example views
 # written from the slice's clock tree before its routed views exist.
-.PHONY: top-cts top-route top-finish top-gds
+.PHONY: top-cts top-route top-eco top-finish top-gds
 
 top-cts: $(TOP_DIR)/5_cts.odb
 top-route: $(TOP_DIR)/6_route.odb
+top-eco: $(TOP_DIR)/6_3_eco.odb
 top-finish: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/7_final.png
 top-gds: $(TOP_DIR)/final.gds
 
@@ -78,7 +79,16 @@ $(TOP_DIR)/6_route.odb: $(TOP_DIR)/6_1_global.odb
 	$(TOP_OPENROAD) flow/top/6_route.tcl > $(TOP_LOGS)/6_route.log 2>&1 || (tail -30 $(TOP_LOGS)/6_route.log; false)
 	grep -E '^[a-z]+: ' $(TOP_LOGS)/6_route.log
 
-$(TOP_DIR)/final.odb: $(TOP_DIR)/6_route.odb flow/top/7_finish.tcl $(TOP_COMMON) $(TOP_SDC)
+# Timing ECO on the routed top: threshold swaps only, no wire changes
+$(TOP_DIR)/6_3_eco.odb: $(TOP_DIR)/6_route.odb flow/top/6_3_eco.tcl $(TOP_COMMON) $(TOP_SDC)
+	ECO_STEP=extract $(TOP_OPENROAD) flow/top/6_3_eco.tcl > $(TOP_LOGS)/6_3_eco_extract.log 2>&1 \
+		|| (tail -30 $(TOP_LOGS)/6_3_eco_extract.log; false)
+	$(TOP_OPENROAD) flow/top/6_3_eco.tcl > $(TOP_LOGS)/6_3_eco.log 2>&1 || (tail -30 $(TOP_LOGS)/6_3_eco.log; false)
+	ECO_STEP=apply $(TOP_OPENROAD) flow/top/6_3_eco.tcl > $(TOP_LOGS)/6_3_eco_apply.log 2>&1 \
+		|| (tail -30 $(TOP_LOGS)/6_3_eco_apply.log; false)
+	grep -E '^[a-z]+: ' $(TOP_LOGS)/6_3_eco.log $(TOP_LOGS)/6_3_eco_apply.log
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/6_3_eco.odb flow/top/7_finish.tcl $(TOP_COMMON) $(TOP_SDC)
 	$(TOP_OPENROAD) flow/top/7_finish.tcl > $(TOP_LOGS)/7_finish.log 2>&1 || (tail -30 $(TOP_LOGS)/7_finish.log; false)
 	grep -E '^[a-z]+: ' $(TOP_LOGS)/7_finish.log
 
@@ -87,11 +97,13 @@ $(TOP_DIR)/reports/7_final.png: $(TOP_DIR)/final.odb flow/top/save_final_image.t
 		> $(TOP_LOGS)/7_final_image.log 2>&1 || (tail -30 $(TOP_LOGS)/7_final_image.log; false)
 	grep -E '^[a-z]+: ' $(TOP_LOGS)/7_final_image.log
 
-# The stream takes the kit's cells in both flavours and the slice's own GDS
+# The stream takes the kit's cells in every flavour and the slice's own GDS
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/fcm_slice.lef
+	$(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_VIEWS)/fcm_slice.lef
 TOP_GDS := $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+	$(TOP_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
 	build/fcm_slice/final.gds
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb flow/top/stream_gds.py build/fcm_slice/final.gds

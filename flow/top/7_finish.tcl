@@ -3,8 +3,8 @@
 source flow/top/setup.tcl
 puts "finish: $design"
 
-# Read the routed layout at SS and FF
-read_db $build_dir/6_route.odb
+# Read the layout after the timing ECO at SS and FF
+read_db $build_dir/6_3_eco.odb
 read_timing_views {ss ff}
 source $layer_rc_tcl
 
@@ -23,6 +23,20 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 check_slices finish
+
+# Rename any net that carries a port's name without reaching the port
+# Stitching took scan_out[0] to [3] off the slice's output nets, which kept
+# the ports' names, so the netlist showed each port with two drivers.
+set block [ord::get_db_block]
+set renamed 0
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && [$bterm getNet] ne $net} {
+    $net rename "[$bterm getName]_inside"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed off port names"
 
 # Write the layout and netlist
 # Both are written ahead of extraction, which drops the router's patches.

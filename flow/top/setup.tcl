@@ -26,6 +26,18 @@ proc read_physical_views {} {
   read_lef $::slice_views/fcm_slice.lef
 }
 
+# Find the flavours to time
+# SLVT cells come in only at the timing ECO, which swaps cells on failing
+# paths to their SLVT twins, so its Liberty is read once the database holds
+# the SLVT masters.
+proc timing_flavours {} {
+  set flavours $::vt_flavours
+  if {[ord::db_has_tech] && [[ord::get_db] findMaster INVx1_ASAP7_75t_SL] ne "NULL"} {
+    lappend flavours SLVT
+  }
+  return $flavours
+}
+
 # Read the Liberty of the cells and the slice
 # With more than one corner named, each becomes a timing corner of its own.
 proc read_timing_views {{corners ss}} {
@@ -37,7 +49,7 @@ proc read_timing_views {{corners ss}} {
     if {[llength $corners] > 1} {
       set corner_args [list -corner $corner]
     }
-    foreach vt $::vt_flavours {
+    foreach vt [timing_flavours] {
       foreach lib [cell_libs $corner $vt] {
         read_liberty {*}$corner_args $lib
       }

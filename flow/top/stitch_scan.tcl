@@ -129,7 +129,10 @@ for {set chain 0} {$chain < 4} {incr chain} {
   if {$backward < $forward} {
     set order [lreverse $order]
   }
+  # Rename the slice's output net, which still carries the port's name and
+  # would be written out as a second driver of the port.
   $out_term disconnect
+  $slice_net rename "[[$slice_term getInst] getName]_scan_out_$chain"
   $out_term connect [thread_chain $slice_net $order]
   set slice [[$slice_term getInst] getName]
   puts $report [format "chain %d  after %s  %4d top flops  first %s  last %s" $chain $slice [llength $order] \
