@@ -55,6 +55,10 @@ fcm_engine      global route -94.1      -902.8    +3.8       0          n/a     
 fcm_engine      global route -131.5     -13,303.6 +0.7       399        n/a      41,241    5,894      `engine-closure-floorplan`_ (wire stations)
 fcm_engine      placement    +7.2       0         n/a        n/a        n/a      36,174    5,306      `engine-closure-floorplan`_ (pins placed again)
 fcm_engine      global route +4.6       0         +3.6       95         n/a      42,097    5,908      `engine-closure-floorplan`_ (pins placed again)
+fcm_engine      extracted    -34.6      -505.1    -8.2       n/a        0        42,097    5,908      `engine-closure-route`_ (t11, before ECO)
+fcm_engine      ECO          +2.9       0         -8.2       n/a        0        42,097    5,908      `engine-closure-route`_ (t11)
+fcm_engine      extracted    -15.8      -86.5     -5.9       n/a        0        42,093    5,909      `engine-closure-route`_ (t12, before ECO)
+fcm_engine      ECO          +0.3       0         -5.9       n/a        0        42,093    5,909      `engine-closure-route`_ (t12)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -71,5 +75,6 @@ fcm_engine      global route +4.6       0         +3.6       95         n/a     
 .. include:: engine-route.rst
 .. include:: engine-signoff-first.rst
 .. include:: engine-closure-floorplan.rst
+.. include:: engine-closure-route.rst
 .. include:: bench-wire-stations.rst
 .. include:: engine-power-grid.rst
