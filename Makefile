@@ -41,7 +41,8 @@ ci-function: ci-slice-function ci-engine-function
 ci-slice-function:
 	$(SIGNOFF) signoff/fcm_slice.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_slice_function
 ci-engine-function:
-	$(SIGNOFF) signoff/fcm_engine.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_engine_function
+	$(CI_CLOCK) signoff run -j 8 signoff/fcm_engine.toml --only lock,design,bench,coverage,mutants \
+		--out build/signoff/ci_engine_function
 
 # Slice through global placement, top through global placement on the
 # slice's placed views, early sign-off on both levels
@@ -53,9 +54,22 @@ ci-flow: slice-ci
 	$(SIGNOFF) signoff/fcm_engine.toml -D slice_views=$(CI_VIEWS) --early build/fcm_engine/4_1_global.odb \
 		--out build/signoff/ci_engine_early
 
-# The three parts run side by side, four cores each
-ci: unit
-	$(MAKE) -j 3 --output-sync=target ci-slice-function ci-engine-function ci-flow
+# CI on twelve cores: the engine's function check on eight, the other parts
+# in turn on four
+# The engine's mutant check prepares its proofs on one core for about ten
+# minutes before it simulates on all eight, so it starts at once and the
+# other parts run beside it. Every part runs to its verdict when another fails.
+CI_CLOCK = TIMEFORMAT="$@: %0R s"; time
+ci:
+	$(CI_CLOCK) $(MAKE) -k -j 2 --output-sync=target ci-engine-function ci-rest
+
+.PHONY: ci-rest
+ci-rest:
+	@status=0; \
+	for part in unit ci-slice-function ci-flow; do \
+		TIMEFORMAT="$$part: %0R s"; time $(MAKE) $$part || status=1; \
+	done; \
+	exit $$status
 
 # Full sign-off: both levels from the sources to GDS, the sign-off command at
 # each level, then the project's own checks on the final layouts. It takes
