@@ -59,6 +59,7 @@ fcm_engine      extracted    -34.6      -505.1    -8.2       n/a        0       
 fcm_engine      ECO          +2.9       0         -8.2       n/a        0        42,097    5,908      `engine-closure-route`_ (t11)
 fcm_engine      extracted    -15.8      -86.5     -5.9       n/a        0        42,093    5,909      `engine-closure-route`_ (t12, before ECO)
 fcm_engine      ECO          +0.3       0         -5.9       n/a        0        42,093    5,909      `engine-closure-route`_ (t12)
+fcm_engine      sign-off     -0.6       -1.0      -5.9       n/a        0        42,093    5,671      `engine-closure-signoff`_
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -76,5 +77,6 @@ fcm_engine      ECO          +0.3       0         -5.9       n/a        0       
 .. include:: engine-signoff-first.rst
 .. include:: engine-closure-floorplan.rst
 .. include:: engine-closure-route.rst
+.. include:: engine-closure-signoff.rst
 .. include:: bench-wire-stations.rst
 .. include:: engine-power-grid.rst

@@ -9,46 +9,53 @@ state in 96 register-file macros. The specification (Flow counter and meter
 engine), the interface description (Interface) and the design review (Design
 review) are in `doc/`, and the run records (Runs) in `runs/`.
 
+![Routed engine: eight slices in two rows facing the center channel, the west end with the request and APB logic, the east end with the record stream](runs/fcm_engine_route.png)
+
 ![Routed slice: twelve macros along the north edge, pipeline logic between them and the ports on the south edge](runs/fcm_slice_route.png)
 
-The slice is routed, streamed to GDS and run through the full sign-off: 25
-checks pass, setup at SS misses by 25.3 ps on 3 endpoints and 23 pins exceed
-the slew limit. The top, routed on the final slice views with 23 router
-markers, ran through the full sign-off too: 17 checks pass and 12 fail
-(record Engine, first sign-off), and flat timing fails in all nine contexts.
-The flow has since moved the top to a tapped clock tree, which comes
-within 66.0 ps of setup and 14.5 ps of hold at global route; its detailed
-route had reached 14 markers after 17 passes and not finished. The design is not signed off (see Status).
+The slice passes the full sign-off (`SIGNOFF PASS`, 28 checks). The top,
+with wire stations in a 21.6 um center channel, a tapped clock tree and a
+threshold-swap ECO, is routed with no router marker and passes 18 sign-off
+checks; its open items are 6 hold misses of up to 5.9 ps at FF and 25 clock
+pins over the clock slew limit at the skid buffer's gated entries, 3 record
+outputs 0.6 ps short, 9 slew pins, the slice abstract it was built on, and
+two tool rows (record Engine, closure sign-off). Flat timing fails hold at
+FF inside four slices and setup by 12.2 ps at the top. The design is not
+signed off (see Status).
 
 ## Targets and results
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput | 1 update per cycle | 1.0 | engine bench `+test=workload`, `signoff --only bench` |
-| Request to result | at most 16 cycles | 12 | same run, `bench_result_latency_cycles` |
-| Slice setup at SS, extracted | met | -25.3 ps on 3 of 9,970 endpoints | `signoff run signoff/fcm_slice.toml`, record Slice, second pass |
-| Slice hold at SS and FF, extracted | met | +47.5 ps at SS, +15.7 ps at FF | same run |
-| Slice slew at SS | 0.32 ns | 23 pins over, worst 0.4265 ns | same run |
-| Slice static IR drop | 1.0% (share of 3%) | 0.73% (5.1 mV) | same run |
-| Slice power, engine workload | none | 84.6 mW (74.8 mW in the macros at 1.5 mW each) | same run |
+| Throughput | 1 update per cycle | 1.0 | engine bench `+test=workload`, top sign-off run below |
+| Request to result | at most 16 cycles | 16 | same run, `bench_result_latency_cycles` |
+| Slice setup at SS, extracted | met | +12.1 ps | `signoff run signoff/fcm_slice.toml` at commit 14c6ec1, record Slice closure |
+| Slice hold at SS and FF, extracted | met | +31.4 ps at SS, +9.8 ps at FF | same run |
+| Slice slew | 0.32 ns | met, worst 0.3038 ns at SS | same run |
+| Slice static IR drop | 1.0% (share of 3%) | 0.71% (4.95 mV) | same run |
+| Slice power, engine workload | none | 84.3 mW (macros at 1.5 mW each) | same run |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | same run |
-| Top setup and hold | met | not met: -378.7 ps setup at SS (497 endpoints), hold -160.8 ps at SS and -162.8 ps at FF (891), routed top on the earlier tree | `signoff run signoff/fcm_engine.toml`, record Engine, first sign-off |
-| Top clock tree | own bounds in `checks/clock_tree.tcl` | routed, earlier tree: registers 871.0 to 1,128.6 ps at SS, skew 257.6 ps against 117.6 ps, slices +65.5 to +91.0 ps from the top's mean against 35 ps; FAIL. Tapped tree, placement estimates: registers 725 to 919 ps | `make check-clock-engine`; `make top-cts` |
-| Top routing | clean | 23 router markers, 2 LVS shorts, DRC fails in M4 and M5 width and bend rules | same sign-off run |
-| Flat timing, 8 contexts, extracted | met | FAIL in all nine contexts: top -432.1 ps setup, -160.8 and -162.8 ps hold; slices -25.3 ps setup, hold down to -70.8 ps at FF | `checks/flat_timing.sh` on the routed top |
-| Top static IR drop | 2.0% (share of 3%) | sign-off reads 13.3% (VDD) and 20.7% (VSS) at the one node that stands for each slice (pending, tool); own check with each slice's current spread over its 165 to 187 pin nodes: 4.60% (VDD) and 11.73% (VSS), worst on the south slices' VSS straps; FAIL | `make check-ir-engine` |
-| SLVT share per level | at most 35% | slice 0%, top 0% (both routed) | `make check-slvt` |
-| Scan shift and four-state reset, top | pass | pass on the routed netlist, 5 chains | `make check-scan-engine check-fourstate-engine` |
-| Top utilization | at most 70% in each region | center channel 39.5%, east end 29.8%, routed | `make check-utilization` |
-| Top power, engine workload | none | 681.8 mW, each slice at its own 84.65 mW | sign-off run of the top |
-| Slice clock tree | own bounds in `checks/clock_tree.tcl` | registers 297.5 to 360.3 ps at SS, skew 62.8 ps; PASS | `make check-clock-slice` |
-| Scan shift and four-state reset, slice | pass | pass on the routed netlist | `make check-scan-slice check-fourstate-slice` |
-| Slice cells | plan 24,000 | 27,203 at synthesis, 39,239 with taps and hold buffers after routing | `make slice-synth`, `make slice-finish` |
-| Top cells of its own | plan 14,000 | 20,071 at synthesis | `make top-synth` |
-| Slice utilization | 54% at the start | 56.0% placed, 61.5% routed | `make slice-place`, `make slice-finish` |
-| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | `signoff --only coverage` |
-| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | `signoff run signoff/fcm_slice.toml` |
-| Mutants, engine | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff --only mutants` |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks | same run |
+| Top setup at SS, extracted | met | -0.6 ps on 3 of 303 record outputs after the ECO | `signoff run signoff/fcm_engine.toml` at commit bdc92a0, record Engine, closure sign-off |
+| Top hold at SS and FF, extracted | met | +14.7 ps at SS; -5.9 ps at FF on 6 scan paths | same run |
+| Top clock slew | 60 ps at TT | 154.3 ps on 25 pins at the skid buffer's gated entries | same run (clocks) |
+| Top port skew | sign-off bound | met | same run (clocks) |
+| Top slew | 0.32 ns | 9 pins over at SS (worst 0.399 ns), 2 at TT and FF | same run (electrical) |
+| Top routing, LVS | clean | 0 router markers, LVS clean | same run |
+| Top DRC | no class beyond a stock block's | only M4.W.3 and M4.S.2 on the register-file black box inside the slices (pending, tool) | same run |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | registers 832.6 to 943.1 ps at SS, skew 110.5 ps; slices -11.3 to +15.6 ps from the top's mean; PASS | `make check-clock-engine` on the same layout |
+| Flat timing, 8 contexts, extracted | met | FAIL: slices +12.1 ps setup, hold at FF -2.5 to -10.8 ps in u_slice1, 2, 5 and 6; top -12.2 ps setup (40 endpoints), -5.9 ps hold at FF | `make check-flat-timing` on the same layout |
+| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.96% (VDD), 1.57% (VSS); sign-off's one-node slice model reads 6.95% and 8.21% (pending, tool) | `make check-ir-engine` on the same layout |
+| SLVT share per level | at most 35% | slice 0%, top 0.6% (201 ECO cells) | `make check-slvt` on the same layouts |
+| Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
+| Top utilization | at most 70% in each region | center channel 26.6%, east end 59.8%, west end 13.6% | `make check-utilization` |
+| Top power, engine workload | none | 679.3 mW, each slice at its own run's power | top sign-off run |
+| Slice clock tree | own bounds in `checks/clock_tree.tcl` | skew 34.7 ps at the registers at FF; PASS | `make check-clock-slice` |
+| Slice cells | plan 24,000 | 27,203 at synthesis, 33,780 with taps and 2,055 hold cells after routing | record Slice closure |
+| Top cells of its own | plan 14,000 | 24,970 at synthesis (with the wire stations) | top sign-off run |
+| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | top run; record Benches on the wire stations |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | slice sign-off run |
+| Mutants, engine | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | top sign-off run |
 
 The figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, so timing and power through the macros are estimates.
@@ -78,42 +85,37 @@ The RTL was frozen at commit b4b36b7 and changed since, in f7d4843 and
 crossed the die in one cycle, in 1b24f3c to fix the APB reset during a
 waiting read and `rec_tvalid` in a core reset (review rows W1 and W2), and in
 f8d0c47 (now the last change under `rtl/`) to drive the record outputs' select
-from a register (specification, RTL freeze). The layouts, sign-off figures
-and bench figures above predate these changes. The outlines (slice 164.16 x
-82.08 um, top 723.6 x 203.04 um after the center channel was widened) stand
-as goals in the sign-off configurations. Open items, the sign-off ones also in
-`signoff/pending`:
+from a register (specification, RTL freeze). The outlines (slice 164.16 x
+82.08 um, top 723.6 x 203.04 um after the center channel was widened for
+congestion, record Engine, closure floorplan) stand as goals in the sign-off
+configurations.
 
-- The slice in `build/` is still the second pass: setup at SS misses by
-  25.3 ps on 3 endpoints, 23 pins exceed the slew limit, and it carries
-  7,694 hold buffers, three quarters of them on scan shift paths. The flow
-  now repairs hold only after global routing, with the kit's hold cells and
-  a margin measured against extraction, and runs the ECO stage by default.
-  Its run passed the slice's full sign-off with 2,055 hold cells, +12.1 ps
-  of setup and +9.8 ps of FF hold (record Slice closure), but that layout
-  has not replaced the one in `build/`, and the top has not been run on it.
-- The routed top (earlier clock tree, 23 router markers) fails 12 sign-off
-  checks (record Engine, first sign-off). Structure and crossings were gaps
-  in the configuration and pass on the same layout now that the reserved
-  record bits and the command handshake are listed. Equivalence failed on
-  four slice scan inputs, which the flow now leaves on their RTL drivers by
-  stitching the top flops after the last slice. Timing, clock skew and
-  slew failed on the earlier tree; the tapped tree misses setup by 66.0 ps
-  and hold by 14.5 ps at FF at global route, on paths that cross the die in one cycle
-  (stations 3 and 7 to the command core, the record builder to stations 4
-  and 5, `rec_tready` to the skid buffer's clock gate). Its detailed route
-  (14 markers after 17 passes) did not finish, so its sign-off and flat
-  timing are still to run. The DRC failures in M4 and M5
-  width and bend rules and the LVS short on M5 at (359.088, 1.080) um have
-  no known cause yet. Sign-off's IR figure is a limit of its solver (pending,
-  tool), and the project's own check stands in: the routed top reads 4.60%
-  on VDD and 11.73% on VSS with the slices' current spread over their pins.
-  The top's grid now covers 30% of M8 and M9 for each rail and doubles the
-  M5 and M7 straps; rebuilt on a copy of the routed top it reads 1.78% and
-  1.85%, at the price of 1,511 congested gcells at global route against
-  1,205. The routed layout predates that grid.
-- The single rebudget of the slice ports from flat timing has not been made;
-  the constraints hold version 1 only.
-- Surviving mutants need a second age tick (2^31 cycles), 2^35 bytes in one
-  flow, or change no output (record Runs and the mutant lists in the sign-off
-  reports).
+The figures above come from the layouts in `build/`: the slice of record
+Slice closure (flow at commit 5e86742) and the top of trial t12 in record
+Engine, closure route (flow at commit bdc92a0, supply grid of dbe7dbd). The
+top was built on the second slice pass's abstract and timing views, which
+the closed slice replaced while the top was being routed; its clock insertion
+differs by 1.5 ps. The design is not signed off. Open items, the sign-off
+ones also in `signoff/pending`:
+
+- Top hold at FF: 6 scan paths miss by up to 5.9 ps. Top clock slew: 25
+  pins at 154.3 ps at TT against 60 ps. Both sit at the skid buffer's two
+  gated entries, which each drive 237 registers along the whole east edge
+  through two buffer levels; the entry trees need rebuilding.
+- Top setup: 3 record outputs miss by 0.6 ps in sign-off, met by 0.3 ps in
+  the flow's own timing; the ECO needs a setup margin. Top slew: 9 pins over
+  0.32 ns after the ECO.
+- The top's slice abstract differs from the closed slice's in the top edge
+  of its obstructions (macros check); the next top build reads the new one.
+- Flat timing: hold at FF fails inside u_slice1, 2, 5 and 6 by up to
+  10.8 ps, where the top's clock reaches the slice later than the slice
+  alone assumes, and top setup by 12.2 ps. The single rebudget of the slice
+  ports is made from this layout's flat timing (`make rebudget`); the slice
+  is not yet closed to version 2.
+- Tool rows: sign-off's IR solver takes each slice as one node, and its DRC
+  marks the register-file black box inside each slice (M4.W.3, M4.S.2). The
+  project's own IR check stands in (0.96% and 1.57%).
+- Hold cells: 2,055 in the slice against the plan's 1,500 (review R11), most
+  on scan shift paths; 4,714 in the top at the tree stage, also mostly scan.
+- Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
+  engine time, or change no output (record Benches on the wire stations).
