@@ -71,6 +71,8 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 | `make ci` | the test command: unit tests, sign-off of sources, benches, coverage and mutants at both levels, the slice through global placement with its floorplan check, and early sign-off at both levels |
 | `make signoff` | both levels from the sources to GDS, the sign-off command at each level (`--record`), then `make checks`; hours, outside CI |
 | `make checks` | the own checks on the final layouts: scan shift, four-state reset, clock insertion and skew, utilization, SLVT share, flat timing, the top's static IR drop with its self-test |
+| `make views` | every hand-off view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF by corner, SDC by mode), listed in the integration notes |
+| `make rebudget` | version 2 of the slice port budgets from flat timing of the final views; made once, outside `make checks` |
 | `make place` | both levels from RTL to placement, with the slice's views |
 | `make unit` | unit tests of the meter and counter pipelines, the top's plumbing and the reference model |
 | `make bench` | both testbenches outside sign-off |
