@@ -78,6 +78,15 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 | `make bench` | both testbenches outside sign-off |
 | `make model` | the Murphi models of both pipelines (installs Rumur; outside CI) |
 
+`make ci` runs on twelve cores. The engine's function check starts at once
+on eight of them, because its mutant check first spends seven to ten minutes
+preparing proofs on one core. The unit tests, the slice's function check and
+the flow run one after another on the other four. Every part runs to its
+verdict when another one fails, and each prints its time. A clean run of
+`.ci/run` with this schedule on the sources of commit 7b4e571 took 786 s,
+785 s of it in the engine's function check. The proof preparation needs about 30 GB of memory, so run CI where
+that much is free.
+
 `build/` holds every result and is never committed.
 
 ## Status
