@@ -8,9 +8,11 @@ surroundings at its boundary. The ports are listed in the interface
 description (Interface, Slice ports), and the floorplan and clocking in the
 specification (Floorplan, Clocks and modes).
 
-The design is not signed off. The slice misses setup at SS by 25.3 ps and
-the slew limit on 23 pins, and the routed top fails 12 sign-off checks and
-flat timing (README, Status). The figures below say which run made them.
+The design is not signed off. The slice passes its own sign-off with 28
+checks. The routed top passes 18 checks but still misses hold at FF by
+5.9 ps on six scan paths, the clock slew limit on 25 pins, setup by 0.6 ps
+on three record outputs and the slew limit on 9 pins, and flat timing fails
+(README, Status). The figures below say which run made them.
 
 Placing the slice
 -----------------
@@ -30,10 +32,10 @@ slice at x on a multiple of 0.432 um and y on a multiple of 8.64 um. The
 slice is 19 times 4.32 um high, an odd multiple, so a flipped copy keeps its
 M6 tracks (64 nm pitch) and its rows (270 nm) on the top's grid. The gap
 between a south slice and the north slice above it is therefore 4.32 um plus
-a multiple of 8.64 um. In the routed top the die is 723.6 by 194.4 um, with a
-west end of 21.6 um, an east end of 10.368 um, plain channels of 11.664 um,
-a center channel of 12.96 um and edge margins of 8.64 um (specification,
-Floorplan). The finish stage of the top fails on a slice that is off this
+a multiple of 8.64 um. In the routed top the die is 723.6 by 203.04 um, with
+a west end of 21.6 um, an east end of 10.368 um, plain channels of
+11.664 um, a center channel of 21.6 um and edge margins of 8.64 um
+(specification, Floorplan). The finish stage of the top fails on a slice that is off this
 grid, outside the core or overlapping another.
 
 Every signal pin is on M5 along the slice's south edge, which is the edge
@@ -71,10 +73,9 @@ full width in its northern two thirds. Inside the slice, M5 straps (0.312 um
 wide, 4.32 um pitch) carry the supply from them through the band to the
 rows below.
 
-The top's power grid, as the flow builds it now, is listed below. The routed
-top of record Engine route was built on an earlier grid, in which each rail
-covered 7.4% of M8 and 3.7% of M9 (record Engine, first sign-off), and the
-figures measured on it are those of that grid.
+The top's power grid, as the flow builds it now, is listed below (record
+Engine power grid). The routed top in the build folder, trial t12 of record
+Engine, closure route, was built on this grid.
 
 ======= =============== =============== ====================================================================================
 Layer   Width           Pitch per rail  Use
@@ -101,32 +102,33 @@ the levels, because their drops add. The slice has 1.0%, measured from its
 M6 pins to its cells and macros. The top has 2.0%, measured from the bumps to
 its own cells and to the slices' pins. Every SRAM macro is taken at 1.5 mW.
 
-==================================================== ==================================== ======= =======================
-Run                                                  Worst drop                           Limit   Record
-==================================================== ==================================== ======= =======================
-Slice, routed, sign-off                              0.73% (5.1 mV), the worse rail       1.0%    Slice, second pass
-Top, routed, own check                               VDD 4.60% (32.2 mV),                 2.0%    Engine, first sign-off
-                                                     VSS 11.73% (82.1 mV)
-Top, present grid rebuilt on a copy of the routed    VDD 1.78%, VSS 1.85%                 2.0%    Engine, first sign-off
-top
-==================================================== ==================================== ======= =======================
+======================== ==================================== ======= ==============================
+Run                      Worst drop                           Limit   Record
+======================== ==================================== ======= ==============================
+Slice, routed, sign-off  0.71% (4.95 mV), the worse rail      1.0%    README, Targets and results
+Top, routed, own check   VDD 0.96% (6.71 mV),                 2.0%    Engine, closure sign-off
+                         VSS 1.57% (10.99 mV)
+======================== ==================================== ======= ==============================
 
-The top's own check (``make check-ir-engine``) spreads each slice's current
-of 84.65 mW over the 165 to 187 grid nodes on its M6 pins. On the routed top
-the worst drops were on the south slices' VSS straps, which fail the top's
-share. The present grid was judged only on a copy of the routed top with its
-supply nets rebuilt, which is no layout, and has not been routed. The
-sign-off command's own figure for the top (13.3% and 20.7%) comes from a
-solver that takes each slice as one node, and it stands in the pending list
-as a limit of the tool.
+The top's own check (``make check-ir-engine``) spreads each slice's current,
+84.29 mW from the slice's sign-off report, over the 165 to 187 grid nodes on
+its M6 pins. On the layout of record Engine, closure sign-off it passes. The
+worst drops are still on the south slices' VSS straps, 10.39 to 10.99 mV
+(``u_slice4`` worst), against 6.63 to 7.10 mV on the north slices' VSS and
+4.18 to 6.50 mV on the VDD pins of both rows. The worst of the top's own
+cells read 6.71 mV on VDD (an output buffer in the north-east corner) and
+10.58 mV on VSS. Added to the slice's worst, the two levels use at most
+2.28% of the 3%. The sign-off command's own figure for the top (6.95% and
+8.21%) comes from a solver that takes each slice as one node, and it stands
+in the pending list as a limit of the tool.
 
 Clock
 -----
 
 The slice has one clock, ``core_clk`` on ``clk``, with a tree of its own.
-On the routed slice its registers see the clock from 297.5 to 360.3 ps after
-the pin at SS, a skew of 62.8 ps (README, Targets and results, from
-``make check-clock-slice``).
+On the closed slice its registers see a skew of 34.7 ps at FF (README,
+Targets and results, from ``make check-clock-slice``). Their arrival range
+at SS on this slice is not in a run record.
 
 The timing model gives the earliest and latest clock arrival at the slice's
 registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
@@ -135,39 +137,65 @@ The top must feed every slice's ``clk`` pin earlier than the mean arrival at
 its own registers by that delay, so that the slice's registers and the
 top's registers see the clock together. The top's flow reads the delay from
 the model (``slice_insertion`` in ``flow/top/setup.tcl``) and fails on a
-model that was written with an ideal clock. Models from the first routed
-slice gave 310.7 ps at SS and 172.1 ps at FF (record Engine clock tree). For
-the present views, the top's clock tree stage prints the figure on its
-``cts: slice model at`` lines, and ``make check-clock-engine`` on its
-``clock: slice model at`` lines. It has not been entered in a run record.
+model that was written with an ideal clock. The top's clock tree stage
+prints the figure on its ``cts: slice model at`` lines, and
+``make check-clock-engine`` on its ``clock: slice model at`` lines. The
+models of the closed slice give the following (``make check-clock-engine``
+on the layout of record Engine, closure sign-off).
+
+======= ======================= ===============
+Corner  Clock tree arcs         Insertion delay
+======= ======================= ===============
+SS      263.4 to 368.0 ps       315.7 ps
+TT      185.6 to 270.1 ps       227.8 ps
+FF      141.6 to 212.4 ps       177.0 ps
+======= ======================= ===============
+
+The top in the build folder was built on the second pass's models, whose
+insertion delay differs from these by 1.5 ps (README, Status).
 
 ``make check-clock-engine`` holds the arrival at each instance to the
 top. For every slice and corner it adds the arrival at the ``clk`` pin to
 the model's insertion delay and compares the sum with the mean arrival at
 the top's registers. The bound is 35 ps. The check prints one line for each
-instance.
+instance. On the layout of record Engine, closure sign-off it passes, and
+functional and shift mode read the same figures.
 
-============================================= ======================================== ===============================
-Figure at SS                                  Measured                                 Record
-============================================= ======================================== ===============================
-Slices from the top's register mean, routed   +65.5 to +91.0 ps against 35 ps, FAIL    README, Targets and results
-Top's registers, routed                       871.0 to 1,128.6 ps                      README, Targets and results
-Top's registers, tapped tree, placement       725 to 919 ps                            Engine, first sign-off
-Port skew at the top's port registers, routed 132.6 ps against 58.8 ps                 Engine, first sign-off
-============================================= ======================================== ===============================
+============================================= ======================= ======================= =============================
+Figure                                        SS                      FF                      Record
+============================================= ======================= ======================= =============================
+Slices' ``clk`` pins                          567.1 to 593.9 ps       340.5 to 360.9 ps       own check, as above
+Slices from the top's register mean           -11.3 to +15.6 ps       -3.9 to +16.6 ps        own check, as above
+Top's ``core_clk`` registers                  832.6 to 943.1 ps,      487.6 to 572.2 ps,      own check, as above
+                                              mean 894.0 ps           mean 521.3 ps
+Top's register skew                           110.5 ps                84.7 ps                 own check, as above
+Worst slew in the top's tree                  172.7 ps                147.0 ps                own check, as above
+============================================= ======================= ======================= =============================
 
-The routed figures come from the top's earlier clock tree, one tree grown
-from the west port. The flow now builds a tapped tree. A trunk runs from the
-clock port to the middle of the center channel and splits into halves,
-quarters and eight taps at equal wire length. Every register hangs on its
-nearest tap, and the slices are fed from the halves, so each slice shares
-the trunk and the first split with the registers that talk to it. Delay
-buffers level the taps and the slices' pins against the latest of them, and
-the tree's buffers are marked do-not-touch so that timing repair keeps
-them. The tapped tree has not reached a routed layout, so its arrivals at
-the slices have not been measured. The port skew above is at the top's own
-ports (the skid buffer's six registers at the east edge). Inside the slice,
-the port registers pass the bound of the slice's own sign-off.
+Per instance at SS, ``u_slice3`` and ``u_slice7`` see their clock earliest
+(-10.7 and -11.3 ps from the top's mean) and ``u_slice1`` and ``u_slice5``
+latest (+15.3 and +15.6 ps). The two rows match to within 0.6 ps, column by
+column.
+
+The routed top has the tapped tree. A trunk runs from the clock port to the
+middle of the center channel and splits into halves, quarters and eight taps
+at equal wire length. The east end has a ninth tap of its own at its middle
+(record Engine, closure floorplan). Every register hangs on its nearest tap,
+in clusters of at most 12 registers within 25 um, and the slices are fed
+from the halves, so each slice shares the trunk and the first split with the
+registers that talk to it. Delay buffers level the taps and the slices' pins
+against the latest of them, and the tree's buffers are marked do-not-touch
+so that timing repair keeps them.
+
+The worst slew is at the skid buffer's two gated entries. Each entry gate
+drives 237 registers along the whole east edge through two buffer levels.
+Sign-off reads 154.3 ps at TT on 25 of their clock pins against 60 ps, and
+six scan paths into them miss hold at FF, so these trees need rebuilding
+(record Engine, closure sign-off). The port skew at the top's own ports
+(the skid buffer's six registers at the east edge) passes the sign-off
+bound in the same run. The record gives no figure for it.
+Inside the slice, the port registers pass the bound of the slice's own
+sign-off.
 
 Port budgets
 ------------
@@ -250,17 +278,21 @@ on ``core_clk``, with ``scan_en`` on the scan flip-flops and on the test
 enable of every clock gate. In shift mode ``scan_en`` is held at 1 and the
 clock runs at 10 ns.
 
-The top has five chains. Chains 0 to 3 run from ``scan_in[i]`` through
-chain *i* of ``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``,
-``u_slice7``, ``u_slice6``, ``u_slice5`` and ``u_slice4``, as the RTL joins
-them, and then through a share of the top's core-clock flip-flops to
-``scan_out[i]``. Chain 4 holds the APB-domain flip-flops. In shift mode
-``test_mode`` is high, which also takes both reset synchronizers out of the
-path. The routed top still has the earlier stitching, with top flip-flops
-ahead of ``u_slice0``, so four slice inputs differ from the RTL there
-(pending list, ``fcm_engine:equiv:macros``). Scan shift through every chain
-and the four-state reset simulation pass on the routed netlists of both
-levels (README, Targets and results).
+The top has five chains, with their pins on the north edge above the west
+end. Chains 0 to 3 run from ``scan_in[i]`` through chain *i* of
+``u_slice0``, ``u_slice1``, ``u_slice2``, ``u_slice3``, ``u_slice7``,
+``u_slice6``, ``u_slice5`` and ``u_slice4``, as the RTL joins them, so every
+slice input keeps its RTL driver. After the last slice, ``u_slice4``, each
+chain takes every fourth of the top's core-clock flip-flops, counted from
+west to east. It loops east along the south half of the die and back west
+along the north half, and ends beside its ``scan_out[i]`` pin above the west
+end (record Engine, closure floorplan). Chain 4 holds the APB-domain
+flip-flops. In shift mode ``test_mode`` is high, which also takes both reset
+synchronizers out of the path. On the routed top, which has this stitching,
+the equivalence check of record Engine, closure sign-off failed only on its
+own pending row and found no difference, so the row is gone. Scan shift
+through every chain and the four-state reset simulation pass on the routed
+netlists of both levels (README, Targets and results).
 
 The slice's ``rst_n`` is a synchronous reset, active low, timed as an
 ordinary input under the budget above. The top asserts ``rst_n`` at its pin
@@ -278,6 +310,14 @@ Hand-off views
 From a clean checkout it runs the whole flow of the slice and then of the
 top through their stage targets, so it takes hours. The slice's views go to
 ``build/fcm_slice/views`` and the top's to ``build/fcm_engine/views``.
+
+At both levels an ECO stage (``6_3_eco``, targets ``slice-eco`` and
+``top-eco``) comes between detailed routing and finish, and the finish stage
+reads its database. The slice's ECO adds and resizes cells and routes the
+changed nets again (record Slice closure). The top's ECO swaps only
+threshold flavours of the same footprint, checks that every net keeps its
+wires and so changes no wire (record Engine, closure route). The netlists
+and SPEF files of both levels therefore include the ECO's changes.
 
 ====================================== ========================================================== ============================================
 Slice file                             Contents                                                   Written by
@@ -342,17 +382,19 @@ The SRAM macros have a typical-only Liberty view, which the constraints
 derate by 10%, and every macro is taken at 1.5 mW for power and IR drop.
 Every figure that rests on them is an estimate.
 
-=============================================== ===================================== ==============================
-Figure                                          Value                                 Record
-=============================================== ===================================== ==============================
-Slice setup at SS, into a macro's read address  -25.3 ps on 3 endpoints               Slice, second pass
-Slice hold at SS and FF                         +47.5 ps and +15.7 ps                 Slice, second pass
-Slice power, engine workload                    84.6 mW, 74.8 mW of it in the macros  README, Targets and results
-Slice IR drop                                   0.73%                                 Slice, second pass
-Top power, engine workload                      681.8 mW, each slice at 84.65 mW      README, Targets and results
-Top IR drop, own check                          4.60% VDD, 11.73% VSS                 Engine, first sign-off
-Flat timing inside the slices                   -25.3 ps setup, hold down to -70.8 ps Engine, first sign-off
-=============================================== ===================================== ==============================
+=============================================== ========================================= ==============================
+Figure                                          Value                                     Record
+=============================================== ========================================= ==============================
+Slice setup at SS                               +12.1 ps                                  Slice closure
+Slice hold at SS and FF                         +31.4 ps and +9.8 ps                      Slice closure
+Slice power, engine workload                    84.3 mW, its share in the macros          README, Targets and results
+                                                not recorded
+Slice IR drop                                   0.71% (4.95 mV)                           README, Targets and results
+Top power, engine workload                      679.3 mW                                  README, Targets and results
+Top IR drop, own check                          0.96% VDD, 1.57% VSS                      Engine, closure sign-off
+Flat timing inside the slices                   +12.1 ps setup at SS, hold at FF down to  Engine, closure sign-off
+                                                -10.8 ps
+=============================================== ========================================= ==============================
 
 Every slice port is registered, so no arc of the slice's timing models
 passes through a macro.
@@ -362,19 +404,23 @@ What was run
 
 ``make -n views`` was run on a checkout and lists the whole chain of stages
 of both levels before the view steps. The steps that ``flow/views.mk`` adds
-were run on the routed slice of record Slice, second pass and the routed top
-of record Engine route, with their outputs in a scratch folder: the slice's
-SDC copies, the engine's GDS and netlist copies, the three extractions of the
-top, and the engine's SDC copies. Each SPEF of the top equals the finish
-stage's own extraction except for its date line. ``checks/flat_timing.sh``
-was run on those views at SS and FF. It read every loaded driver's
-parasitics, and its table equals the one in record Engine, first sign-off.
-Both checks in ``flow/views.mk`` were seen to fail, on a slice SDC that
-selects no budget version and on a merged slice GDS that differs from the
-hand-off one. The slice's own view steps wrote ``build/fcm_slice/views``,
-which that top reads.
+were first run on the routed slice of record Slice, second pass and the
+routed top of record Engine route, with their outputs in a scratch folder:
+the slice's SDC copies, the engine's GDS and netlist copies, the three
+extractions of the top, and the engine's SDC copies. Each SPEF of the top
+equals the finish stage's own extraction except for its date line.
+``checks/flat_timing.sh`` was run on those views at SS and FF. It read every
+loaded driver's parasitics, and its table equals the one in record Engine,
+first sign-off. Both checks in ``flow/views.mk`` were seen to fail, on a
+slice SDC that selects no budget version and on a merged slice GDS that
+differs from the hand-off one. The slice's own view steps wrote
+``build/fcm_slice/views``, which that top read.
 
-``make views`` has not been run end to end from a clean checkout. The top's
-views so far come from a routed top on the earlier clock tree and grid,
-which fails sign-off. The tapped tree and the present grid have no routed
-database, and so no views, sign-off or flat timing yet.
+The views now in the build folder were written from the slice of record
+Slice closure and the top of trial t12 (record Engine, closure route), which
+has the tapped tree, the present grid and the ECO stage. The top's sign-off
+in record Engine, closure sign-off read the slice's views from there, and
+its flat timing read the netlists and SPEF files of both folders. The top
+was built on the second pass's slice abstract, which the macros check flags
+(pending list). ``make views`` has not been run end to end from a clean
+checkout.
