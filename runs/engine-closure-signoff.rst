@@ -47,6 +47,8 @@ top           -12.2 ps     +0.4 ps      -5.9 ps
 ============= ============ ============ ============
 
 Hold at FF fails in u_slice1 (-6.0 ps), u_slice2 (-9.0 ps), u_slice5
-(-2.5 ps) and u_slice6 (-10.8 ps), the slices whose clock pins the top
-reaches latest, and top setup misses on 40 endpoints. These are the
+(-2.5 ps) and u_slice6 (-10.8 ps), and top setup misses on 40 endpoints.
+The cause of the slice misses has not been traced: the clock check puts
+u_slice2 and u_slice6 at +5.3 and +5.2 ps from the top's mean at FF, and
+u_slice0 and u_slice4, which pass, at +7.7 and +7.4 ps. These are the
 figures that the single rebudget of the slice ports takes in.

@@ -119,8 +119,8 @@ ones also in `signoff/pending`:
 - The top's slice abstract differs from the closed slice's in the top edge
   of its obstructions (macros check); the next top build reads the new one.
 - Flat timing: hold at FF fails inside u_slice1, 2, 5 and 6 by up to
-  10.8 ps, where the top's clock reaches the slice later than the slice
-  alone assumes, and top setup by 12.2 ps. The single rebudget of the slice
+  10.8 ps, and top setup by 12.2 ps; the cause of the slice misses has not
+  been traced. The single rebudget of the slice
   ports is made from this layout's flat timing (`make rebudget`); the slice
   is not yet closed to version 2.
 - Tool rows: sign-off's IR solver takes each slice as one node, and its DRC
