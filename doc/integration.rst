@@ -266,7 +266,47 @@ slows both the scan input and the scan output paths must be timed flat again.
    two markers and replaces nothing else.
 .. rebudget-version-2-begin
 
-Version 2 has not been written yet.
+Version 2 was written by ``checks/rebudget.py`` from flat timing of
+``build/fcm_engine/views/fcm_engine.v`` with
+``build/fcm_engine/views/fcm_engine_ff.spef`` and
+``build/fcm_engine/views/fcm_engine_ss.spef`` and
+``build/fcm_slice/views/fcm_slice.v`` with
+``build/fcm_slice/views/fcm_slice_ff.spef`` and
+``build/fcm_slice/views/fcm_slice_ss.spef``, at commit 460231b. Setup is timed
+at SS and hold at SS and FF. Each context column gives the worst flat slack in
+ps over the group's ports, for hold over both corners. V1 and V2 are the
+delays of the two versions in ps. Alone is the slice's own slack with the
+selected version at the port and corner that set version 2. Version 2 is the
+selected delay plus that slack less the flat slack (for a min delay, less that
+slack plus the flat slack), rounded away from the slice to 5 ps.
+
+======== ========== === ====== ====== ====== ====== ====== ====== ====== ====== ====== ==== =========
+Group    Delay      V1  slice0 slice1 slice2 slice3 slice4 slice5 slice6 slice7 Alone  V2   Set by
+======== ========== === ====== ====== ====== ====== ====== ====== ====== ====== ====== ==== =========
+reset    input max  350 +625.2 +438.9 +260.4 +488.7 +627.8 +410.2 +274.4 +481.7 +568.4 660  slice2
+reset    input min  0   +128.1 +224.1 +323.3 +216.2 +131.2 +244.9 +318.7 +220.6 +25.0  100  slice0 FF
+reset    output max 350 +772.3 +649.1 +678.0 +690.4 +769.0 +635.8 +745.4 +632.1 +531.1 250  slice7
+reset    output min 0   +73.6  +135.2 +127.6 +107.8 +76.0  +120.5 +92.1  +137.2 +215.5 -35  slice0 SS
+update   input max  350 +677.9 +678.6 +630.2 +650.9 +690.6 +665.8 +645.7 +618.1 +566.6 210  slice2
+update   input min  0   +63.2  +58.6  +72.3  +67.9  +62.1  +57.5  +72.2  +68.3  +37.3  25   slice4 FF
+update   output max 350 +694.3 +804.8 +848.7 +821.4 +692.9 +810.8 +834.1 +816.2 +586.4 235  slice0
+update   output min 0   +90.4  +46.2  +28.2  +47.2  +102.0 +44.1  +36.6  +50.6  +180.5 -100 slice2 SS
+command  input max  350 +670.1 +681.4 +631.7 +621.5 +657.4 +670.4 +644.2 +645.0 +570.2 300  slice3
+command  input min  0   +60.9  +59.4  +70.2  +77.6  +60.2  +60.0  +70.4  +72.9  +26.3  35   slice4 FF
+command  output max 350 +723.6 +729.2 +756.5 +683.3 +707.1 +729.5 +758.0 +688.6 +560.7 230  slice3
+command  output min 0   +41.2  +33.1  +27.7  +44.3  +39.9  +30.8  +24.9  +39.7  +176.6 -95  slice6 SS
+snapshot input max  350 +760.6 +611.1 +654.6 +636.3 +764.0 +696.1 +676.7 +734.5 +524.6 265  slice1
+snapshot input min  0   +77.7  +102.8 +136.9 +95.3  +76.4  +105.6 +103.4 +90.1  +48.2  25   slice4 FF
+snapshot output max 350 +643.8 +645.7 +628.8 +646.4 +620.3 +628.6 +636.1 +659.5 +617.2 350  slice4
+snapshot output min 0   +6.4   -6.0   -9.0   +3.3   +6.5   -2.5   -10.8  +4.0   +161.5 -140 slice6 SS
+scan     input max  350 +34.2  +467.2 +445.3 +375.0 +393.4 +435.1 +423.2 +567.8 +537.2 855  slice0
+scan     input min  0   +135.4 +182.8 +207.2 +190.5 +193.2 +142.9 +184.8 +101.6 +35.3  65   slice7 FF
+scan     output max 350 +467.2 +445.3 +375.0 +567.8 +667.0 +393.4 +435.1 +423.2 +599.0 480  slice2
+scan     output min 0   +182.8 +207.2 +190.5 +101.6 +78.8  +193.2 +142.9 +184.8 +205.3 -40  slice4 SS
+======== ========== === ====== ====== ====== ====== ====== ====== ====== ====== ====== ==== =========
+
+``scan_en`` is held at a constant in functional mode, so it has no timed path
+in either level and takes its group's budget.
 
 .. rebudget-version-2-end
 

@@ -52,3 +52,14 @@ The cause of the slice misses has not been traced: the clock check puts
 u_slice2 and u_slice6 at +5.3 and +5.2 ps from the top's mean at FF, and
 u_slice0 and u_slice4, which pass, at +7.7 and +7.4 ps. These are the
 figures that the single rebudget of the slice ports takes in.
+
+The rebudget (``make rebudget``) then ran once on these views and wrote
+version 2 of the slice port budgets, ``constraints/fcm_slice/budget_v2.tcl``,
+and its table in the integration notes. Its self-check timed the slice alone
+with version 2 and found no port with more slack than flat timing, the
+closest 0.2 ps at ``u_slice4/cmd_data[29]`` (hold at FF). The hold misses
+inside the slices in flat timing are the snapshot outputs' minimum delays
+(-6.0 to -10.8 ps in u_slice1, 2, 5 and 6), which version 2 moves to
+-140 ps. Version 1 stays selected: the slice in ``build/`` was closed to it,
+and closing it to version 2, rebuilding the top on its views and running
+flat timing again are the next steps.
