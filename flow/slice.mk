@@ -120,10 +120,12 @@ $(SLICE_DIR)/final.gds: $(SLICE_DIR)/final.def flow/common/stream_gds.py
 
 # Final views: each timing view in a session of its own corner
 slice-final-views: $(SLICE_VIEWS)/fcm_slice.lef $(SLICE_VIEWS)/fcm_slice_ss.lib $(SLICE_VIEWS)/fcm_slice_tt.lib \
-	$(SLICE_VIEWS)/fcm_slice_ff.lib $(SLICE_VIEWS)/fcm_slice.v $(SLICE_VIEWS)/fcm_slice_ss.spef \
+	$(SLICE_VIEWS)/fcm_slice_ff.lib $(SLICE_VIEWS)/fcm_slice_ss.latency $(SLICE_VIEWS)/fcm_slice_tt.latency \
+	$(SLICE_VIEWS)/fcm_slice_ff.latency $(SLICE_VIEWS)/fcm_slice.v $(SLICE_VIEWS)/fcm_slice_ss.spef \
 	$(SLICE_VIEWS)/fcm_slice_tt.spef $(SLICE_VIEWS)/fcm_slice_ff.spef $(SLICE_VIEWS)/fcm_slice.gds
 
-$(SLICE_VIEWS)/fcm_slice_%.lib: $(SLICE_DIR)/final.odb flow/slice/8_views.tcl $(SLICE_COMMON) $(SLICE_SDC)
+# The same session writes the registers' mean clock latency beside the model.
+$(SLICE_VIEWS)/fcm_slice_%.lib $(SLICE_VIEWS)/fcm_slice_%.latency: $(SLICE_DIR)/final.odb flow/slice/8_views.tcl $(SLICE_COMMON) $(SLICE_SDC)
 	mkdir -p $(SLICE_VIEWS)
 	VIEW=$* $(OPENROAD_RUN) flow/slice/8_views.tcl > $(SLICE_LOGS)/8_views_$*.log 2>&1 || (tail -30 $(SLICE_LOGS)/8_views_$*.log; false)
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/8_views_$*.log

@@ -91,5 +91,16 @@ read_constraints $func_sdc
 
 # Write the timing model
 write_timing_model -library_name fcm_slice_$view -cell_name $design $view_dir/fcm_slice_$view.lib
-puts [format "views: wrote %s/fcm_slice_%s.lib, mean clock arrival %.1f ps" $view_dir $view \
-    [mean_clock_arrival core_clk]]
+set mean [mean_clock_arrival core_clk]
+puts [format "views: wrote %s/fcm_slice_%s.lib, mean clock arrival %.1f ps" $view_dir $view $mean]
+
+# Write the mean clock latency at the registers
+# The model's clock-tree arcs give only the earliest and latest register;
+# the top balances the slice's registers against its own by their mean.
+set latency_file $view_dir/fcm_slice_$view.latency
+set channel [open $latency_file w]
+puts $channel "# Mean core_clk latency from clk to the clock pins of the slice's registers, in ps, at $view"
+puts $channel "# Written by flow/slice/8_views.tcl from the $view_stage database with the functional constraints."
+puts $channel [format "core_clk %.1f" $mean]
+close $channel
+puts [format "views: wrote %s, core_clk mean register latency %.1f ps" $latency_file $mean]

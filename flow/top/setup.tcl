@@ -58,12 +58,16 @@ proc read_timing_views {{corners ss}} {
   }
 }
 
-# Read the slice's clock latency from its timing model
+# Read the slice's clock latency from its views
 # The model gives the earliest and latest clock arrival at the slice's own
-# registers as min and max clock_tree_path arcs on clk. Their midpoint for a
-# rising edge is the insertion delay that the top's tree must allow for. A
-# model whose every clock-to-output arc is shorter than that latency was
-# written with an ideal clock and carries no usable latency.
+# registers as min and max clock_tree_path arcs on clk. The insertion delay
+# that the top's tree allows for is the mean latency at those registers,
+# which the slice's view stage writes beside the model. On the slice closed
+# to version 2 of the port budgets, the midpoint of the two arcs lay 23.5 ps
+# after that mean at SS, and a top balanced to the midpoint clocked the
+# slices' registers about that much before its own. A model whose every clock-to-output arc
+# is shorter than its clock tree was written with an ideal clock and carries
+# no usable latency.
 proc slice_insertion {corner} {
   set channel [open $::slice_views/fcm_slice_$corner.lib]
   set text [read $channel]
@@ -80,10 +84,32 @@ proc slice_insertion {corner} {
   foreach {match value} [regexp -all -inline {timing_type : rising_edge;\s*cell_rise\(template_\d+\) \{\s*index_1\([^)]*\);\s*values\("([0-9.]+)} $text] {
     set earliest_output [expr {min($earliest_output, $value)}]
   }
-  set insertion [expr {([dict get $tree min] + [dict get $tree max]) / 2.0}]
   if {$earliest_output <= [dict get $tree max]} {
     error [format "slice_insertion: fcm_slice_%s.lib has clock-to-output arcs from %.1f ps under its %.1f ps clock tree, so it was written with an ideal clock" \
       $corner $earliest_output [dict get $tree max]]
+  }
+  set latency_file $::slice_views/fcm_slice_$corner.latency
+  if {![file exists $latency_file]} {
+    error "slice_insertion: no $latency_file (the slice's view stage writes it)"
+  }
+  set channel [open $latency_file]
+  set lines [split [string trim [read $channel]] \n]
+  close $channel
+  set insertion ""
+  foreach line $lines {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {![regexp {^core_clk ([0-9]+\.[0-9]+)$} $line -> insertion]} {
+      error "slice_insertion: unparsed line in $latency_file: $line"
+    }
+  }
+  if {$insertion eq ""} {
+    error "slice_insertion: no core_clk latency in $latency_file"
+  }
+  if {$insertion < [dict get $tree min] || $insertion > [dict get $tree max]} {
+    error [format "slice_insertion: mean register latency %.1f ps in %s lies outside the model's clock tree, %.1f to %.1f ps" \
+      $insertion $latency_file [dict get $tree min] [dict get $tree max]]
   }
   return [list $insertion [dict get $tree min] [dict get $tree max] $earliest_output]
 }
