@@ -9,6 +9,16 @@ set place_site asap7sc7p5t
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set layer_rc_tcl $platform_dir/setRC.tcl
 
+# Threads of the detailed-routing stages
+# Detailed routing takes most of a full build, which runs alone on the
+# machine's fifteen cores, so the routing and routed-ECO stages of both
+# levels take fourteen. A trial beside other runs sets ROUTE_THREADS lower.
+# The router's result repeats at one thread count, not across counts.
+set route_threads 14
+if {[info exists ::env(ROUTE_THREADS)]} {
+  set route_threads $::env(ROUTE_THREADS)
+}
+
 # Threshold flavours
 # The first gives the flip-flops. SLVT joins only where timing needs it.
 set vt_flavours {RVT LVT}

@@ -48,7 +48,6 @@ set slew_margin 15
 # Clock nets keep to M4 and above, where the tree's wires were estimated.
 set min_clock_layer M4
 set route_layer_adjustment 0.15
-set route_threads 8
 
 # Repair margins after global routing
 # FF hold slack of 8,469 endpoints moved by -0.9 ps at the median, -12.5 ps

@@ -16,7 +16,7 @@ set hold_step patch
 if {[info exists ::env(HOLD_STEP)]} {
   set hold_step $::env(HOLD_STEP)
 }
-set_thread_count 8
+set_thread_count $route_threads
 
 # Extract the routed wires after the swaps
 if {$hold_step eq "extract"} {

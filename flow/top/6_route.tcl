@@ -201,7 +201,7 @@ set route_passes 30
 if {[info exists ::env(TOP_ROUTE_PASSES)]} {
   set route_passes $::env(TOP_ROUTE_PASSES)
 }
-set_thread_count 8
+set_thread_count $route_threads
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $min_clock_layer-$max_route_layer
 set start [clock seconds]
 detailed_route -output_drc $report_dir/6_route.drc.rpt -output_maze $build_dir/6_route.maze.log \
