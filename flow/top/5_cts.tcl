@@ -377,9 +377,13 @@ puts [format "cts: %d far sinks moved to a nearer leaf of their tree, %d empty l
 # registers at the far end with 66 ps of clock slew at TT on global-route
 # estimates, and its tree had no buffer nearer to them. The far sinks of
 # such a buffer, split by the side on which they lie, get a new buffer at
-# their middle, fed from the same net. Only sinks beyond far_reach count,
-# since the new buffer puts them one stage later than their neighbours: at
-# leaf_reach it added 73 buffers and 290 hold buffers more.
+# their middle. Only sinks beyond far_reach count: at leaf_reach it added
+# 73 buffers and 290 hold buffers more. Fed from the same net, the new
+# buffer put its sinks one stage after their neighbours, and on the routed
+# top of trial t15 three of them were the top's latest registers, 54 to
+# 99 ps after the mean at SS, which took the own check's skew over its
+# bound. The new buffer is therefore fed from the net that feeds the old
+# one, so that its sinks keep their neighbours' number of stages.
 set far_reach [expr {round(35.0 * $unit)}]
 set far_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set far_buffers 0
@@ -418,7 +422,7 @@ foreach inst [$block getInsts] {
     set buffer [odb::dbInst_create $block $far_master $name]
     set far_net [odb::dbNet_create $block ${name}_out]
     $far_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     [$buffer findITerm Y] connect $far_net
     foreach iterm $iterms {
       $iterm disconnect
