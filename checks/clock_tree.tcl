@@ -10,10 +10,11 @@ set failures 0
 # mean insertion delay stays under 350 ps, because no station shares it and
 # the 5% derates on both sides then cost about a tenth of it, which 350 ps
 # keeps to the 35 ps setup uncertainty. At the top, each slice's registers
-# (its pin arrival plus the insertion in its timing model) stay within 35 ps
-# of the mean of the top's core_clk registers, because an offset comes
-# straight out of the port paths on one side of the slice boundary. SS sets
-# every bound, and TT and FF come near one only through a fault.
+# (its pin arrival plus their mean latency, written beside its timing
+# model) stay within 35 ps of the mean of the top's core_clk registers,
+# because an offset comes straight out of the port paths on one side of the
+# slice boundary. SS sets every bound, and TT and FF come near one only
+# through a fault.
 set skew_fraction 0.10
 set slice_insertion_limit 350.0
 set slice_offset_limit 35.0
@@ -130,7 +131,8 @@ foreach corner $corners {
   }
 }
 
-# Read the slice's insertion delay from its timing model
+# Read the slice's insertion delay: its registers' mean latency, written
+# beside its timing model
 if {$level eq "fcm_engine"} {
   foreach corner $corners {
     if {[catch {slice_insertion $corner} figures]} {

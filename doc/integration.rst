@@ -132,51 +132,77 @@ at SS on this slice is not in a run record.
 
 The timing model gives the earliest and latest clock arrival at the slice's
 registers as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
-``clk``. Their midpoint for a rising edge is the slice's insertion delay.
-The top must feed every slice's ``clk`` pin earlier than the mean arrival at
-its own registers by that delay, so that the slice's registers and the
-top's registers see the clock together. The top's flow reads the delay from
-the model (``slice_insertion`` in ``flow/top/setup.tcl``) and fails on a
-model that was written with an ideal clock. The top's clock tree stage
-prints the figure on its ``cts: slice model at`` lines, and
-``make check-clock-engine`` on its ``clock: slice model at`` lines. The
-models of the slice closed to version 2 give the following (``make
-check-clock-engine`` on the layout of record Engine, rebuilt on the slice of
-version 2).
+``clk``. Their midpoint is not the registers' mean: the slice's tree reaches
+most registers early in that range. The view stage therefore writes the
+mean latency at the slice's registers beside each model, in
+``fcm_slice_CORNER.latency``, from the same session, and that mean is the
+slice's insertion delay. The top must feed every slice's ``clk`` pin earlier
+than the mean arrival at its own registers by that delay, so that the
+slice's registers and the top's registers see the clock together, and the
+mean over all the engine's registers, which is what an integrator balances
+against, equals the mean over the top's own. The top's flow reads the delay
+with ``slice_insertion`` in ``flow/top/setup.tcl``, fails on a missing or
+unparsed latency file, on a latency outside the model's arcs and on a model
+that was written with an ideal clock. The top's clock tree stage prints the
+figure on its ``cts: slice model at`` lines, and ``make check-clock-engine``
+on its ``clock: slice model at`` lines. The view stage of the slice closed to
+version 2 (record Slice on version 2 of the port budgets) gives the
+following.
 
-======= ======================= ===============
-Corner  Clock tree arcs         Insertion delay
-======= ======================= ===============
-SS      263.4 to 368.1 ps       315.8 ps
-TT      185.6 to 270.2 ps       227.9 ps
-FF      141.6 to 212.5 ps       177.0 ps
-======= ======================= ===============
+======= ======================= =========================== ===============
+Corner  Clock tree arcs         Midpoint (not used)         Register mean
+======= ======================= =========================== ===============
+SS      263.4 to 368.1 ps       315.8 ps                    292.3 ps
+TT      185.6 to 270.2 ps       227.9 ps                    207.1 ps
+FF      141.6 to 212.5 ps       177.0 ps                    157.9 ps
+======= ======================= =========================== ===============
 
-The top in the build folder was built on these models.
+Tops built before commit 9bf77b4 balanced the slices to the midpoint, which
+lay 23.5 ps after the mean at SS. On the top of record Engine, rebuilt on
+the slice of version 2 the mean over all the engine's registers then stood
+17.5 ps before the top's own at SS (10.8 ps at FF; the slices' registers
+21.9 ps before the top's at SS on average), measured in the flat session of
+``make check-flat-timing``; that session takes the port budgets' reference
+among all registers and sign-off among the top's own, and the top's ports
+missed in flat timing by about that much (record Flat timing at the top's
+ports).
+
+The top in the build folder (trial t15, record Flat timing at the top's
+ports) was built at commit 9bf77b4, with the slices balanced by the
+register mean.
 
 ``make check-clock-engine`` holds the arrival at each instance to the
 top. For every slice and corner it adds the arrival at the ``clk`` pin to
-the model's insertion delay and compares the sum with the mean arrival at
-the top's registers. The bound is 35 ps. The check prints one line for each
-instance. On the layout of record Engine, rebuilt on the slice of version 2
-it passes, and functional and shift mode read the same figures.
+the slice's register mean latency and compares the sum with the mean
+arrival at the top's registers. The bound is 35 ps. The check prints one
+line for each instance. On the layout in the build folder every slice is
+within the bound, but the check fails on the top's own register skew at SS,
+142.8 ps against its 117.6 ps bound (a tenth of the period): three
+registers on the buffers that the tree stage adds for far sinks arrive 82
+to 99 ps after the mean (``u_station2`` and ``u_station6``). Commit 37e39b2
+feeds those buffers one level higher; that tree was taken to global
+routing only (trial t17). Functional and shift mode read the same figures.
 
 ============================================= ======================= ======================= =============================
 Figure                                        SS                      FF                      Record
 ============================================= ======================= ======================= =============================
-Slices' ``clk`` pins                          571.5 to 600.9 ps       343.3 to 365.7 ps       own check, as above
-Slices from the top's register mean           -18.5 to +10.9 ps       -7.9 to +14.4 ps        own check, as above
-Top's ``core_clk`` registers                  874.1 to 984.8 ps,      504.1 to 575.0 ps,      own check, as above
-                                              mean 905.8 ps           mean 528.3 ps
-Top's register skew                           110.7 ps                70.9 ps                 own check, as above
-Worst slew in the top's tree                  136.8 ps                111.8 ps                own check, as above
-Worst slew at a register's clock pin          52.4 ps                 44.1 ps                 own check, as above
+Slices' ``clk`` pins                          602.8 to 631.8 ps       359.5 to 380.8 ps       own check on t15
+Slices from the top's register mean           -5.5 to +23.5 ps        -6.7 to +14.7 ps        own check on t15
+Top's ``core_clk`` registers                  857.1 to 999.9 ps,      503.9 to 585.7 ps,      own check on t15
+                                              mean 900.6 ps           mean 524.0 ps
+Top's register skew                           142.8 ps (over bound)   81.8 ps                 own check on t15
+Worst slew in the top's tree                  135.3 ps                109.2 ps                own check on t15
+Worst slew at a register's clock pin          48.5 ps                 39.8 ps                 own check on t15
 ============================================= ======================= ======================= =============================
 
 Per instance at SS, ``u_slice3`` and ``u_slice7`` see their clock earliest
-(-17.9 and -18.5 ps from the top's mean) and ``u_slice1`` and ``u_slice5``
-latest (+10.0 and +10.9 ps). The north and south slice of each column
-match to within 0.9 ps.
+(-4.7 and -5.5 ps from the top's mean) and ``u_slice1`` and ``u_slice5``
+latest (+23.5 and +22.6 ps). The north and south slice of each column
+match to within 0.9 ps. The tree stage's estimates had every slice within
+-2.4 to +5.8 ps; routing moved the slices later against the top's
+registers by about 14 ps on average. On the earlier layout (t14h) the
+check, then reading the model's midpoint, put the slices at -18.5 to
++10.9 ps; counted from the register mean they stood about 23.5 ps earlier.
 
 The routed top has the tapped tree. A trunk runs from the clock port to the
 middle of the center channel and splits into halves, quarters and eight taps
@@ -361,12 +387,17 @@ top through their stage targets, so it takes hours. The slice's views go to
 ``build/fcm_slice/views`` and the top's to ``build/fcm_engine/views``.
 
 At both levels an ECO stage (``6_3_eco``, targets ``slice-eco`` and
-``top-eco``) comes between detailed routing and finish, and the finish stage
-reads its database. The slice's ECO adds and resizes cells and routes the
-changed nets again (record Slice closure). The top's ECO swaps only
+``top-eco``) comes between detailed routing and finish. The slice's ECO adds
+and resizes cells and routes the changed nets again (record Slice closure),
+and the slice's finish stage reads its database. The top's ECO swaps only
 threshold flavours of the same footprint, checks that every net keeps its
-wires and so changes no wire (record Engine, closure route). The netlists
-and SPEF files of both levels therefore include the ECO's changes.
+wires and so changes no wire (record Engine, closure route); a second top
+stage (``6_4_hold``, target ``top-hold``) then puts hold cells on the misses
+left and repairs slew, routes the changed nets again, and the top's finish
+stage reads its database (record Engine, rebuilt on the slice of version 2).
+The netlists and SPEF files of both levels therefore include the ECOs'
+changes. The routing stages of both levels run on fourteen threads
+(``ROUTE_THREADS`` sets fewer).
 
 ====================================== ========================================================== ============================================
 Slice file                             Contents                                                   Written by
@@ -377,6 +408,8 @@ Slice file                             Contents                                 
                                        obstructions with the M6 band open                         (``flow/slice/8_views.tcl``)
 ``fcm_slice_ss.lib`` (tt, ff)          timing model of one corner, from the functional            ``slice-final-views``, one session
                                        constraints with the built clock tree                      for each corner
+``fcm_slice_ss.latency`` (tt, ff)      mean ``core_clk`` latency from ``clk`` to the slice's      ``slice-final-views``, in the session of
+                                       registers, in ps, which the top's tree balances against    the corner's timing model
 ``fcm_slice.v``                        gate netlist without taps, fill and decap cells            ``slice-finish``, copied by ``slice-final-views``
 ``fcm_slice_ss.spef`` (tt, ff)         extracted parasitics of each corner                        ``slice-finish``, copied by ``slice-final-views``
 ``fcm_slice_func.sdc`` (shift)         constraint set of each mode, with its budget version       ``views-slice`` (``flow/views.mk``)

@@ -34,6 +34,10 @@ fcm_slice       global route -85.1      -339.9    -57.5      0          n/a     
 fcm_slice       extracted    +11.9      0         -90.0      0          0        33,765    4,444      `slice-budget-v2`_ (before ECO)
 fcm_slice       ECO          +11.7      0         +1.2       0          0        34,091    4,400      `slice-budget-v2`_
 fcm_slice       sign-off     +11.7      0         +1.1       n/a        0        34,091    4,400      `slice-budget-v2`_
+fcm_slice       global route +10.9      0         +6.5       0          n/a      n/a       n/a        `slice-clean-build`_
+fcm_slice       extracted    -8.3       -10.3     +3.6       0          0        n/a       n/a        `slice-clean-build`_ (before ECO)
+fcm_slice       ECO          +9.1       0         +9.2       0          0        34,302    4,517      `slice-clean-build`_
+fcm_slice       sign-off     +9.1       0         +9.2       n/a        0        34,302    4,440      `slice-clean-build`_
 fcm_engine      synthesis    n/a        n/a       n/a        n/a        n/a      20,090    n/a        `engine-placement`_
 fcm_engine      placement    -1,037     n/a       n/a        n/a        n/a      n/a       n/a        `engine-placement`_
 fcm_engine      placement    +6.1       0         n/a        n/a        n/a      30,715    n/a        `engine-placement`_
@@ -71,6 +75,15 @@ fcm_engine      ECO          +10.1      0         -1.2       n/a        0       
 fcm_engine      sign-off     +9.5       0         -1.2       n/a        0        42,792    5,790      `engine-rebuild-v2`_ (t14)
 fcm_engine      hold ECO     +6.2       0         +3.6       n/a        0        42,799    6,028      `engine-rebuild-v2`_ (t14h)
 fcm_engine      sign-off     +3.8       0         +3.6       n/a        0        42,799    5,791      `engine-rebuild-v2`_ (t14h)
+fcm_engine      clock tree   -15.3      -15.3     +13.2      n/a        n/a      n/a       n/a        `engine-flat-reference`_ (t15, register mean)
+fcm_engine      global route -11.2      -11.2     +11.6      95         n/a      42,814    6,030      `engine-flat-reference`_ (t15)
+fcm_engine      global route -10.8      -10.8     +13.3      95         n/a      44,953    6,186      `engine-flat-reference`_ (t16, 20 ps hold margin, not taken)
+fcm_engine      extracted    -7.6       -38.3     -1.8       n/a        0        n/a       n/a        `engine-flat-reference`_ (t15, before ECO)
+fcm_engine      ECO          +11.4      0         -1.8       n/a        0        n/a       n/a        `engine-flat-reference`_ (t15)
+fcm_engine      hold ECO     +11.8      0         +4.5       n/a        0        42,824    6,031      `engine-flat-reference`_ (t15)
+fcm_engine      sign-off     +10.6      0         +4.5       n/a        0        42,824    5,794      `engine-flat-reference`_ (t15)
+fcm_engine      clock tree   -18.0      -18.0     n/a        n/a        n/a      n/a       n/a        `engine-flat-reference`_ (t17, far buffers)
+fcm_engine      global route +19.9      0         +11.1      95         n/a      n/a       n/a        `engine-flat-reference`_ (t17)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -83,6 +96,7 @@ fcm_engine      sign-off     +3.8       0         +3.6       n/a        0       
 .. include:: slice-eco.rst
 .. include:: slice-closure.rst
 .. include:: slice-budget-v2.rst
+.. include:: slice-clean-build.rst
 .. include:: engine-clock-tree.rst
 .. include:: engine-global-route.rst
 .. include:: engine-route.rst
@@ -93,3 +107,4 @@ fcm_engine      sign-off     +3.8       0         +3.6       n/a        0       
 .. include:: bench-wire-stations.rst
 .. include:: engine-power-grid.rst
 .. include:: engine-rebuild-v2.rst
+.. include:: engine-flat-reference.rst

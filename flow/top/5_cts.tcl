@@ -380,7 +380,7 @@ puts [format "cts: %d far sinks moved to a nearer leaf of their tree, %d empty l
 # their middle. Only sinks beyond far_reach count: at leaf_reach it added
 # 73 buffers and 290 hold buffers more. Fed from the same net, the new
 # buffer put its sinks one stage after their neighbours, and on the routed
-# top of trial t15 three of them were the top's latest registers, 54 to
+# top of trial t15 three of them were the top's latest registers, 82 to
 # 99 ps after the mean at SS, which took the own check's skew over its
 # bound. The new buffer is therefore fed from the net that feeds the old
 # one, so that its sinks keep their neighbours' number of stages.

@@ -37,18 +37,18 @@ signed off (see Status).
 | Slice power, engine workload | none | 84.3 mW (macros at 1.5 mW each) | same run |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | same run |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks | same run |
-| Top setup at SS, extracted | met | +3.8 ps (record output `rec_tdata[5]`) | `signoff run signoff/fcm_engine.toml` at commit 1ae5d7c, record Engine, rebuilt on the slice of version 2 |
-| Top hold at SS and FF, extracted | met | +11.7 ps at SS, +3.6 ps at FF | same run |
-| Top clock slew | 60 ps at TT | 45.8 ps | same run (clocks) |
-| Top port skew | 58.8 ps | 27.5 ps at SS | same run (clocks) |
+| Top setup at SS, extracted | met | +10.6 ps (record output `rec_tdata[78]`) | `signoff run signoff/fcm_engine.toml` at commit ce31e99 on trial t15 (flow of 9bf77b4), record Flat timing at the top's ports |
+| Top hold at SS and FF, extracted | met | +5.8 ps at SS, +4.5 ps at FF | same run |
+| Top clock slew | 60 ps at TT | 41.7 ps | same run (clocks) |
+| Top port skew | 58.8 ps | 41.7 ps at SS | same run (clocks) |
 | Top slew | 0.32 ns | met, worst 0.3192 ns at SS | same run (electrical) |
 | Top routing, LVS | clean | 0 router markers, LVS clean | same run |
-| Top DRC | no class beyond a stock block's | only M4.W.3 (1,868) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | same run |
+| Top DRC | no class beyond a stock block's | only M4.W.3 (1,816) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | same run |
 | Top sign-off | SIGNOFF PASS | OPEN: 27 passed, ir and drc open on their tool rows | same run |
-| Top clock tree | own bounds in `checks/clock_tree.tcl` | registers 874.1 to 984.8 ps at SS, skew 110.7 ps; PASS | `make check-clock-engine` on the same layout |
-| Flat timing, 8 contexts, extracted | met | FAIL at the top's ports only: slices +11.7 ps setup, +31.4 ps hold at SS and +9.7 ps at FF in all eight; top -13.5 ps setup (50 record outputs), -5.9 ps hold at SS and -0.5 ps at FF (one request input) | `make check-flat-timing` on the same layout |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | FAIL: registers 857.1 to 999.9 ps at SS, skew 142.8 ps against 117.6 ps (three registers on far-sink buffers; fix in 37e39b2 taken to global route only); slices -5.5 to +23.5 ps from the top's mean | `make check-clock-engine` on the same layout |
+| Flat timing, 8 contexts, extracted | met | FAIL on one endpoint: slice 0 -6.7 ps setup at SS (functional-mode path from `scan_in[0]` through the slice's input hold cell); the top's ports pass (+6.0 ps setup, +15.3 ps hold at SS, +4.5 ps at FF); slices 1 to 7 +11.7, +31.4, +9.7 ps | `make check-flat-timing` on the same layout |
 | Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.93% (VDD), 1.57% (VSS); sign-off's one-node slice model reads 6.95% and 8.21% (pending, tool) | `make check-ir-engine` on the same layout |
-| SLVT share per level | at most 35% | slice 0%, top 0.1% (49 ECO cells) | `make check-slvt` on the same layouts |
+| SLVT share per level | at most 35% | slice 0%, top 0.0% (17 ECO cells) | `make check-slvt` on the same layouts |
 | Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
 | Top utilization | at most 70% in each region | center channel 27.1%, east end 61.3%, west end 13.9% | `make check-utilization` |
 | Top power, engine workload | none | 679.4 mW, each slice at its own run's power | top sign-off run |
@@ -107,36 +107,43 @@ Version 2 of the slice port budgets, made once from flat timing of the
 closure layouts, is in force (integration notes, Port budgets). The figures
 above come from the layouts in `build/`: the slice closed to version 2 by
 the scripted ECO stage on the routed database of record Slice closure
-(record Slice on version 2 of the port budgets), and the top built from
-synthesis on that slice's views at commit 720989b (trial t14) with the hold
-and slew ECO stage of commit 1ae5d7c (trial t14h), signed off at 1ae5d7c
-(record Engine, rebuilt on the slice of version 2). Release 1.0 has not been
-made: `make signoff` has not been run from a clean checkout through to its
-end. The design is not signed off. Open items, the sign-off ones also in
+(record Slice on version 2 of the port budgets), and the top built from the
+placement of trial t14 with the flow of commit 9bf77b4 (trial t15), whose
+tree balances each slice by its registers' mean clock latency, signed off
+at ce31e99 (record Flat timing at the top's ports). A slice built from a
+clean checkout of 31b8bd8 was signed off with SIGNOFF PASS, setup +9.1 ps
+and hold +9.2 ps (record Slice from a clean checkout); that run was stopped
+once the top reached global routing. Release 1.0 has not been made:
+`make signoff` has not been run from a clean checkout through to its end.
+The design is not signed off. Open items, the sign-off ones also in
 `signoff/pending`:
 
-- Flat timing: every slice context passes, but the top misses at its ports,
-  setup by 13.5 ps on 50 record outputs at SS and hold by 5.9 ps at SS and
-  0.5 ps at FF on one request input, where the top's own sign-off reads
-  +3.8 ps and +11.7 ps on the same paths. Flat timing takes the port
-  budgets' reference register among all registers, slices included; the
-  slices' clocks are not balanced for that yet.
+- Flat timing: one endpoint misses, slice 0's first scan flop fed from the
+  port `scan_in[0]` in functional mode, by 6.7 ps at SS: the slice's own
+  hold cell on that input is 28.7 ps slower behind t15's wire into the pin,
+  and the top's flow and sign-off, which count from the top's own registers'
+  mean (11.4 ps before the whole engine's after routing), read no miss
+  there. The top's ports and the other seven slices pass.
+- Own clock check at the top: register skew 142.8 ps at SS against
+  117.6 ps, from three registers on the tree stage's far-sink buffers.
+  Commit 37e39b2 feeds those buffers one level higher (latest register at
+  the tree stage 1,013.5 to 978.0 ps; global route +19.9 ps setup, trial
+  t17); that tree has not been routed.
 - Tool rows: sign-off's IR solver takes each slice as one node (6.95% and
   8.21%), and its DRC marks the register-file black box inside each slice
   (M4.W.3, M4.S.2), all markers inside the slices' outlines. The project's
   own IR check stands in (0.93% and 1.57%, PASS).
-- A build from a clean checkout: rebuilt from its sources on version 2, the
-  slice's global route had its west macro trunk taken round the macro row
-  (one macro clock 200 ps late). A check after the incremental repair round
-  now routes again in full when a clock net grew (commit eb9d1cf: +10.9 ps
-  and +6.5 ps at global route). That build was not routed to the end, so
-  the slice in `build/` is the patched one, not what a clean checkout
-  builds.
-- Hold cells: 2,366 in the slice against the plan's 1,500 (review R11), most
-  on scan shift paths and 321 for version 2's output minimum delays; 4,516
-  in the top at the tree stage, also mostly scan.
-- The top's hold and slew ECO routed seven new cells for 66 minutes: the
-  router's first passes went over the whole die with about 1,000 markers
-  before they cleared. Why was not traced.
+- The balance of the slices' registers against the top's rests on the tree
+  stage's estimates: routing moved the slices about 14 ps later on t15.
+- Hold cells: 2,366 in the slice in `build/` (2,258 at global route in the
+  clean build) against the plan's 1,500 (review R11), most on scan shift
+  paths; about 4,500 in the top at the tree stage, also mostly scan.
+- The top's hold and slew ECO routes a handful of new cells for about an
+  hour (3,817 s on t15 for 10 cells): the router's first passes go over the
+  whole die with about 1,000 M1 and M2 spacing markers before they clear.
+  Why was not traced. The routing stages now take fourteen threads (commit
+  ce31e99); one `make signoff` is estimated at about 5 h 20 min from the
+  stage times measured on eight threads (record Slice from a clean
+  checkout), not yet measured on fourteen.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
   engine time, or change no output (record Benches on the wire stations).
