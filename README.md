@@ -85,8 +85,9 @@ on eight of them, because its mutant check first spends seven to ten minutes
 preparing proofs on one core. The unit tests, the slice's function check and
 the flow run one after another on the other four. Every part runs to its
 verdict when another one fails, and each prints its time. A run of
-`.ci/run` on a clean clone of commit 3d6f0c6, with an empty HOME, took
-844 s, 826 s of it in the engine's function check. The proof preparation
+`.ci/run` on a clean clone of commit 37e39b2, with an empty HOME, took
+750 s, 742 s of it in the engine's function check (unit tests 121 s, the
+slice's function check 152 s, the flow 474 s beside it). The proof preparation
 needs about 30 GB of memory, so run CI where that much is free.
 
 `build/` holds every result and is never committed.
