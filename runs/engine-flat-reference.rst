@@ -183,9 +183,17 @@ global route hold SS / FF    +28.7 / +11.6  +18.8 / +11.1
 global route repair cells    1,036          1,038
 ============================ ============== ==============
 
-t17 was not routed in detail: a routed top, its sign-off and the checks
-would not have ended inside the session. The skew figure at sign-off
-therefore stays unmeasured for this tree.
+t17 was then routed to finish (commit ce31e99 with the change of 37e39b2,
+fourteen routing threads): detailed route 2,356 s (t15 on eight threads:
+4,268 s), 0 markers; swap ECO -13.9 ps setup on 17 endpoints before, +10.0 ps
+after 29 swaps, six hold misses at FF (-4.4 ps); hold ECO 2,035 s of
+detailed routing, 0 markers, +9.8 ps setup, +14.3 ps and +3.8 ps hold;
+finish +10.1 ps setup. The top's core_clk registers on the finished
+layout, read with the check's own arrival measure (SS, finish stage's
+parasitics): 861.9 to 941.5 ps, a skew of 79.6 ps against t15's 142.8 ps
+and the check's 117.6 ps bound. t17 was neither signed off nor run through
+``make checks`` or flat timing, and it is not the layout in the build
+folder.
 
 Not taken: global route with 20 ps of hold margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -207,7 +215,8 @@ Open
   drive the slices' scan inputs with a sharper edge, or the top's own timing
   to count from the same reference as flat timing; neither was tried.
 - Own clock check: the top's register skew, 142.8 ps at SS on t15 against
-  117.6 ps; the fix (37e39b2) is judged at the tree and global route only.
+  117.6 ps; with the fix (37e39b2) the routed t17 reads 79.6 ps, but t17
+  was not signed off or checked.
 - The balance between the slices' registers and the top's holds to the
   tree stage's estimates only (slices 14.0 ps after the top after routing
   on t15).

@@ -84,6 +84,8 @@ fcm_engine      hold ECO     +11.8      0         +4.5       n/a        0       
 fcm_engine      sign-off     +10.6      0         +4.5       n/a        0        42,824    5,794      `engine-flat-reference`_ (t15)
 fcm_engine      clock tree   -18.0      -18.0     n/a        n/a        n/a      n/a       n/a        `engine-flat-reference`_ (t17, far buffers)
 fcm_engine      global route +19.9      0         +11.1      95         n/a      n/a       n/a        `engine-flat-reference`_ (t17)
+fcm_engine      extracted    -13.9      -102.6    -4.4       n/a        0        n/a       n/a        `engine-flat-reference`_ (t17, before ECO)
+fcm_engine      hold ECO     +9.8       0         +3.8       n/a        0        n/a       6,029      `engine-flat-reference`_ (t17, not signed off)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst

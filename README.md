@@ -45,7 +45,7 @@ signed off (see Status).
 | Top routing, LVS | clean | 0 router markers, LVS clean | same run |
 | Top DRC | no class beyond a stock block's | only M4.W.3 (1,816) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | same run |
 | Top sign-off | SIGNOFF PASS | OPEN: 27 passed, ir and drc open on their tool rows | same run |
-| Top clock tree | own bounds in `checks/clock_tree.tcl` | FAIL: registers 857.1 to 999.9 ps at SS, skew 142.8 ps against 117.6 ps (three registers on far-sink buffers; fix in 37e39b2 taken to global route only); slices -5.5 to +23.5 ps from the top's mean | `make check-clock-engine` on the same layout |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | FAIL: registers 857.1 to 999.9 ps at SS, skew 142.8 ps against 117.6 ps (three registers on far-sink buffers; with the fix of 37e39b2, routed trial t17 reads 79.6 ps, not signed off); slices -5.5 to +23.5 ps from the top's mean | `make check-clock-engine` on the same layout |
 | Flat timing, 8 contexts, extracted | met | FAIL on one endpoint: slice 0 -6.7 ps setup at SS (functional-mode path from `scan_in[0]` through the slice's input hold cell); the top's ports pass (+6.0 ps setup, +15.3 ps hold at SS, +4.5 ps at FF); slices 1 to 7 +11.7, +31.4, +9.7 ps | `make check-flat-timing` on the same layout |
 | Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.93% (VDD), 1.57% (VSS); sign-off's one-node slice model reads 6.95% and 8.21% (pending, tool) | `make check-ir-engine` on the same layout |
 | SLVT share per level | at most 35% | slice 0%, top 0.0% (17 ECO cells) | `make check-slvt` on the same layouts |
@@ -127,9 +127,9 @@ The design is not signed off. Open items, the sign-off ones also in
   there. The top's ports and the other seven slices pass.
 - Own clock check at the top: register skew 142.8 ps at SS against
   117.6 ps, from three registers on the tree stage's far-sink buffers.
-  Commit 37e39b2 feeds those buffers one level higher (latest register at
-  the tree stage 1,013.5 to 978.0 ps; global route +19.9 ps setup, trial
-  t17); that tree has not been routed.
+  Commit 37e39b2 feeds those buffers one level higher; routed to finish on
+  t15's placement (trial t17) the top's registers span 79.6 ps at SS with
+  +10.1 ps setup, but t17 was not signed off or checked.
 - Tool rows: sign-off's IR solver takes each slice as one node (6.95% and
   8.21%), and its DRC marks the register-file black box inside each slice
   (M4.W.3, M4.S.2), all markers inside the slices' outlines. The project's
