@@ -137,9 +137,17 @@ proc place_edge_pins {west_width channel_middle} {
 # Repair and clock buffers are put down on the straight line of their net,
 # often over a slice, and the detailed placer then carried them up to 80 um
 # along the row. Each goes to the nearest edge of the slice instead, which
-# for most is the center channel at the same x.
+# for most is the center channel at the same x. The edge that faces the
+# die's boundary is left out: a buffer put there, in the edge margin, sat on
+# the far side of the slice from the rest of its net, whose wire then
+# crossed the slice on M7 through gcells that the straps leave without a
+# track (four scan_in nets into slice 0 and a wire-station net over slice 3
+# on release 1.0, 96 congested gcells each). The channel and the gaps beside
+# the slice join the rest of the top without crossing one.
 proc move_off_slices {stage} {
   set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set die_middle [expr {([$die yMin] + [$die yMax]) / 2}]
   set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -163,10 +171,13 @@ proc move_off_slices {stage} {
         continue
       }
       set moves [list \
-        [list [expr {[$box yMax] - [$slice yMin]}] [$box xMin] [expr {[$slice yMin] - [$box getDY]}]] \
-        [list [expr {[$slice yMax] - [$box yMin]}] [$box xMin] [$slice yMax]] \
         [list [expr {[$box xMax] - [$slice xMin]}] [expr {[$slice xMin] - [$box getDX]}] [$box yMin]] \
         [list [expr {[$slice xMax] - [$box xMin]}] [$slice xMax] [$box yMin]]]
+      if {([$slice yMin] + [$slice yMax]) / 2 > $die_middle} {
+        lappend moves [list [expr {[$box yMax] - [$slice yMin]}] [$box xMin] [expr {[$slice yMin] - [$box getDY]}]]
+      } else {
+        lappend moves [list [expr {[$slice yMax] - [$box yMin]}] [$box xMin] [$slice yMax]]
+      }
       set best [lindex [lsort -integer -index 0 $moves] 0]
       $inst setLocation [lindex $best 1] [lindex $best 2]
       incr moved
@@ -180,8 +191,28 @@ proc move_off_slices {stage} {
 # cell without a group out of every region, the inclusive west and east ends
 # too, where it moved clock buffers 100 um to the die's corners. Each new cell
 # is handed to the region that holds it.
+# buffer_ports puts each port buffer on its port, outside the core and so
+# outside every region: on release 1.0 the detailed placer then carried the
+# 64 req_data input buffers from the west edge 85 um south to the first
+# free site past the west end's corner. A cell outside the core is first
+# brought to the nearest point inside it.
 proc join_fences {stage} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set brought 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$box getDX])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$box getDY])}]
+    if {$x != [$box xMin] || $y != [$box yMin]} {
+      $inst setLocation $x $y
+      incr brought
+    }
+  }
+  puts "$stage: $brought new cells brought inside the core"
   move_off_slices $stage
   set joined 0
   foreach region [$block getRegions] {
