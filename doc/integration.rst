@@ -74,7 +74,7 @@ wide, 4.32 um pitch) carry the supply from them through the band to the
 rows below.
 
 The top's power grid, as the flow builds it now, is listed below (record
-Engine power grid). The routed top of release 1.0 was built on this grid.
+Engine power grid). The routed tops of releases 1.0 and 1.1 were built on this grid.
 
 ======= =============== =============== ====================================================================================
 Layer   Width           Pitch per rail  Use
@@ -104,9 +104,9 @@ its own cells and to the slices' pins. Every SRAM macro is taken at 1.5 mW.
 ======================== ==================================== ======= ==============================
 Run                      Worst drop                           Limit   Record
 ======================== ==================================== ======= ==============================
-Slice, routed, sign-off  0.70% (4.87 mV), the worse rail      1.0%    Release 1.0
-Top, routed, own check   VDD 0.93% (6.50 mV),                 2.0%    Release 1.0
-                         VSS 1.57% (10.99 mV)
+Slice, routed, sign-off  0.70% (4.87 mV), the worse rail      1.0%    Release 1.1
+Top, routed, own check   VDD 0.93% (6.50 mV),                 2.0%    Release 1.1
+                         VSS 1.57% (10.98 mV)
 ======================== ==================================== ======= ==============================
 
 The top's own check (``make check-ir-engine``) spreads each slice's current,
@@ -166,7 +166,7 @@ among all registers and sign-off among the top's own, and the top's ports
 missed in flat timing by about that much (record Flat timing at the top's
 ports).
 
-The top of release 1.0 (record Release 1.0) was built at commit 943e501,
+The top of release 1.1 (record Release 1.1) was built at commit 0c1c034,
 with the slices balanced by the register mean and the far-sink buffers of
 the tree stage fed one level higher (commit 37e39b2).
 
@@ -175,27 +175,27 @@ top. For every slice and corner it adds the arrival at the ``clk`` pin to
 the slice's register mean latency and compares the sum with the mean
 arrival at the top's registers. The bound is 35 ps. It also bounds the
 top's own register skew to a tenth of the period (117.6 ps). The check
-prints one line for each instance, and on release 1.0 it passes. Functional
+prints one line for each instance, and on release 1.1 it passes. Functional
 and shift mode read the same figures.
 
 ============================================= ======================= ======================= =============================
 Figure                                        SS                      FF                      Record
 ============================================= ======================= ======================= =============================
-Slices' ``clk`` pins                          620.5 to 641.2 ps       372.9 to 381.7 ps       own check, release 1.0
-Slices from the top's register mean           -2.8 to +17.9 ps        +0.9 to +9.8 ps         own check, release 1.0
-Top's ``core_clk`` registers                  855.3 to 938.7 ps,      500.1 to 545.8 ps,      own check, release 1.0
-                                              mean 901.3 ps           mean 524.4 ps
-Top's register skew                           83.4 ps                 45.7 ps                 own check, release 1.0
-Worst slew in the top's tree                  134.9 ps                109.5 ps                own check, release 1.0
-Worst slew at a register's clock pin          46.3 ps                 37.4 ps                 own check, release 1.0
+Slices' ``clk`` pins                          616.8 to 642.7 ps       369.3 to 382.1 ps       own check, release 1.1
+Slices from the top's register mean           -2.9 to +23.0 ps        +0.4 to +13.2 ps        own check, release 1.1
+Top's ``core_clk`` registers                  846.5 to 935.3 ps,      494.0 to 541.5 ps,      own check, release 1.1
+                                              mean 897.7 ps           mean 521.4 ps
+Top's register skew                           88.8 ps                 47.5 ps                 own check, release 1.1
+Worst slew in the top's tree                  133.1 ps                107.2 ps                own check, release 1.1
+Worst slew at a register's clock pin          41.8 ps                 30.8 ps                 own check, release 1.1
 ============================================= ======================= ======================= =============================
 
 Per instance at SS, ``u_slice0`` and ``u_slice4`` see their clock earliest
-(-2.8 and -2.1 ps from the top's mean) and ``u_slice2`` and ``u_slice6``
-latest (+17.6 and +17.9 ps). The north and south slice of each column
-match to within 1.7 ps. The tree stage's estimates had the slices at -17.3
-to +14.5 ps; routing moved each against the top's registers by -3.3 to
-+18.7 ps, the four western slices most. On trial t15, before the far-sink buffers were fed one level higher,
+(-2.9 and -2.1 ps from the top's mean) and ``u_slice2`` and ``u_slice6``
+latest (+21.2 and +23.0 ps). The north and south slice of each column
+match to within 1.8 ps. The tree stage's estimates had the slices at -17.3
+to +14.5 ps; routing moved each against the top's registers by -2.6 to
++18.8 ps, the four western slices most (release 1.0: -3.3 to +18.7 ps). On trial t15, before the far-sink buffers were fed one level higher,
 the top's register skew was 142.8 ps at SS, over the bound; on the earlier
 layout (t14h) the check, then reading the model's midpoint, put the slices
 at -18.5 to +10.9 ps.
@@ -479,15 +479,15 @@ Every figure that rests on them is an estimate.
 =============================================== ========================================= ==============================
 Figure                                          Value                                     Record
 =============================================== ========================================= ==============================
-Slice setup at SS                               +9.1 ps                                   Release 1.0
-Slice hold at SS and FF                         +11.2 ps and +9.2 ps                      Release 1.0
-Slice power, engine workload                    84.3 mW, its share in the macros          Release 1.0
+Slice setup at SS                               +9.1 ps                                   Release 1.1
+Slice hold at SS and FF                         +11.2 ps and +9.2 ps                      Release 1.1
+Slice power, engine workload                    84.3 mW, its share in the macros          Release 1.1
                                                 not recorded
-Slice IR drop                                   0.70% (4.87 mV)                           Release 1.0
-Top power, engine workload                      679.2 mW                                  Release 1.0
-Top IR drop, own check                          0.93% VDD, 1.57% VSS                      Release 1.0
-Flat timing inside the slices                   +12.7 ps setup at SS, hold at FF down to  Release 1.0
-                                                +1.4 ps
+Slice IR drop                                   0.70% (4.87 mV)                           Release 1.1
+Top power, engine workload                      679.2 mW                                  Release 1.1
+Top IR drop, own check                          0.93% VDD, 1.57% VSS                      Release 1.1
+Flat timing inside the slices                   +12.6 ps setup at SS, hold at FF down to  Release 1.1
+                                                +3.8 ps
 =============================================== ========================================= ==============================
 
 Every slice port is registered, so no arc of the slice's timing models
@@ -510,9 +510,9 @@ slice SDC that selects no budget version and on a merged slice GDS that
 differs from the hand-off one. The slice's own view steps wrote
 ``build/fcm_slice/views``, which that top read.
 
-Release 1.0 (record Release 1.0) built every view above from a clean
-checkout of commit 943e501: ``make signoff`` wrote both views folders through
-``make views``, and a
-second ``make views`` found nothing left to build. The top was built on the
+Release 1.1 (record Release 1.1) built every view above from a clean
+checkout of commit 0c1c034, as release 1.0 had from 943e501: ``make
+signoff`` wrote both views folders through ``make views``, and a second
+``make views`` found nothing left to build. The top was built on the
 slice's views of that run, its sign-off read them, and its flat timing read
 the netlists and SPEF files of both folders.

@@ -608,6 +608,10 @@ the 21.6 um center channel between them, and an 8.64 um margin at the north
 and south edges. The west end is wider than its cells need because it also
 carries the vertical wires between the APB pins above it, the west-edge
 ports and the center channel; over the slices only M7 runs north and south.
+A buffer that the flow moves off a slice goes to the channel or beside the
+slice, never into an edge margin, from where its wire back to the channel
+would cross the slice; port buffers stand inside the end beside their
+ports (run record Port buffers and the edge margins).
 The request and result pins stand on the west edge within 40 um of the
 center channel, and the APB pins, ``test_mode`` and the scan pins on the
 north edge above the west end. Each station is fenced into the half of the

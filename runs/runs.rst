@@ -92,6 +92,12 @@ fcm_engine      global route -5.7       -5.7      +11.6      480        n/a     
 fcm_engine      ECO          +18.9      0         -1.7       n/a        0        n/a       n/a        `release-1.0`_
 fcm_engine      hold ECO     +17.7      0         +1.9       n/a        0        42,852    6,041      `release-1.0`_
 fcm_engine      sign-off     +18.7      0         +1.9       n/a        0        34,704    5,804      `release-1.0`_ (OPEN, tool rows)
+fcm_engine      global route +30.6      0         +12.2      0          n/a      43,275    6,070      `engine-edge-margin`_ (t19)
+fcm_slice       sign-off     +9.1       0         +9.2       0          0        31,653    4,440      `release-1.1`_
+fcm_engine      global route +30.6      0         +12.2      0          n/a      43,275    6,070      `release-1.1`_
+fcm_engine      extracted    +43.3      0         -4.8       n/a        0        n/a       n/a        `release-1.1`_ (before ECO)
+fcm_engine      hold ECO     +43.9      0         +3.9       n/a        0        43,285    6,071      `release-1.1`_
+fcm_engine      sign-off     +46.4      0         +3.9       n/a        0        35,137    5,833      `release-1.1`_ (OPEN, tool rows)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -118,3 +124,5 @@ fcm_engine      sign-off     +18.7      0         +1.9       n/a        0       
 .. include:: engine-flat-reference.rst
 .. include:: engine-slice-input-edge.rst
 .. include:: release-1.0.rst
+.. include:: engine-edge-margin.rst
+.. include:: release-1.1.rst

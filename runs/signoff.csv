@@ -1,19 +1,19 @@
 name,figure,value
 fcm_engine,bench_result_latency_cycles,16
 fcm_engine,bench_updates_per_cycle,1
-fcm_engine,cell_area_um2,5803.51
+fcm_engine,cell_area_um2,5833.25
 fcm_engine,core_area_um2,144923
 fcm_engine,die_area_um2,146920
 fcm_engine,excepted_endpoints,1568
 fcm_engine,exceptions,20
-fcm_engine,hold_slack_ns,0.001866
+fcm_engine,hold_slack_ns,0.003922
 fcm_engine,max_delays_ns,19.176
 fcm_engine,period_ns,1.176
-fcm_engine,power_mw,679.204
-fcm_engine,setup_slack_ns,0.018685
+fcm_engine,power_mw,679.165
+fcm_engine,setup_slack_ns,0.046432
 fcm_engine,synth_cells,24970
 fcm_engine,timed_endpoints,38157
-fcm_engine,wire_length_um,487141
+fcm_engine,wire_length_um,444332
 fcm_slice,bench_updates_per_cycle,1
 fcm_slice,cell_area_um2,4440.02
 fcm_slice,core_area_um2,13227

@@ -13,16 +13,60 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 ![Routed slice: twelve macros along the north edge, pipeline logic between them and the ports on the south edge](runs/fcm_slice_route.png)
 
-Release 1.0 (commit 943e501) was built from a clean checkout by one
-`make signoff` (record Release 1.0). The slice passes the full sign-off
-(`SIGNOFF PASS`, 28 checks). The top is routed with no router marker and
-gives `SIGNOFF OPEN`: 27 checks pass, and the two open ones are rows where
-the command cannot judge a hardened block (its IR solver takes each slice
-as one node, its DRC marks the register-file black box inside the slices),
-with the project's own IR check standing in. The project's own checks all
-pass, flat timing across both levels in all eight slice contexts included.
-The design is therefore not signed off: the top's verdict is OPEN on those
-two tool rows (see Status).
+Release 1.1 (commit 0c1c034) was built from a clean checkout by one
+`make signoff` (record Release 1.1). The slice passes the full sign-off
+(`SIGNOFF PASS`, 28 checks). The top is routed with no router marker, after
+a global route with no overflow, and gives `SIGNOFF OPEN`: 27 checks pass,
+and the two open ones are rows where the command cannot judge a hardened
+block (its IR solver takes each slice as one node, its DRC marks the
+register-file black box inside the slices), with the project's own IR check
+standing in. The project's own checks all pass, flat timing across both
+levels in all eight slice contexts included. The design is therefore not
+signed off: the top's verdict is OPEN on those two tool rows (see Status).
+
+## Targets and results
+
+Every figure is from release 1.1 (commit 0c1c034, `make signoff` from a
+clean checkout, record Release 1.1): the slice's and the top's sign-off
+runs (`signoff run ... --record`) and `make checks` on the same layouts.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput | 1 update per cycle | 1.0 | engine bench `+test=workload`, top sign-off |
+| Request to result | at most 16 cycles | 16 | top sign-off, `bench_result_latency_cycles` |
+| Slice setup at SS, extracted | met | +9.1 ps | slice sign-off |
+| Slice hold at SS and FF, extracted | met | +11.2 ps at SS, +9.2 ps at FF | slice sign-off |
+| Slice slew | 0.32 ns | 0 pins over at every corner, worst 0.2881 ns at SS | slice sign-off (electrical) |
+| Slice clock slew and port skew | 60 ps at TT, 58.8 ps | 32.4 ps, 26.2 ps at SS | slice sign-off (clocks) |
+| Slice static IR drop | 1.0% (share of 3%) | 0.70% (4.87 mV) | slice sign-off |
+| Slice power, engine workload | none | 84.3 mW (macros at 1.5 mW each) | slice sign-off |
+| Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | slice sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice sign-off |
+| Top setup at SS, extracted | met | +46.4 ps (`rec_tready` to the skid buffer) | top sign-off |
+| Top hold at SS and FF, extracted | met | +35.4 ps at SS, +3.9 ps at FF | top sign-off |
+| Top clock slew | 60 ps at TT | 33.8 ps | top sign-off (clocks) |
+| Top port skew | 58.8 ps | 46.6 ps at SS | top sign-off (clocks) |
+| Top slew | 0.32 ns, and 80 ps at the slices' data inputs | 0 pins over at every corner; worst 64.3 ps at `u_slice3/cmd_op[1]` at SS | top sign-off (electrical) |
+| Top global route | no overflow | 0 congested gcells | top global route stage |
+| Top routing, LVS | clean | 0 router markers, LVS clean | top sign-off |
+| Top DRC | no class beyond a stock block's | only M4.W.3 (2,036) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | top sign-off |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 passed, ir and drc open on their tool rows | top sign-off |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 846.5 to 935.3 ps at SS (skew 88.8 ps against 117.6 ps); slices -2.9 to +23.0 ps from the top's mean (35 ps) | `make check-clock-engine` |
+| Flat timing, 8 contexts, extracted | met | PASS: slices +12.6 ps setup at SS, hold +31.9 ps at SS and at least +3.8 ps at FF; top +34.9 ps setup, +35.4 / +3.9 ps hold | `make check-flat-timing` |
+| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.93% (VDD), 1.57% (VSS); sign-off's one-node slice model reads 6.95% and 8.21% (pending, tool) | `make check-ir-engine` |
+| SLVT share per level | at most 35% | slice 0%, top 0% | `make check-slvt` |
+| Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
+| Top utilization | at most 70% in each region | center channel 27.2%, east end 62.4%, west end 15.1% | `make check-utilization` |
+| Top power, engine workload | none | 679.2 mW, each slice at its own run's power | top sign-off |
+| Slice clock tree | own bounds in `checks/clock_tree.tcl` | skew 41.0 ps at the registers at FF, 71.9 ps at SS; PASS | `make check-clock-slice` |
+| Slice cells | plan 24,000 | 27,203 at synthesis, 31,653 placed and routed (taps and hold cells included) | slice sign-off |
+| Top cells of its own | plan 14,000 | 24,970 at synthesis (with the wire stations), 35,137 routed | top sign-off |
+| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | both sign-off runs |
+| Mutants, slice | 26 of 30, 14 of 20 | 26 of 30, 15 of 20 | slice sign-off |
+| Mutants, engine | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | top sign-off |
+
+The figures rest on the SRAM macros' typical-only Liberty with a 10%
+derate, so timing and power through the macros are estimates.
 
 ## Building
 
@@ -69,35 +113,44 @@ configurations.
 Version 2 of the slice port budgets, made once from flat timing of the
 closure layouts, is in force (integration notes, Port budgets).
 
-Release 1.0 is commit 943e501. A clean clone of it ran `make signoff` and
-then `make views` from 21:57 UTC on 25 December 2026; `make signoff` took
-3 h 53 min (13,979 s) (record Release 1.0), and every figure in the table above comes
-from that run. Verdict: not signed off. The slice gives SIGNOFF PASS; the
-top gives SIGNOFF OPEN, with only its ir and drc checks open on their
-'tool:' rows; `make checks` passes every own check. `signoff run --release`
-was not run, since `signoff/pending` is not empty. Open items, the sign-off
-ones also in `signoff/pending`:
+Release 1.1 is commit 0c1c034. A clean clone of it ran `make signoff` and
+then `make views` from 02:36 UTC on 26 December 2026; `make signoff` took
+3 h 44 min (13,465 s) (record Release 1.1), and every figure in the table above comes
+from that run. Release 1.0 (commit 943e501, record Release 1.0) differs in
+the top's placement only: its global route left 480 congested gcells on
+five nets that crossed slices on M7, and commit 0c1c034 removed their cause
+(record Port buffers and the edge margins). Verdict: not signed off. The
+slice gives SIGNOFF PASS; the top gives SIGNOFF OPEN, with only its ir and
+drc checks open on their 'tool:' rows; `make checks` passes every own
+check. `signoff run --release` was not run, since `signoff/pending` is not
+empty. Open items, the sign-off ones also in `signoff/pending`:
 
 - Tool rows: sign-off's IR solver takes each slice as one node (6.95% and
   8.21%), and its DRC marks the register-file black box inside each slice
-  (M4.W.3 1,816, M4.S.2 6), all markers inside the slices' outlines. The
+  (M4.W.3 2,036, M4.S.2 6), all markers inside the slices' outlines. The
   project's own IR check stands in (0.93% and 1.57%, PASS).
 - The slice's timing model has single-value input constraints written at
   an ideal edge; its data inputs carry an 80 ps max_transition that the
   top's repair and sign-off hold (commit 943e501, record The edge at the
-  slices' inputs). The four buffered `scan_in` nets into slice 0 cross the
-  slice through gcells with no vertical M7 capacity left (384 of the 480
-  congested gcells at the top's global route); the detailed router routed
-  them clean, but a pin order that keeps them in the channel was not tried.
+  slices' inputs).
 - The balance of the slices' registers against the top's rests on the tree
   stage's estimates: at the tree stage the slices stood -17.3 to +14.5 ps
-  from the top's register mean at SS, routed -2.8 to +17.9 ps. Flat hold at
-  FF inside slice 2 is +1.4 ps.
-- Hold cells: 2,195 in the release's slice against the plan's 1,500
-  (review R11), most on scan shift paths; 4,486 hold buffers in the top at
-  the tree stage, also mostly scan.
+  from the top's register mean at SS, routed -2.9 to +23.0 ps (bound 35 ps).
+  Flat hold at FF inside slices 2 and 6 is +3.8 ps, and the top's own hold
+  at FF is +3.9 ps.
+- Hold cells: 2,195 in the slice against the plan's 1,500 (review R11),
+  most on scan shift paths; 4,922 hold buffers in the top at the tree
+  stage, mostly scan, 453 of them on input paths since the input buffers
+  stand beside their ports (record Port buffers and the edge margins).
 - The top's hold ECO routes a handful of new cells for over half an hour
-  (2,215 s for 2 cells in release 1.0): the router's first passes go over
-  the whole die. Why was not traced.
+  (2,067 s for 10 cells in release 1.1). A routed database read back into
+  the detailed router shows markers that its own last pass did not report
+  (about 1,000 on the top; 218 M1 and M2 spacing markers on the slice's
+  routed database read back with no change at all); the first three passes
+  keep every net that has wires and cannot clear them, yet each covers the
+  whole die (about 11, 11 and 5 minutes on the top of release 1.1), and
+  the fourth clears them. Not fixed.
+- Two top nets (`beat_second[3]`, `beat_data[22]`) still use M7 over a
+  slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
   engine time, or change no output (record Benches on the wire stations).
