@@ -91,9 +91,10 @@ on eight of them, because its mutant check first spends seven to ten minutes
 preparing proofs on one core. The unit tests, the slice's function check and
 the flow run one after another on the other four. Every part runs to its
 verdict when another one fails, and each prints its time. A run of
-`.ci/run` on a clean clone of commit 943e501, with an empty HOME, took
-768 s, 741 s of it in the engine's function check (unit tests 122 s, the
-slice's function check 158 s, the flow 487 s beside it). The proof preparation
+`.ci/run` on a clean clone of commit 969105a, with an empty HOME, took
+876 s, 816 s of it in the engine's function check (unit tests 145 s, the
+slice's function check 176 s, the flow 554 s beside it), with a
+three-thread router run sharing the machine. The proof preparation
 needs about 30 GB of memory, so run CI where that much is free.
 
 `build/` holds every result and is never committed.
