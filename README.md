@@ -146,11 +146,17 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
 - The top's hold ECO routes a handful of new cells for over half an hour
   (2,067 s for 10 cells in release 1.1). A routed database read back into
   the detailed router shows markers that its own last pass did not report
-  (about 1,000 on the top; 218 M1 and M2 spacing markers on the slice's
-  routed database read back with no change at all); the first three passes
-  keep every net that has wires and cannot clear them, yet each covers the
-  whole die (about 11, 11 and 5 minutes on the top of release 1.1), and
-  the fourth clears them. Not fixed.
+  (about 1,000 on the top). On the slice's routed database of release 1.1,
+  read back with no change and routed for one pass (an OpenROAD session
+  outside the repository), all 218 are metal spacing on M1 and M2, each
+  with a clock net on one side (by name) and VDD or VSS on the other in
+  182. That points at the double-spacing non-default rules that the tree
+  builder puts on clock nets (64 nets in the slice, 307 at the top,
+  CTS_NDR_*), unmet where those nets reach their pins beside the rails; it
+  was not proved. The first three
+  passes keep every net that has wires, so they cannot clear these, yet
+  each covers the whole die (about 11, 11 and 5 minutes on the top of
+  release 1.1); the fourth clears them. Not fixed.
 - Two top nets (`beat_second[3]`, `beat_data[22]`) still use M7 over a
   slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
