@@ -150,13 +150,21 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
   read back with no change and routed for one pass (an OpenROAD session
   outside the repository), all 218 are metal spacing on M1 and M2, each
   with a clock net on one side (by name) and VDD or VSS on the other in
-  182. That points at the double-spacing non-default rules that the tree
+  182. The cause is the double-spacing non-default rules that the tree
   builder puts on clock nets (64 nets in the slice, 307 at the top,
-  CTS_NDR_*), unmet where those nets reach their pins beside the rails; it
-  was not proved. The first three
+  CTS_NDR_*), unmet where those nets reach their pins beside the rails:
+  with the rules taken off the same 64 nets, the same pass on fourteen
+  threads found 0 markers in 104 s (with them, 218 in 15 minutes on three
+  threads). The first three
   passes keep every net that has wires, so they cannot clear these, yet
   each covers the whole die (about 11, 11 and 5 minutes on the top of
-  release 1.1); the fourth clears them. Not fixed.
+  release 1.1); the fourth clears them. Trial t20 ran release 1.1's hold
+  ECO again with the rules' M1 and M2 spacing held to the layers' own
+  (a copy of the stage outside the repository): 88 markers after the first
+  pass instead of 1,013, detailed route 1,497 s instead of 2,067 s, 0
+  markers, setup +43.3 ps and hold +36.8 / +3.2 ps at SS / FF on the
+  stage's own extraction (release 1.1: +43.9, +35.4 / +3.9). The flow is
+  not changed: the trial was not signed off, and the 88 were not traced.
 - Two top nets (`beat_second[3]`, `beat_data[22]`) still use M7 over a
   slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
