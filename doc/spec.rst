@@ -440,10 +440,32 @@ Meter state   2      same address as configuration                 every metered
 Every macro sits behind ``sram_128x64_1r1w`` on ``core_clk``. Read data comes
 one cycle after the read (218 ps after the edge, 240 ps with the 10% derate).
 The simulation model of ``fakeregfile_128x64`` returns unknown data for a read
-of the row that is written in the same cycle, and after a cycle without a
-read. The wrapper compares its write row with its read row in each cycle and,
-on a match, returns the write data in the next cycle, so the design never
-depends on the collision.
+of the row that is written in the same cycle. The wrapper compares its write
+row with its read row in each cycle and, on a match, returns the write data
+in the next cycle, so the design never depends on the collision. The write
+data is kept in a register that loads only in a cycle with a write.
+
+The macro charges its clock pins on every edge, whatever its enables say, so
+each macro's read clock and write clock run behind a clock gate in the
+wrapper. The write clock runs only in cycles with a write. The read enable
+arrives too late for a gate, so the read clock opens on a wider condition
+built from registers, which holds in every cycle with a read:
+
+================================= =============================================================
+Macros                            Read clock runs in a cycle with
+================================= =============================================================
+Byte and packet bank *b*          an update in C1 whose local flow[1:0] is *b*, or a scanner
+                                  lookup pending for a flow of bank *b*
+Configuration bank *b*            a metered update in S0 whose local meter[0] is *b*, or an APB
+                                  configuration read waiting for bank *b*
+Meter state bank *b*              a metered update in S0 whose local meter[0] is *b*, or an APB
+                                  state read waiting for bank *b*
+================================= =============================================================
+
+A cycle in which the read clock runs without a read returns unknown data in
+the model, and a cycle in which the read clock is stopped leaves the read
+data at its last value. No logic uses the read data of a cycle without a
+read.
 
 Configuration and status
 ------------------------
@@ -562,8 +584,14 @@ Test
 Both levels have full scan and clock gating. Scan flip-flops have no
 asynchronous reset, which is why functional flip-flops reset synchronously.
 Clock gates sit behind ``clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``) with
-``scan_en`` on the test enable, so every gated clock runs during shift. Synchronizers sit behind ``sync_2ff``; they
-are left out of the scan chains.
+``scan_en`` on the test enable, so every gated clock runs during shift.
+Synchronizers sit behind ``sync_2ff``; they are left out of the scan chains.
+
+The macros are in no chain. Their clock gates have ``scan_en`` on the test
+enable too, so every macro clock runs during shift while the write enables
+follow what the chains hold, and a shift can write any row. A macro's
+contents are undefined after shift. Functional use after a test needs a core
+reset, which clears every row of every macro in 128 cycles.
 
 The slice has four chains (``scan_in[3:0]``, ``scan_out[3:0]``), all on
 ``core_clk``. The top has five: chains 0 to 3 run through the top's own
@@ -695,7 +723,7 @@ ends without an acknowledge any command whose request fell while it ran.
 skid buffer now gates it with its own reset synchronizer. The unit test
 ``top_reset_tb`` fails on the RTL before the change and passes after it.
 
-The third, in commit f8d0c47, now the last change under ``rtl/``, was the record
+The third, in commit f8d0c47, was the record
 stream's outputs at global routing of the wire-station netlist (run record
 Engine, closure floorplan). The skid buffer chose the record on show by an
 exclusive OR of the registered ready and two other registers, and that
@@ -704,6 +732,14 @@ of its 650 ps output budget. The head and the fill level for the next cycle
 are now registered at the edge that moves a record, so the select comes
 straight from a register. The record stream's behavior at the ports is
 unchanged, and the unit tests and the engine bench pass on it.
+
+The fourth was the slice's power at sign-off (run record Power baseline):
+84.3 mW at the slice bench's workload, of which the twelve macros took
+74.8 mW, most of it charged on clock edges in cycles without a read or a
+write. Each macro's read and write clocks now run behind clock gates in
+``sram_128x64_1r1w``, as the Memories section describes, and the same-row
+bypass register loads only with a write. The function at the ports is
+unchanged, and the locked benches pass on it unchanged.
 
 The slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0%
 after placement) and the top's die is 723.6 by 203.04 um, since the center

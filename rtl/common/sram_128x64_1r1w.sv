@@ -2,6 +2,8 @@
 
 module sram_128x64_1r1w (
   input  logic        clk,
+  input  logic        test_en,
+  input  logic        read_clock_en,
   input  logic        ren,
   input  logic [6:0]  raddr,
   output logic [63:0] rdata,
@@ -10,13 +12,34 @@ module sram_128x64_1r1w (
   input  logic [63:0] wdata
 );
 
+  logic        read_clock;
+  logic        write_clock;
+  logic        bypass_clock;
   logic [63:0] macro_rdata;
   logic        bypass_hit;
   logic [63:0] bypass_data;
 
+  // Gate the macro clocks
+  // The macro charges its clock pins on every edge, whatever ren and wen
+  // say. read_clock_en must be high in every cycle in which ren is, and is
+  // built from registers because ren itself arrives too late for the gate.
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .en      (read_clock_en),
+    .test_en (test_en),
+    .gclk    (read_clock)
+  );
+
+  clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (write_clock)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clock),
+    .wclk      (write_clock),
     .ren_in    (ren),
     .wen_in    (wen),
     .raddr_in  (raddr),
@@ -28,8 +51,18 @@ module sram_128x64_1r1w (
 
   // The macro returns unknown data when one row is read and written in the
   // same cycle, so the write data is kept for the next cycle and returned instead.
+  clock_gate u_bypass_gate (
+    .clk     (clk),
+    .en      (wen),
+    .test_en (test_en),
+    .gclk    (bypass_clock)
+  );
+
   always_ff @(posedge clk) begin
     bypass_hit <= ren && wen && (raddr == waddr);
+  end
+
+  always_ff @(posedge bypass_clock) begin
     bypass_data <= wdata;
   end
 

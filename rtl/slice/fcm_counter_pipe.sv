@@ -69,6 +69,7 @@ module fcm_counter_pipe #(
   logic [8:0]  scan_read_flow;
 
   logic [3:0]  bank_busy;
+  logic [3:0]  bank_read_clock_en;
   logic        bank_ren     [4];
   logic [6:0]  bank_raddr   [4];
   logic        bank_wen     [4];
@@ -109,6 +110,14 @@ module fcm_counter_pipe #(
   always_comb begin
     for (int b = 0; b < 4; b++)
       bank_busy[b] = c1_miss && (c1_flow[1:0] == 2'(b));
+  end
+
+  // Open a bank's read clock for an update in C1 or a scanner lookup
+  // These cover every read of the bank below, from registers alone.
+  always_comb begin
+    for (int b = 0; b < 4; b++)
+      bank_read_clock_en[b] = (c1_valid && c1_flow[1:0] == 2'(b))
+                           || (scan_window_lookup && scan_window_flow[1:0] == 2'(b));
   end
 
   // Give idle read ports to the scanner
@@ -286,84 +295,100 @@ module fcm_counter_pipe #(
 
   // Byte banks
   sram_128x64_1r1w u_bytes_bank0 (
-    .clk   (clk),
-    .ren   (bank_ren[0]),
-    .raddr (bank_raddr[0]),
-    .rdata (bytes_rdata[0]),
-    .wen   (bank_wen[0]),
-    .waddr (bank_waddr),
-    .wdata (bytes_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[0]),
+    .ren           (bank_ren[0]),
+    .raddr         (bank_raddr[0]),
+    .rdata         (bytes_rdata[0]),
+    .wen           (bank_wen[0]),
+    .waddr         (bank_waddr),
+    .wdata         (bytes_wdata)
   );
 
   sram_128x64_1r1w u_bytes_bank1 (
-    .clk   (clk),
-    .ren   (bank_ren[1]),
-    .raddr (bank_raddr[1]),
-    .rdata (bytes_rdata[1]),
-    .wen   (bank_wen[1]),
-    .waddr (bank_waddr),
-    .wdata (bytes_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[1]),
+    .ren           (bank_ren[1]),
+    .raddr         (bank_raddr[1]),
+    .rdata         (bytes_rdata[1]),
+    .wen           (bank_wen[1]),
+    .waddr         (bank_waddr),
+    .wdata         (bytes_wdata)
   );
 
   sram_128x64_1r1w u_bytes_bank2 (
-    .clk   (clk),
-    .ren   (bank_ren[2]),
-    .raddr (bank_raddr[2]),
-    .rdata (bytes_rdata[2]),
-    .wen   (bank_wen[2]),
-    .waddr (bank_waddr),
-    .wdata (bytes_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[2]),
+    .ren           (bank_ren[2]),
+    .raddr         (bank_raddr[2]),
+    .rdata         (bytes_rdata[2]),
+    .wen           (bank_wen[2]),
+    .waddr         (bank_waddr),
+    .wdata         (bytes_wdata)
   );
 
   sram_128x64_1r1w u_bytes_bank3 (
-    .clk   (clk),
-    .ren   (bank_ren[3]),
-    .raddr (bank_raddr[3]),
-    .rdata (bytes_rdata[3]),
-    .wen   (bank_wen[3]),
-    .waddr (bank_waddr),
-    .wdata (bytes_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[3]),
+    .ren           (bank_ren[3]),
+    .raddr         (bank_raddr[3]),
+    .rdata         (bytes_rdata[3]),
+    .wen           (bank_wen[3]),
+    .waddr         (bank_waddr),
+    .wdata         (bytes_wdata)
   );
 
   // Packet banks
   sram_128x64_1r1w u_packets_bank0 (
-    .clk   (clk),
-    .ren   (bank_ren[0]),
-    .raddr (bank_raddr[0]),
-    .rdata (packets_rdata[0]),
-    .wen   (bank_wen[0]),
-    .waddr (bank_waddr),
-    .wdata (packets_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[0]),
+    .ren           (bank_ren[0]),
+    .raddr         (bank_raddr[0]),
+    .rdata         (packets_rdata[0]),
+    .wen           (bank_wen[0]),
+    .waddr         (bank_waddr),
+    .wdata         (packets_wdata)
   );
 
   sram_128x64_1r1w u_packets_bank1 (
-    .clk   (clk),
-    .ren   (bank_ren[1]),
-    .raddr (bank_raddr[1]),
-    .rdata (packets_rdata[1]),
-    .wen   (bank_wen[1]),
-    .waddr (bank_waddr),
-    .wdata (packets_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[1]),
+    .ren           (bank_ren[1]),
+    .raddr         (bank_raddr[1]),
+    .rdata         (packets_rdata[1]),
+    .wen           (bank_wen[1]),
+    .waddr         (bank_waddr),
+    .wdata         (packets_wdata)
   );
 
   sram_128x64_1r1w u_packets_bank2 (
-    .clk   (clk),
-    .ren   (bank_ren[2]),
-    .raddr (bank_raddr[2]),
-    .rdata (packets_rdata[2]),
-    .wen   (bank_wen[2]),
-    .waddr (bank_waddr),
-    .wdata (packets_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[2]),
+    .ren           (bank_ren[2]),
+    .raddr         (bank_raddr[2]),
+    .rdata         (packets_rdata[2]),
+    .wen           (bank_wen[2]),
+    .waddr         (bank_waddr),
+    .wdata         (packets_wdata)
   );
 
   sram_128x64_1r1w u_packets_bank3 (
-    .clk   (clk),
-    .ren   (bank_ren[3]),
-    .raddr (bank_raddr[3]),
-    .rdata (packets_rdata[3]),
-    .wen   (bank_wen[3]),
-    .waddr (bank_waddr),
-    .wdata (packets_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (bank_read_clock_en[3]),
+    .ren           (bank_ren[3]),
+    .raddr         (bank_raddr[3]),
+    .rdata         (packets_rdata[3]),
+    .wen           (bank_wen[3]),
+    .waddr         (bank_waddr),
+    .wdata         (packets_wdata)
   );
 
 endmodule

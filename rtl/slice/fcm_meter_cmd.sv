@@ -15,6 +15,7 @@ module fcm_meter_cmd (
   output logic [63:0] write_data,
 
   input  logic [1:0]  bank_busy,
+  output logic        read_waiting,
   output logic        read_issue,
   output logic        read_state,
   output logic        read_bank,
@@ -67,7 +68,6 @@ module fcm_meter_cmd (
   end
 
   // Wait up to 64 cycles for an idle read port
-  logic       read_waiting;
   logic       read_timeout;
   logic [5:0] read_count;
   logic [7:0] read_meter;

@@ -142,6 +142,7 @@ module fcm_meter_pipe #(
   logic [7:0]  write_meter;
   logic [63:0] write_data;
   logic [1:0]  bank_busy;
+  logic        read_waiting;
   logic        read_issue;
   logic        read_state;
   logic        read_bank;
@@ -161,6 +162,7 @@ module fcm_meter_pipe #(
     .write_meter   (write_meter),
     .write_data    (write_data),
     .bank_busy     (bank_busy),
+    .read_waiting  (read_waiting),
     .read_issue    (read_issue),
     .read_state    (read_state),
     .read_bank     (read_bank),
@@ -249,6 +251,8 @@ module fcm_meter_pipe #(
   end
 
   // Memories
+  logic [1:0]  config_read_clock_en;
+  logic [1:0]  state_read_clock_en;
   logic [1:0]  config_ren;
   logic [1:0]  state_ren;
   logic [6:0]  read_address [2];
@@ -262,6 +266,10 @@ module fcm_meter_pipe #(
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
+      config_read_clock_en[b] = (s0_metered && s0_meter[0] == b[0])
+                              || (read_waiting && read_bank == b[0] && !read_state);
+      state_read_clock_en[b] = (s0_metered && s0_meter[0] == b[0])
+                             || (read_waiting && read_bank == b[0] && read_state);
       config_ren[b] = bank_busy[b] || (read_issue && read_bank == b[0] && !read_state);
       state_ren[b] = bank_busy[b] || (read_issue && read_bank == b[0] && read_state);
       read_address[b] = bank_busy[b] ? s0_meter[7:1] : read_row;
@@ -283,43 +291,51 @@ module fcm_meter_pipe #(
   assign state_wdata = clear_busy ? '0 : state_word;
 
   sram_128x64_1r1w u_cfg_bank0 (
-    .clk   (clk),
-    .ren   (config_ren[0]),
-    .raddr (read_address[0]),
-    .rdata (config_rdata[0]),
-    .wen   (config_wen[0]),
-    .waddr (config_waddr),
-    .wdata (config_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (config_read_clock_en[0]),
+    .ren           (config_ren[0]),
+    .raddr         (read_address[0]),
+    .rdata         (config_rdata[0]),
+    .wen           (config_wen[0]),
+    .waddr         (config_waddr),
+    .wdata         (config_wdata)
   );
 
   sram_128x64_1r1w u_cfg_bank1 (
-    .clk   (clk),
-    .ren   (config_ren[1]),
-    .raddr (read_address[1]),
-    .rdata (config_rdata[1]),
-    .wen   (config_wen[1]),
-    .waddr (config_waddr),
-    .wdata (config_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (config_read_clock_en[1]),
+    .ren           (config_ren[1]),
+    .raddr         (read_address[1]),
+    .rdata         (config_rdata[1]),
+    .wen           (config_wen[1]),
+    .waddr         (config_waddr),
+    .wdata         (config_wdata)
   );
 
   sram_128x64_1r1w u_state_bank0 (
-    .clk   (clk),
-    .ren   (state_ren[0]),
-    .raddr (read_address[0]),
-    .rdata (state_rdata[0]),
-    .wen   (state_wen[0]),
-    .waddr (state_waddr),
-    .wdata (state_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (state_read_clock_en[0]),
+    .ren           (state_ren[0]),
+    .raddr         (read_address[0]),
+    .rdata         (state_rdata[0]),
+    .wen           (state_wen[0]),
+    .waddr         (state_waddr),
+    .wdata         (state_wdata)
   );
 
   sram_128x64_1r1w u_state_bank1 (
-    .clk   (clk),
-    .ren   (state_ren[1]),
-    .raddr (read_address[1]),
-    .rdata (state_rdata[1]),
-    .wen   (state_wen[1]),
-    .waddr (state_waddr),
-    .wdata (state_wdata)
+    .clk           (clk),
+    .test_en       (scan_en),
+    .read_clock_en (state_read_clock_en[1]),
+    .ren           (state_ren[1]),
+    .raddr         (read_address[1]),
+    .rdata         (state_rdata[1]),
+    .wen           (state_wen[1]),
+    .waddr         (state_waddr),
+    .wdata         (state_wdata)
   );
 
   // S2: take read data or the forwarding source's configuration and meter time
