@@ -442,8 +442,10 @@ one cycle after the read (218 ps after the edge, 240 ps with the 10% derate).
 The simulation model of ``fakeregfile_128x64`` returns unknown data for a read
 of the row that is written in the same cycle. The wrapper compares its write
 row with its read row in each cycle and, on a match, returns the write data
-in the next cycle, so the design never depends on the collision. The write
-data is kept in a register that loads only in a cycle with a write.
+in the next cycle, so the design never depends on the collision. The banks
+that share write data (the four byte banks, the four packet banks, the two
+configuration banks, the two state banks) keep it in one register for each
+group, which loads only in a cycle in which the group writes.
 
 The macro charges its clock pins on every edge, whatever its enables say, so
 each macro's read clock and write clock run behind a clock gate in the
@@ -738,7 +740,7 @@ The fourth was the slice's power at sign-off (run record Power baseline):
 74.8 mW, most of it charged on clock edges in cycles without a read or a
 write. Each macro's read and write clocks now run behind clock gates in
 ``sram_128x64_1r1w``, as the Memories section describes, and the same-row
-bypass register loads only with a write. The function at the ports is
+bypass registers load only with a write. The function at the ports is
 unchanged, and the locked benches pass on it unchanged.
 
 The slice outline is 164.16 by 82.08 um (54% at the first synthesis, 56.0%

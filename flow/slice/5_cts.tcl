@@ -20,21 +20,40 @@ read_constraints $func_sdc
 # trunks are routed.
 set_wire_rc -clock -layer M5
 
-# Take the macro clock pins off the clock net
-# The tree builder would give the SRAMs a tree of their own, balanced apart
-# from the registers, so they join the register tree after it is built.
+# Take the macro clock gates off the clock net
+# Each macro clock pin sits behind a clock gate of its own. The tree builder
+# would give the gates a tree of their own, balanced apart from the
+# registers, so the gates join the register tree after it is built.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
 set macro_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-        lappend macro_clock_pins $iterm
+set macro_gates {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gated_net [[$gate findITerm GCLK] getNet]
+    set loads {}
+    set macro_loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend loads $iterm
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_loads $iterm
+        }
     }
+    if {[llength $macro_loads] == 0} continue
+    if {[llength $loads] != 1} {
+        error "cts: macro clock gate [$gate getName] drives [llength $loads] pins"
+    }
+    if {[[[$gate findITerm CLK] getNet] getName] ne [$clock_net getName]} {
+        error "cts: macro clock gate [$gate getName] is not on [$clock_net getName]"
+    }
+    lappend macro_clock_pins [lindex $macro_loads 0]
+    lappend macro_gates $gate
 }
-foreach iterm $macro_clock_pins {
-    $iterm disconnect
+foreach gate $macro_gates {
+    [$gate findITerm CLK] disconnect
 }
-puts "cts: took [llength $macro_clock_pins] macro clock pins off [$clock_net getName]"
+puts "cts: took [llength $macro_gates] macro clock gates off [$clock_net getName]"
 
 # Build the tree
 # Dummy loads are left out because the builder finds no master for its
@@ -73,10 +92,12 @@ set leaf_level [lindex [lsort -stride 2 -integer -index 1 -decreasing $leaf_dept
 puts "cts: register leaves at depth $leaf_level ([dict get $leaf_depths $leaf_level] nets)"
 
 # Build a macro branch for each half of the macro row
-# A trunk buffer near the macro row drives one leaf buffer for each macro.
-# It hangs one level higher than depth alone would put it, because the
-# wires to the macro row cost about one buffer stage. Long wires to the
-# macro row stay off the register branches.
+# A trunk buffer near the macro row drives the clock gates, and each gate
+# drives a leaf buffer beside its macro pin, because a gate cannot drive
+# the pin's load at the clock slew bound. The trunk hangs one level higher
+# than depth alone would put it, because the wires to the macro row cost
+# about one buffer stage, and two levels more for the gate and the leaf
+# buffer after it.
 set macro_insts {}
 foreach iterm $macro_clock_pins {
     if {[$iterm getInst] ni $macro_insts} {
@@ -90,6 +111,7 @@ foreach inst $macro_insts {
     set lowest_macro [expr {min($lowest_macro, [[$inst getBBox] yMin])}]
 }
 set buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
+set trunk_level [expr {$leaf_level - $macro_branch_skip - 2}]
 foreach side {west east} {
     set members {}
     set sum_x 0
@@ -108,7 +130,7 @@ foreach side {west east} {
     set parent ""
     set parent_distance 0
     foreach net $tree_nets {
-        if {[dict get $depth [$net getName]] != $leaf_level - $macro_branch_skip} continue
+        if {[dict get $depth [$net getName]] != $trunk_level} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found x y
@@ -133,23 +155,33 @@ foreach side {west east} {
     puts [format "cts: %s trunk on %s, %.1f um from its driver" $side [$parent getName] \
         [ord::dbu_to_microns $parent_distance]]
 
-    # Give each macro a leaf buffer beside its clock pins
-    foreach inst $members {
-        set name "clkbuf_macro_[string map {. _} [$inst getName]]"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        [$buffer findITerm A] connect $trunk_net
-        set leaf [odb::dbNet_create $block clknet_macro_[string map {. _} [$inst getName]]]
+    # Hang each gate on the trunk with a leaf buffer after it
+    # The gate stands 2 um further from the macro than its leaf buffer.
+    foreach iterm $macro_clock_pins {
+        set inst [$iterm getInst]
+        if {$inst ni $members} continue
+        set gated_net [$iterm getNet]
+        set gate [[$gated_net getFirstOutput] getInst]
+        [$gate findITerm CLK] connect $trunk_net
+
+        set name "[string map {. _} [$inst getName]]_[[$iterm getMTerm] getName]"
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
+        set leaf [odb::dbNet_create $block clknet_macro_$name]
         $leaf setSigType CLOCK
+        $iterm disconnect
+        [$buffer findITerm A] connect $gated_net
         [$buffer findITerm Y] connect $leaf
-        foreach iterm $macro_clock_pins {
-            if {[$iterm getInst] eq $inst} {
-                $iterm connect $leaf
-                lassign [$iterm getAvgXY] found pin_x pin_y
-            }
-        }
+        $iterm connect $leaf
+
+        lassign [$iterm getAvgXY] found pin_x pin_y
         set step [ord::microns_to_dbu 2.0]
-        $buffer setLocation [expr {[$inst getOrient] eq "R0" ? $pin_x - $step : $pin_x + $step}] $pin_y
+        if {[$inst getOrient] eq "R0"} {
+            set step [expr {-$step}]
+        }
+        $buffer setLocation [expr {$pin_x + $step}] $pin_y
         $buffer setPlacementStatus PLACED
+        $gate setLocation [expr {$pin_x + 2 * $step}] $pin_y
+        $gate setPlacementStatus PLACED
     }
 }
 
@@ -198,6 +230,25 @@ report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $repor
 report_clock_skew -setup -digits 1 > $report_dir/5_cts.skew.rpt
 report_clock_skew -hold -digits 1 >> $report_dir/5_cts.skew.rpt
 report_clock_latency -digits 1 > $report_dir/5_cts.latency.rpt
+
+# Report the macro clock pins' arrivals
+# Late arrival is the SS corner's, early the FF corner's.
+set macro_report [open $report_dir/5_cts.macro_clocks.rpt w]
+set late_arrivals {}
+set early_arrivals {}
+foreach iterm $macro_clock_pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    lappend late_arrivals $late
+    lappend early_arrivals $early
+    puts $macro_report [format "%-40s late %6.1f ps  early %6.1f ps" [get_full_name $pin] $late $early]
+}
+close $macro_report
+puts [format "cts: macro clock pins late %.1f to %.1f ps, early %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$late_arrivals] [tcl::mathfunc::max {*}$late_arrivals] \
+    [tcl::mathfunc::min {*}$early_arrivals] [tcl::mathfunc::max {*}$early_arrivals]]
+
 set summary [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
 foreach corner {ss ff} {
     lappend summary [format "mean clock arrival at %s %.1f ps" $corner [mean_clock_arrival core_clk $corner]]

@@ -9,15 +9,14 @@ module sram_128x64_1r1w (
   output logic [63:0] rdata,
   input  logic        wen,
   input  logic [6:0]  waddr,
-  input  logic [63:0] wdata
+  input  logic [63:0] wdata,
+  input  logic [63:0] held_wdata
 );
 
   logic        read_clock;
   logic        write_clock;
-  logic        bypass_clock;
   logic [63:0] macro_rdata;
   logic        bypass_hit;
-  logic [63:0] bypass_data;
 
   // Gate the macro clocks
   // The macro charges its clock pins on every edge, whatever ren and wen
@@ -50,22 +49,13 @@ module sram_128x64_1r1w (
   );
 
   // The macro returns unknown data when one row is read and written in the
-  // same cycle, so the write data is kept for the next cycle and returned instead.
-  clock_gate u_bypass_gate (
-    .clk     (clk),
-    .en      (wen),
-    .test_en (test_en),
-    .gclk    (bypass_clock)
-  );
-
+  // same cycle, so the write data is returned in the next cycle instead.
+  // held_wdata is that write data, held outside the wrapper by one register
+  // for all the banks that share wdata.
   always_ff @(posedge clk) begin
     bypass_hit <= ren && wen && (raddr == waddr);
   end
 
-  always_ff @(posedge bypass_clock) begin
-    bypass_data <= wdata;
-  end
-
-  assign rdata = bypass_hit ? bypass_data : macro_rdata;
+  assign rdata = bypass_hit ? held_wdata : macro_rdata;
 
 endmodule

@@ -293,6 +293,23 @@ module fcm_counter_pipe #(
   assign bytes_wdata = clear_busy ? 64'd0 : evict_bytes;
   assign packets_wdata = clear_busy ? 64'd0 : evict_packets;
 
+  // Hold the write data for the banks' same-row bypass
+  logic        held_clock;
+  logic [63:0] held_bytes;
+  logic [63:0] held_packets;
+
+  clock_gate u_held_gate (
+    .clk     (clk),
+    .en      (clear_busy || evict_valid),
+    .test_en (scan_en),
+    .gclk    (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_bytes <= bytes_wdata;
+    held_packets <= packets_wdata;
+  end
+
   // Byte banks
   sram_128x64_1r1w u_bytes_bank0 (
     .clk           (clk),
@@ -303,7 +320,8 @@ module fcm_counter_pipe #(
     .rdata         (bytes_rdata[0]),
     .wen           (bank_wen[0]),
     .waddr         (bank_waddr),
-    .wdata         (bytes_wdata)
+    .wdata         (bytes_wdata),
+    .held_wdata    (held_bytes)
   );
 
   sram_128x64_1r1w u_bytes_bank1 (
@@ -315,7 +333,8 @@ module fcm_counter_pipe #(
     .rdata         (bytes_rdata[1]),
     .wen           (bank_wen[1]),
     .waddr         (bank_waddr),
-    .wdata         (bytes_wdata)
+    .wdata         (bytes_wdata),
+    .held_wdata    (held_bytes)
   );
 
   sram_128x64_1r1w u_bytes_bank2 (
@@ -327,7 +346,8 @@ module fcm_counter_pipe #(
     .rdata         (bytes_rdata[2]),
     .wen           (bank_wen[2]),
     .waddr         (bank_waddr),
-    .wdata         (bytes_wdata)
+    .wdata         (bytes_wdata),
+    .held_wdata    (held_bytes)
   );
 
   sram_128x64_1r1w u_bytes_bank3 (
@@ -339,7 +359,8 @@ module fcm_counter_pipe #(
     .rdata         (bytes_rdata[3]),
     .wen           (bank_wen[3]),
     .waddr         (bank_waddr),
-    .wdata         (bytes_wdata)
+    .wdata         (bytes_wdata),
+    .held_wdata    (held_bytes)
   );
 
   // Packet banks
@@ -352,7 +373,8 @@ module fcm_counter_pipe #(
     .rdata         (packets_rdata[0]),
     .wen           (bank_wen[0]),
     .waddr         (bank_waddr),
-    .wdata         (packets_wdata)
+    .wdata         (packets_wdata),
+    .held_wdata    (held_packets)
   );
 
   sram_128x64_1r1w u_packets_bank1 (
@@ -364,7 +386,8 @@ module fcm_counter_pipe #(
     .rdata         (packets_rdata[1]),
     .wen           (bank_wen[1]),
     .waddr         (bank_waddr),
-    .wdata         (packets_wdata)
+    .wdata         (packets_wdata),
+    .held_wdata    (held_packets)
   );
 
   sram_128x64_1r1w u_packets_bank2 (
@@ -376,7 +399,8 @@ module fcm_counter_pipe #(
     .rdata         (packets_rdata[2]),
     .wen           (bank_wen[2]),
     .waddr         (bank_waddr),
-    .wdata         (packets_wdata)
+    .wdata         (packets_wdata),
+    .held_wdata    (held_packets)
   );
 
   sram_128x64_1r1w u_packets_bank3 (
@@ -388,7 +412,8 @@ module fcm_counter_pipe #(
     .rdata         (packets_rdata[3]),
     .wen           (bank_wen[3]),
     .waddr         (bank_waddr),
-    .wdata         (packets_wdata)
+    .wdata         (packets_wdata),
+    .held_wdata    (held_packets)
   );
 
 endmodule

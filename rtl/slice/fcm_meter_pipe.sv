@@ -290,6 +290,34 @@ module fcm_meter_pipe #(
   assign state_waddr = clear_busy ? clear_row : s6_meter[7:1];
   assign state_wdata = clear_busy ? '0 : state_word;
 
+  // Hold the write data for the banks' same-row bypass
+  logic        held_config_clock;
+  logic        held_state_clock;
+  logic [63:0] held_config;
+  logic [63:0] held_state;
+
+  clock_gate u_held_config_gate (
+    .clk     (clk),
+    .en      (clear_busy || write_apply),
+    .test_en (scan_en),
+    .gclk    (held_config_clock)
+  );
+
+  always_ff @(posedge held_config_clock) begin
+    held_config <= config_wdata;
+  end
+
+  clock_gate u_held_state_gate (
+    .clk     (clk),
+    .en      (clear_busy || s6_metered),
+    .test_en (scan_en),
+    .gclk    (held_state_clock)
+  );
+
+  always_ff @(posedge held_state_clock) begin
+    held_state <= state_wdata;
+  end
+
   sram_128x64_1r1w u_cfg_bank0 (
     .clk           (clk),
     .test_en       (scan_en),
@@ -299,7 +327,8 @@ module fcm_meter_pipe #(
     .rdata         (config_rdata[0]),
     .wen           (config_wen[0]),
     .waddr         (config_waddr),
-    .wdata         (config_wdata)
+    .wdata         (config_wdata),
+    .held_wdata    (held_config)
   );
 
   sram_128x64_1r1w u_cfg_bank1 (
@@ -311,7 +340,8 @@ module fcm_meter_pipe #(
     .rdata         (config_rdata[1]),
     .wen           (config_wen[1]),
     .waddr         (config_waddr),
-    .wdata         (config_wdata)
+    .wdata         (config_wdata),
+    .held_wdata    (held_config)
   );
 
   sram_128x64_1r1w u_state_bank0 (
@@ -323,7 +353,8 @@ module fcm_meter_pipe #(
     .rdata         (state_rdata[0]),
     .wen           (state_wen[0]),
     .waddr         (state_waddr),
-    .wdata         (state_wdata)
+    .wdata         (state_wdata),
+    .held_wdata    (held_state)
   );
 
   sram_128x64_1r1w u_state_bank1 (
@@ -335,7 +366,8 @@ module fcm_meter_pipe #(
     .rdata         (state_rdata[1]),
     .wen           (state_wen[1]),
     .waddr         (state_waddr),
-    .wdata         (state_wdata)
+    .wdata         (state_wdata),
+    .held_wdata    (held_state)
   );
 
   // S2: take read data or the forwarding source's configuration and meter time
