@@ -320,3 +320,168 @@ The credit loop stays between each slice and its own station, so the
 east-most and the west-most slices see the same loop. The record timing rule
 follows from the lookup, which takes updates in C2 to C4 and the window, so
 exactly those accepted before *T* - 7. The engine run ``records`` checks it.
+
+Macro clock gates
+-----------------
+
+The change that puts each macro's read and write clocks behind clock gates
+(RTL commit 179f305, with the specification's sections Memories, Test and RTL
+freeze) was worked through in the same way, against rows P1 to P5 of the
+review of the plan's power and area recovery. The cases were run on the RTL at commit
+179f305 in Icarus and Verilator simulations that are not kept in the
+repository. Some of them used copies of ``sram_128x64_1r1w`` that report a
+read outside the read clock, count collisions and gated clock cycles, or
+return random data after every cycle without a read. At that commit
+``make unit`` passes, and ``signoff run --only lock,design,bench`` passes on
+both levels (13 of 13 slice bench runs, 16 of 16 engine runs). Rows G1 to G3
+are the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 25 30
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and state
+   * - P1
+     - A metered update in S0. The exact read enable of the configuration
+       and state macros comes through the five same-meter compares, the
+       marks, the forward decision and ``bank_busy``, the slice's critical
+       cone (+9.1 ps at SS). On a gate's ENA pin it loses 7 to 25 ps of
+       setup, and the gate's clock arrives 39 ps or more earlier, so it misses
+       by about 40 ps. The counter banks' read enable and a bypass load enable
+       of ``ren && wen && raddr == waddr`` fail alike.
+     - serious
+     - Each read gate opens on a superset of its bank's reads built from
+       registers (the update in S0 or C1 for that bank, the scanner's pending
+       lookup, the waiting APB read), and the exact enable stays on
+       ``ren_in``. The write gate and the bypass register's gate open on the
+       registered write enable.
+     - At commit 179f305 every gate enable in ``sram_128x64_1r1w`` is a few
+       gates from registers. The wrapper copy that reports a cycle with
+       ``ren`` high and ``read_clock_en`` low found none in any bench run or
+       pipeline unit test, and it reports tens of thousands in the counter
+       unit test when the scanner's term is left out of the banks' enable. Slice setup at SS on the gate
+       enables is not measured yet. The slack check of the next slice
+       sign-off run measures it. Open.
+   * - P2
+     - An ICGx1 driving a 25 fF macro clock pin gives a 357 ps edge at SS and
+       220 ps at TT, against the 60 ps clock-pin bound at TT and the macro
+       Liberty's 227 ps table edge. ICGx4 and ICGx5 still miss at TT.
+     - serious
+     - No gate drives a macro pin. Each gate sits at the trunk level of the
+       macro branch and drives a leaf buffer beside its pin.
+     - At commit 179f305 each gate in the wrapper drives its macro pin
+       directly, and the slice's clock-tree stage puts no buffer behind it
+       yet (row P3). Sign-off's clocks and electrical checks and the slice
+       clock check measure it on the first slice built with the stage's
+       change. Open.
+   * - P3
+     - The slice's clock-tree stage finds the macro clock pins on the ``clk``
+       net. Behind gates they hang on gated nets, so the macro branch finds
+       no members, divides by zero and stops. If the branch is skipped, the
+       gates become leaf sinks and the macro pins land at 375 to 545 ps
+       against 343 to 383 ps now, the case that gave -85 ps on the state
+       macro's read path.
+     - serious
+     - The macro branch selects the macro gates by their load, hangs them one
+       stage higher with a leaf buffer after each gate, and balances the
+       gated pins as before.
+     - The failing case is live at commit 179f305, which changed the RTL but
+       not the stage. ``flow/slice/5_cts.tcl`` still collects the macro clock
+       pins from ``clk``, finds none, and stops on the division when it places
+       the west trunk. CI ends at global placement and never reaches the
+       stage, so only ``make signoff`` meets it. The stage's report of macro
+       pin arrival at SS and FF and slice hold at FF into the macros will
+       cover the fix. Open.
+   * - P4
+     - The plan's saving of 20 to 30 mW did not follow from its own rates.
+       Counter banks are read on every window miss (about 80% of updates) and
+       by the scanner, and worked from the workload the gates save about 38
+       to 42 mW, which leaves the slice near 43 to 46 mW.
+     - minor
+     - The estimate is corrected to 38 to 42 mW with a floor of about 29 mW,
+       and the target is set at 50.6 mW.
+     - In the slice bench's run ``workload`` at commit 179f305 the 24 macro
+       clock pins run in 27% of pin cycles, the 128-cycle clear included
+       (counter reads 18 to 37% a bank, counter writes 15 to 26%, meter reads
+       34 to 45%, state writes 37 to 48%, configuration writes 3%). At
+       2.29 mW for a pin that runs every cycle, that estimate puts the macro
+       clocks near 15 mW of the 54.9 mW, in line with the plan. The power
+       check of the next slice sign-off run measures it. Open.
+   * - P5
+     - With the read clock gated, an idle cycle holds the last read data in
+       the macro model instead of returning unknown data. The specification's
+       statement that read data is unknown after a cycle without a read
+       becomes false, and the benches can no longer expose a dependence on it.
+     - minor
+     - The specification (Memories) states the new behaviour, and no logic may
+       use the read data of a cycle without a read.
+     - The specification states it at commit 179f305. Both benches are built
+       by Verilator without ``--x-assign``, which turns the model's unknown
+       data into zeros, so even the cycles that the superset opens expose a
+       dependence only where the right word is not zero. A mutant that takes
+       the high word of an APB read from the macro one cycle late fails 10 of
+       the 22 bench runs at commit 179f305 and 13 before it, because engine
+       ``distance``, slice ``distance`` and slice ``ages`` now see the held
+       word. With the wrapper copy that returns random data after every cycle
+       without a read, those runs fail on the mutant, and every bench run and
+       both pipeline unit tests pass on the RTL. No test of this form is in
+       the repository yet. Pass.
+   * - G1
+     - The specification (RTL freeze) gives the reason for the fourth change
+       as 84.3 mW at the slice bench's workload, 74.8 mW of it in the twelve
+       macros, and names the run record Power baseline, which does not exist.
+       The 84.3 mW stands in the record of Release 1.1. The 74.8 mW is in no
+       project file. It comes from the release 1.1 sign-off power report,
+       whose instance table gives 66.27 mW with 56.79 mW in the twelve
+       macros, to which sign-off adds the 1.5 mW estimate for each macro.
+     - low
+     - Write the run record Power baseline with those report lines and the
+       split into macro clock pins, macro leakage, the macro estimate and
+       standard cells, or cite Release 1.1 and add the split to its record.
+     - The specification (RTL freeze). Open.
+   * - G2
+     - The specification (RTL freeze) says that the RTL has changed for two
+       reasons since the freeze and then describes four changes, the fourth
+       added by commit 179f305. The count was already wrong after the third.
+     - low
+     - Give the count as four, or drop it.
+     - The specification (RTL freeze). Open.
+   * - G3
+     - The interface description (Requests that meet) says that at distance
+       5, with the forward blocked by a mark, the read meets the write-back of
+       the same row and the wrapper bypass keeps it defined. Meter 2 is
+       updated at cycles *t* and *t* + 5, and a configuration write applied
+       at *t* + 3 marks the first update in S3. The second update reads the
+       state row in S0 at *t* + 5, and the first writes it back in S6 at
+       *t* + 6, so the bypass is not used. The read meets the write-back at
+       distance 6 (both at *t* + 6). The outcome holds, because the second
+       update starts full and never uses the stale word, but a test written
+       from the row looks for a collision that does not happen. The fault
+       predates the change.
+     - low
+     - State that at distance 5 the read comes one cycle before the
+       write-back and returns the word from before it, which the full start
+       leaves unused, and that the read meets the write-back at distance 6.
+     - A directed Icarus case on the slice at commit 179f305, with the state
+       bank's enables printed in every cycle. Open.
+
+No fault was found in the other cases. Collisions of one row's read and
+write took the bypass on all twelve macros in both benches, meter forwarding
+at distances 1 to 6 and counter forwarding from C2, C3, C4 and the window
+held with random data after every cycle without a read, and so did an
+eviction written in the cycle after C4 while the victim's row is read. The
+scanner's read clock opens on its candidate, which covers every lookup
+whatever the credits and ``bank_busy`` say, and an APB read opens its bank
+while it waits, through its time-out and retry. Configuration writes, the
+reset and its clear (``clear_busy`` opens every write gate), the first cycle
+after it and power-up in four-state simulation hold, since every gate enable
+is known once the reset has reached it, and the slice and engine four-state
+checks pass, the slice's also with its data outputs checked. Scan shift runs every macro clock
+through ``scan_en``, capture with ``scan_en`` low follows the functional
+enables, and ``test_mode`` reaches no macro gate. Every read, write and bypass
+gate enable comes from registers through a few gates, and the collision flag
+stays on the free clock.
