@@ -158,9 +158,12 @@ Same meter, distance 1 to 5 cycles            The later update takes the earlier
                                               state by forwarding.
 Same meter, distance 6 or more                The later update reads the state macro after the
                                               earlier one's write-back.
-Same meter, distance 5, forward blocked       The read meets the write-back of the same row; the
-by a mark                                     update starts full, and the wrapper bypass keeps the
-                                              read defined.
+Same meter, distance 5, forward blocked       The read comes one cycle before the earlier
+by a mark                                     update's write-back and returns the word from
+                                              before it, which the full start leaves unused.
+Same meter, distance 6                        The read meets the earlier update's write-back of
+                                              the same row, and the wrapper bypass returns the
+                                              written word.
 Window full, miss on a new flow               The oldest entry not held is evicted to its banks.
 Update hits the entry being evicted           The entry is held by the update and not evicted.
 Scanner lookup against an update, same flow   The record holds the updates that entered C1 before

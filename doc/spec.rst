@@ -705,7 +705,7 @@ flat timing, is recorded beside this first version in the constraints.
 RTL freeze
 ----------
 
-The RTL was frozen at commit b4b36b7. It has changed for two reasons since.
+The RTL was frozen at commit b4b36b7. It has changed four times since.
 The first, in commits f7d4843 and 5181f6f, was the
 routed top's paths of one cycle across the die, which the run record Engine,
 first sign-off lists for the tapped clock tree at global route. Stations 3
