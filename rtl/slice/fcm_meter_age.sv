@@ -3,6 +3,7 @@
 module fcm_meter_age (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       tick,
 
   input  logic [7:0] sample_meter,
@@ -19,16 +20,35 @@ module fcm_meter_age (
   logic [1:0] age [256];
 
   // Advance, clear or set every age
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 256; i++) begin
-      if (!rst_n)
-        age[i] <= 2'd2;
-      else if (config_write && config_meter == 8'(i))
-        age[i] <= 2'd2;
-      else if (state_write && state_meter == 8'(i))
-        age[i] <= {1'b0, state_ticked};
-      else if (tick && age[i] != 2'd3)
-        age[i] <= age[i] + 2'd1;
+  // The ages change only on a tick, a reset or a write to one of their
+  // meters, so each group of 16 meters has a clock gate that opens for those.
+  for (genvar group = 0; group < 16; group++) begin : gen_group
+    logic       group_clock;
+    logic [1:0] group_age [16];
+
+    clock_gate u_group_gate (
+      .clk     (clk),
+      .en      (!rst_n || tick || (config_write && config_meter[7:4] == 4'(group))
+                || (state_write && state_meter[7:4] == 4'(group))),
+      .test_en (scan_en),
+      .gclk    (group_clock)
+    );
+
+    always_ff @(posedge group_clock) begin
+      for (int j = 0; j < 16; j++) begin
+        if (!rst_n)
+          group_age[j] <= 2'd2;
+        else if (config_write && config_meter == 8'(16 * group + j))
+          group_age[j] <= 2'd2;
+        else if (state_write && state_meter == 8'(16 * group + j))
+          group_age[j] <= {1'b0, state_ticked};
+        else if (tick && group_age[j] != 2'd3)
+          group_age[j] <= group_age[j] + 2'd1;
+      end
+    end
+
+    for (genvar j = 0; j < 16; j++) begin : gen_meter
+      assign age[16 * group + j] = group_age[j];
     end
   end
 

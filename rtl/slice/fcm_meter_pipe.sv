@@ -462,6 +462,7 @@ module fcm_meter_pipe #(
   fcm_meter_age u_age (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .tick         (tick),
     .sample_meter (s2_meter),
     .sample_full  (s2_full),
