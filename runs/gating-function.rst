@@ -167,8 +167,9 @@ Engine benches
 
     signoff run -j 4 signoff/fcm_engine.toml --only lock,design,bench --out build/signoff/engine_bench
 
-gave lock, design and bench PASS (16 of 16 bench items, 36 s). The engine's
-coverage and mutants were not run, since they need about 28 GB.
+gave lock, design and bench PASS (16 of 16 bench items, 34 s) on commit
+7c64de7, whose RTL and benches are those of 179f305. The engine's coverage
+and mutants were not run, since they need about 28 GB.
 
 Not checked
 ~~~~~~~~~~~
