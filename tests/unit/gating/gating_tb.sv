@@ -10,8 +10,12 @@ package gating_pkg;
   longint write_clocks = 0;
   longint collisions = 0;
   longint idle_read_clocks = 0;
+  longint held_clocks = 0;
+  longint idle_held_clocks = 0;
+  longint held_checks = 0;
   bit     report_now = 1'b0;
   int     monitors = 0;
+  int     group_monitors = 0;
 endpackage
 
 // Check one wrapper's reads and writes against its gated clocks
@@ -23,8 +27,7 @@ module gating_monitor (
   input logic       wen,
   input logic [6:0] waddr,
   input logic       macro_read_clock,
-  input logic       macro_write_clock,
-  input logic       bypass_clock
+  input logic       macro_write_clock
 );
   import gating_pkg::*;
 
@@ -34,7 +37,6 @@ module gating_monitor (
   logic collision = 1'b0;
   logic read_ran = 1'b0;
   logic write_ran = 1'b0;
-  logic bypass_ran = 1'b0;
   int   local_reads = 0;
   int   local_read_clocks = 0;
   int   local_writes = 0;
@@ -64,11 +66,6 @@ module gating_monitor (
     else if (checking) report("macro write clock rose with clk low");
   end
 
-  always @(posedge bypass_clock) begin
-    if (clk) bypass_ran = 1'b1;
-    else if (checking) report("bypass register clock rose with clk low");
-  end
-
   // Judge the cycle at the falling edge, once every gated clock has had its edge
   always @(negedge clk) begin
     if (checking) begin
@@ -78,8 +75,6 @@ module gating_monitor (
         report("read without an edge on the macro's read clock");
       if (write_due && !write_ran)
         report("write without an edge on the macro's write clock");
-      if (write_due && !bypass_ran)
-        report("write without an edge on the bypass register's clock");
       if (read_due) begin
         reads++;
         local_reads++;
@@ -98,7 +93,6 @@ module gating_monitor (
     end
     read_ran = 1'b0;
     write_ran = 1'b0;
-    bypass_ran = 1'b0;
 
     if (report_now && !reported) begin
       reported = 1'b1;
@@ -135,8 +129,117 @@ bind sram_128x64_1r1w gating_monitor u_gating_monitor (
   .wen               (wen),
   .waddr             (waddr),
   .macro_read_clock  (u_macro.rclk),
-  .macro_write_clock (u_macro.wclk),
-  .bypass_clock      (bypass_clock)
+  .macro_write_clock (u_macro.wclk)
+);
+
+// Check one write-data group's held register against its banks
+module held_monitor (
+  input logic        clk,
+  input logic [3:0]  wen,
+  input logic [3:0]  bypass_hit,
+  input logic        held_clock,
+  input logic [63:0] wdata,
+  input logic [63:0] held
+);
+  import gating_pkg::*;
+
+  logic        write_due = 1'b0;
+  logic        held_ran = 1'b0;
+  logic [63:0] written = '0;
+  int          local_writes = 0;
+  int          local_held_clocks = 0;
+  int          local_hits = 0;
+  bit          reported = 1'b0;
+  string       where;
+
+  initial where = $sformatf("%m");
+
+  // Sample the group's writes as the edge finds them
+  always @(posedge clk) begin
+    write_due = |wen;
+    written = wdata;
+  end
+
+  always @(posedge held_clock) begin
+    if (clk) held_ran = 1'b1;
+    else if (checking) report("held register clock rose with clk low");
+  end
+
+  // Judge the cycle at the falling edge, after the held register has loaded
+  // bypass_hit is high in the cycle after a same-row read and write, when the
+  // bank returns held in place of the macro's data.
+  always @(negedge clk) begin
+    if (checking) begin
+      if (write_due && !held_ran)
+        report("write without an edge on the held register's clock");
+      if (|bypass_hit) begin
+        held_checks++;
+        local_hits++;
+        if (held !== written)
+          report($sformatf("held word %h after a same-row read and write of %h", held, written));
+      end
+      if (write_due) local_writes++;
+      if (held_ran) begin
+        held_clocks++;
+        local_held_clocks++;
+        if (!write_due) idle_held_clocks++;
+      end
+    end
+    held_ran = 1'b0;
+
+    if (report_now && !reported) begin
+      reported = 1'b1;
+      group_monitors++;
+      $display("  %s: %0d cycles with a write, held clock on in %0d, %0d same-row bypasses", where, local_writes,
+               local_held_clocks, local_hits);
+      if (local_writes == 0 || local_hits == 0)
+        report("no write or no same-row bypass reached this group");
+    end
+  end
+
+  function automatic void report(input string message);
+    violations++;
+    if (violations <= 20)
+      $display("FAIL cycle %0d: %s: %s", cycle, where, message);
+  endfunction
+endmodule
+
+bind fcm_counter_pipe held_monitor u_held_bytes_monitor (
+  .clk        (clk),
+  .wen        ({bank_wen[3], bank_wen[2], bank_wen[1], bank_wen[0]}),
+  .bypass_hit ({u_bytes_bank3.bypass_hit, u_bytes_bank2.bypass_hit, u_bytes_bank1.bypass_hit,
+                u_bytes_bank0.bypass_hit}),
+  .held_clock (held_clock),
+  .wdata      (bytes_wdata),
+  .held       (held_bytes)
+);
+
+bind fcm_counter_pipe held_monitor u_held_packets_monitor (
+  .clk        (clk),
+  .wen        ({bank_wen[3], bank_wen[2], bank_wen[1], bank_wen[0]}),
+  .bypass_hit ({u_packets_bank3.bypass_hit, u_packets_bank2.bypass_hit, u_packets_bank1.bypass_hit,
+                u_packets_bank0.bypass_hit}),
+  .held_clock (held_clock),
+  .wdata      (packets_wdata),
+  .held       (held_packets)
+);
+
+bind fcm_meter_pipe held_monitor u_held_config_monitor (
+  .clk        (clk),
+  .wen        ({2'b00, config_wen}),
+  .bypass_hit ({2'b00, u_cfg_bank1.bypass_hit, u_cfg_bank0.bypass_hit}),
+  .held_clock (held_config_clock),
+  .wdata      (config_wdata),
+  .held       (held_config)
+);
+
+bind fcm_meter_pipe held_monitor u_held_state_monitor (
+  .clk        (clk),
+  .wen        ({2'b00, state_wen}),
+  .bypass_hit ({2'b00, u_state_bank1.bypass_hit, u_state_bank0.bypass_hit}),
+  .held_clock (held_state_clock),
+  .wdata      (state_wdata),
+  .held       (held_state)
 );
 
 module gating_tb;
@@ -598,7 +701,11 @@ module gating_tb;
     require("writes", writes, 1000);
     require("write clock cycles", write_clocks, 1000);
     require("same-row reads and writes", collisions, 10);
+    require("held register clock cycles", held_clocks, 1000);
+    require("held clock cycles without a write", idle_held_clocks, 0);
+    require("held words checked after a same-row read", held_checks, 10);
     require("wrappers watched", monitors, 12);
+    require("write-data groups watched", group_monitors, 4);
     $display("  %0d gating violations, %0d output mismatches", violations, errors);
 
     if (errors == 0 && violations == 0)

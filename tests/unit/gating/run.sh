@@ -8,19 +8,25 @@ rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/unit/gating}"
 mkdir -p "$out/open"
 
-# Copy the slice with the memory wrappers' clock gates open
+# Copy the slice with the memory clock gates open
 # The copy renames every module between the slice and the wrapper, so that
 # both slices build into one simulation, and swaps the wrapper's clock_gate
-# for a plain wire.
+# and the pipelines' held-register gates for a plain wire.
 echo "copy the slice with open memory clocks into $out/open"
 for file in slice/fcm_slice.sv slice/fcm_counter_pipe.sv slice/fcm_meter_pipe.sv common/sram_128x64_1r1w.sv; do
   sed -E 's/\b(fcm_slice|fcm_counter_pipe|fcm_meter_pipe|sram_128x64_1r1w)\b/open_\1/g' "$rtl/$file" \
     > "$out/open/$(basename "$file")"
 done
 sed -i -E 's/\bclock_gate\b/open_clock_gate/g' "$out/open/sram_128x64_1r1w.sv"
-if ! grep -q 'open_clock_gate' "$out/open/sram_128x64_1r1w.sv" \
-   || grep -q 'ICGx1' "$out/open/sram_128x64_1r1w.sv"; then
-  echo "the wrapper no longer gates through clock_gate; the open copy would not be open"
+sed -i -E 's/^( *)clock_gate( +u_held_)/\1open_clock_gate\2/' "$out/open/fcm_counter_pipe.sv" "$out/open/fcm_meter_pipe.sv"
+
+# Stop if a gate was missed
+# The wrapper has a read and a write gate, the counter pipeline one held
+# gate for bytes and packets, the meter pipeline one each for configuration
+# and state.
+opened=$(cat "$out"/open/*.sv | grep -c 'open_clock_gate u_')
+if [ "$opened" -ne 5 ] || grep -q 'ICGx1' "$out/open/sram_128x64_1r1w.sv"; then
+  echo "found $opened memory clock gates to open, expected 5; the open copy would not be open"
   echo "FAIL"
   exit 1
 fi
