@@ -24,13 +24,14 @@ place: slice-place slice-placed-views
 .PHONY: views
 views: views-slice views-engine
 
-# Unit tests of the pipelines, the meter ages, the memory clock gates and the
-# top plumbing
+# Unit tests of the pipelines, the meter ages, the memory clock gates, the
+# memories' read data and the top plumbing
 unit:
 	bash tests/unit/meter/run.sh
 	bash tests/unit/age/run.sh
 	bash tests/unit/counter/run.sh
 	bash tests/unit/gating/run.sh
+	bash tests/unit/memories/run.sh
 	bash tests/unit/top/run.sh
 	cd model && python3 -m unittest -q test_fcm_model
 

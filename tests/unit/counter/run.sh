@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-# RTL_DIR and OUT_DIR let a modified copy of the RTL run against this bench
+# RTL_DIR and OUT_DIR let a modified copy of the RTL run against this bench,
+# and SIM_ARGS adds options to the simulation runs
 rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/unit/counter}"
 mkdir -p "$out"
@@ -25,7 +26,7 @@ for depth in ${DEPTHS:-6 8 12}; do
     status=1
     continue
   fi
-  "$obj/sim" +verilator+rand+reset+2 +verilator+seed+$depth | tee "$out/run_$depth.log"
+  "$obj/sim" +verilator+rand+reset+2 +verilator+seed+$depth ${SIM_ARGS:-} | tee "$out/run_$depth.log"
   if ! grep -q '^PASS' "$out/run_$depth.log"; then
     status=1
   fi
@@ -35,7 +36,7 @@ done
 echo "build four-state run, window depth 8"
 mkdir -p "$out/icarus"
 if iverilog -g2012 -o "$out/icarus/sim" -s fcm_counter_pipe_tb $sources > "$out/icarus/build.log" 2>&1; then
-  vvp -n "$out/icarus/sim" | tee "$out/icarus/run.log"
+  vvp -n "$out/icarus/sim" ${SIM_ARGS:-} | tee "$out/icarus/run.log"
   if ! grep -q '^PASS' "$out/icarus/run.log"; then
     status=1
   fi

@@ -3,7 +3,8 @@
 set -u
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-# RTL_DIR and OUT_DIR let a modified copy of the RTL run against this bench
+# RTL_DIR and OUT_DIR let a modified copy of the RTL run against this bench,
+# and SIM_ARGS adds options to the simulation runs
 rtl="${RTL_DIR:-$root/rtl}"
 out="${OUT_DIR:-$root/build/unit/meter}"
 mkdir -p "$out"
@@ -27,7 +28,7 @@ if ! verilator --cc --exe --build -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style \
 fi
 
 echo "run"
-"$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+7 | tee "$out/run.log"
+"$out/obj/sim" +verilator+rand+reset+2 +verilator+seed+7 ${SIM_ARGS:-} | tee "$out/run.log"
 if tail -n 1 "$out/run.log" | grep -q '^PASS$'; then
   exit 0
 fi
