@@ -82,7 +82,7 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 | `make views` | every hand-off view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF by corner, SDC by mode), listed in the integration notes |
 | `make rebudget` | version 2 of the slice port budgets from flat timing of the final views; made once, outside `make checks` |
 | `make place` | both levels from RTL to placement, with the slice's views |
-| `make unit` | unit tests of the meter and counter pipelines, the meter ages, the slice's memory clock gates (against a copy of the slice with the gates open), the top's plumbing and the reference model |
+| `make unit` | unit tests of the meter and counter pipelines, the meter ages, the slice's memory clock gates (against a copy of the slice with the gates open), the memories' read data (both pipeline tests and both benches on a checking memory wrapper), the top's plumbing and the reference model |
 | `make bench` | both testbenches outside sign-off |
 | `make model` | the Murphi models of both pipelines (installs Rumur; outside CI) |
 
@@ -169,8 +169,8 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
   slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
   engine time, or change no output (record Benches on the wire stations).
-- On the gated macro clocks of commit 179f305 the slice's mutant check
-  catches 25 of 30 and misses its bar of 26, so `make ci` fails in
+- On the gated macro clocks (RTL of commit 181d597) the slice's mutant
+  check catches 25 of 30 and misses its bar of 26, so `make ci` fails in
   `ci-slice-function`. The new survivor, a macro write gate on the inverted
   clock, changes no output, and the gating unit test catches it. The other
   four are release 1.1's age survivors, which the age unit test catches
