@@ -21,6 +21,7 @@ module age_tb;
   fcm_meter_age dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (1'b0),
     .tick         (tick),
     .sample_meter (sample_meter),
     .sample_full  (sample_full),

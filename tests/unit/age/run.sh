@@ -11,7 +11,7 @@ mkdir -p "$out"
 echo "build age_tb"
 if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
      --x-assign unique --x-initial unique --top-module age_tb \
-     --Mdir "$out/obj" -o sim "$rtl/slice/fcm_meter_age.sv" "$root/tests/unit/age/age_tb.sv" \
+     --Mdir "$out/obj" -o sim "$rtl/common/clock_gate.sv" "$root/tb/models/ICGx1_ASAP7_75t_R.sv" "$rtl/slice/fcm_meter_age.sv" "$root/tests/unit/age/age_tb.sv" \
      > "$out/build.log" 2>&1; then
   tail -n 20 "$out/build.log"
   echo "build failed, see $out/build.log"
