@@ -116,3 +116,20 @@ check-ir-engine-selftest:
 		[ $$status -eq 0 ] || exit $$status
 	set -o pipefail; python3 checks/top_ir.py --dir $(CHECK_IR_DIR)/starved --limits signoff/fcm_engine.limits.toml \
 		--against $(CHECK_IR_DIR)/summary.json 2>&1 | tee -a $(CHECK_LOGS)/$@.log
+
+# Power of both levels' sign-off runs by cell class and by RTL unit
+# A report, not a check: it writes reStructuredText tables (record Power
+# baseline) and fails only when its totals differ from the runs' report.json.
+# POWER_BUILD names another build folder, e.g. a release's.
+POWER_BUILD ?= build
+POWER_OUT ?= build/power
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(POWER_OUT)
+	python3 checks/power_breakdown.py $(POWER_BUILD)/signoff/fcm_slice/power --level fcm_slice \
+		--netlist $(POWER_BUILD)/fcm_slice/final.v --synth $(POWER_BUILD)/fcm_slice/1_synth.v \
+		--macro fakeregfile_128x64 --add fakeregfile_128x64=1.5 > $(POWER_OUT)/fcm_slice.rst
+	python3 checks/power_breakdown.py $(POWER_BUILD)/signoff/fcm_engine/power --level fcm_engine \
+		--netlist $(POWER_BUILD)/fcm_engine/final.v --synth $(POWER_BUILD)/fcm_engine/1_synth.v \
+		--add fcm_slice=$(POWER_BUILD)/signoff/fcm_slice/report.json > $(POWER_OUT)/fcm_engine.rst
+	@tail -n 1 $(POWER_OUT)/fcm_slice.rst $(POWER_OUT)/fcm_engine.rst

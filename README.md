@@ -39,7 +39,7 @@ runs (`signoff run ... --record`) and `make checks` on the same layouts.
 | Slice slew | 0.32 ns | 0 pins over at every corner, worst 0.2881 ns at SS | slice sign-off (electrical) |
 | Slice clock slew and port skew | 60 ps at TT, 58.8 ps | 32.4 ps, 26.2 ps at SS | slice sign-off (clocks) |
 | Slice static IR drop | 1.0% (share of 3%) | 0.70% (4.87 mV) | slice sign-off |
-| Slice power, engine workload | none | 84.3 mW (macros at 1.5 mW each) | slice sign-off |
+| Slice power, slice bench workload at TT | none | 84.3 mW: the twelve macros 74.8 mW (their Liberty's 56.8 mW, which charges every edge of both clocks, read or write or not, 4.58 mW a macro, plus the 1.5 mW estimate added to each), the standard cells 9.5 mW | slice sign-off (record Power baseline) |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | slice sign-off |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks | slice sign-off |
 | Top setup at SS, extracted | met | +46.4 ps (`rec_tready` to the skid buffer) | top sign-off |
@@ -57,7 +57,7 @@ runs (`signoff run ... --record`) and `make checks` on the same layouts.
 | SLVT share per level | at most 35% | slice 0%, top 0% | `make check-slvt` |
 | Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
 | Top utilization | at most 70% in each region | center channel 27.2%, east end 62.4%, west end 15.1% | `make check-utilization` |
-| Top power, engine workload | none | 679.2 mW, each slice at its own run's power | top sign-off |
+| Top power at TT | none | 679.2 mW: the top's own cells 5.0 mW on the engine bench's workload, and the eight slices at their own run's 84.3 mW each (674.2 mW, on the slice bench's workload) | top sign-off (record Power baseline) |
 | Slice clock tree | own bounds in `checks/clock_tree.tcl` | skew 41.0 ps at the registers at FF, 71.9 ps at SS; PASS | `make check-clock-slice` |
 | Slice cells | plan 24,000 | 27,203 at synthesis, 31,653 placed and routed (taps and hold cells included) | slice sign-off |
 | Top cells of its own | plan 14,000 | 24,970 at synthesis (with the wire stations), 35,137 routed | top sign-off |
