@@ -133,3 +133,12 @@ power-breakdown:
 		--netlist $(POWER_BUILD)/fcm_engine/final.v --synth $(POWER_BUILD)/fcm_engine/1_synth.v \
 		--add fcm_slice=$(POWER_BUILD)/signoff/fcm_slice/report.json > $(POWER_OUT)/fcm_engine.rst
 	@tail -n 1 $(POWER_OUT)/fcm_slice.rst $(POWER_OUT)/fcm_engine.rst
+
+# M6 tracks that the top's wires use in the band over each slice
+# Outside 'checks': the band's budget is at most 60% of its 427 tracks
+# (specification, Budgets; review row R10).
+.PHONY: check-band-tracks
+check-band-tracks:
+	@mkdir -p $(CHECK_LOGS)
+	set -o pipefail; $(CHECK_OPENROAD) -threads 1 -python checks/band_tracks.py $(CHECK_TOP_DB) 2>&1 \
+		| tee $(CHECK_LOGS)/$@.log

@@ -161,8 +161,8 @@ Results
 -------
 
 These are the runs of the covering tests as they stand, with the command
-that gave each. The full sign-off runs and the routed layouts that rows R9
-to R12 call for have not been made yet.
+that gave each. Rows R9 to R12 read the routed layouts and the sign-off runs
+of release 1.1 (commit 0c1c034, record Release 1.1).
 
 === ========================================================================== ======
 Row Run                                                                        Result
@@ -175,10 +175,14 @@ R5  ``make model``; engine run ``collide``; slice run ``reconfigure``          p
 R6  meter unit test; reference model tests                                     pass
 R7  engine run ``apb_reset``                                                   pass
 R8  engine run ``resets``                                                      pass
-R9  ``make top-place`` floorplan check; center channel 36% utilized            pass
-R10 signal count (Budgets): 247 of 427 tracks, 58%; top not routed yet         open
-R11 macro derate in the constraints; 2,055 hold cells in the signed-off slice   open
-R12 top placement at SS: apb_clk slack +3,214 ps                               pass
+R9  release 1.1, routed top: floorplan check on ``final.def`` PASS (center     pass
+    channel 21.6 um); ``make check-utilization``: center channel 27.2%
+R10 release 1.1, routed top (``make check-band-tracks``): the top's wires use  pass
+    0 to 2 of the 427 M6 tracks in the band over each slice, at most 0.5%
+R11 macro derate in the constraints; release 1.1: 2,195 hold cells in the      open
+    routed slice, 4,922 hold buffers in the top at the tree stage
+R12 release 1.1, top sign-off, func at SS: APB inputs +3,429.9 ps, outputs     pass
+    +3,502.2 ps setup
 N1  meter unit test case ``late tick``; reference model ``test_late_clear``    pass
 N2  ``make model``; meter unit test cases 1 to 3; engine run ``collide``       pass
 N3  engine run ``resets``: first-cycle reads of ID and an unmapped address     pass
@@ -190,7 +194,19 @@ macros, and the margins stacked after the tree and after global routing set
 the count. With hold repaired once, after global routing, to a margin taken
 from the measured shift to extraction, and with the kit's hold cells, the
 signed-off slice carries 2,055 (run record Slice closure), 1,553 of them on
-shift paths. The row stays open at that figure.
+shift paths. Release 1.1 carries 2,195 in the routed slice and 4,922 hold
+buffers in the top at the tree stage (record Release 1.1). The power and
+area recovery work is reducing both, and the change that does so gives the
+new figures; the row stays open until then.
+
+R10 is counted by ``checks/band_tracks.py`` (``make check-band-tracks``,
+outside ``make checks``): on a routed top it counts the distinct M6 tracks
+that the top's signal wires occupy inside each slice's band, the south third
+of the slice in its own frame, and the supply shapes there, and it fails
+above 60% of the tracks or on any supply shape. On release 1.1 the top runs
+its row buses in the center channel; over the bands it uses 1, 0, 1 and 1
+tracks above slices 0 to 3 and 2, 2, 0 and 1 above slices 4 to 7, for ten
+nets, with no supply shape.
 
 Wire stations
 -------------
@@ -286,9 +302,13 @@ the column of the target slice.
        column for the other groups, and treat the two-column hops as the
        paths to watch in the top's timing.
      - The specification (Stations and wire stations) now states the
-       two-column hop of updates and results as the exception. Top timing
-       at SS on these hops, on a top routed with this RTL, is not run yet.
-       Open.
+       two-column hop of updates and results as the exception. Top
+       sign-off of release 1.1 (func at SS) on these hops: updates from
+       the 0/1 wire station +464.5 ps at worst (to the 2/3 wire station's
+       update gate in the south row; +520.0 ps in the north row; at least
+       +565.1 ps to the update delays of the stations in columns 1 and 2),
+       results into it at least +563.7 ps (from the 2/3 wire station;
+       +644.4 ps from station 2's result delay). Met.
 
 No fault was found in the cases below. The counts come from the same
 simulations, and the engine bench runs ``records``, ``resets``,

@@ -8,11 +8,16 @@ surroundings at its boundary. The ports are listed in the interface
 description (Interface, Slice ports), and the floorplan and clocking in the
 specification (Floorplan, Clocks and modes).
 
-The design is not signed off. The slice passes its own sign-off with 28
-checks. The routed top passes 18 checks but still misses hold at FF by
-5.9 ps on six scan paths, the clock slew limit on 25 pins, setup by 0.6 ps
-on three record outputs and the slew limit on 9 pins, and flat timing fails
-(README, Status). The figures below say which run made them.
+The design is not signed off. In release 1.1 (commit 0c1c034, record
+Release 1.1) the slice passes its own sign-off with 28 checks. The routed
+top passes 27 of its checks, with setup +46.4 ps at SS, hold +35.4 ps at SS
+and +3.9 ps at FF, no pin over the slew or clock slew limits and no router
+marker. Its two open checks, ir and drc, are rows where the sign-off command
+cannot judge a hardened block (its IR solver takes each slice as one node,
+its DRC marks the register-file black box inside the slices), and the
+project's own IR check stands in. Flat timing across both levels passes in
+all eight slice contexts, and every own check passes (README, Status). The
+figures below say which run made them.
 
 Placing the slice
 -----------------
@@ -99,7 +104,9 @@ built grid for the IR-drop checks.
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The slice has 1.0%, measured from its
 M6 pins to its cells and macros. The top has 2.0%, measured from the bumps to
-its own cells and to the slices' pins. Every SRAM macro is taken at 1.5 mW.
+its own cells and to the slices' pins. Every SRAM macro draws the power
+that its Liberty gives on the workload plus the specification's 1.5 mW
+estimate (record Power baseline).
 
 ======================== ==================================== ======= ==============================
 Run                      Worst drop                           Limit   Record
@@ -473,18 +480,20 @@ Estimates
 ---------
 
 The SRAM macros have a typical-only Liberty view, which the constraints
-derate by 10%, and every macro is taken at 1.5 mW for power and IR drop.
-Every figure that rests on them is an estimate.
+derate by 10%, and every macro counts for power and IR drop with its
+Liberty's power plus a 1.5 mW estimate. Every figure that rests on them is
+an estimate.
 
 =============================================== ========================================= ==============================
 Figure                                          Value                                     Record
 =============================================== ========================================= ==============================
 Slice setup at SS                               +9.1 ps                                   Release 1.1
 Slice hold at SS and FF                         +11.2 ps and +9.2 ps                      Release 1.1
-Slice power, engine workload                    84.3 mW, its share in the macros          Release 1.1
-                                                not recorded
+Slice power, slice bench workload at TT         84.3 mW, the twelve macros 74.8 mW        Release 1.1, Power baseline
+                                                (Liberty 56.8 mW, estimate 18.0 mW)
 Slice IR drop                                   0.70% (4.87 mV)                           Release 1.1
-Top power, engine workload                      679.2 mW                                  Release 1.1
+Top power at TT                                 679.2 mW, the slices at 84.3 mW each,     Release 1.1, Power baseline
+                                                the top's own cells 5.0 mW
 Top IR drop, own check                          0.93% VDD, 1.57% VSS                      Release 1.1
 Flat timing inside the slices                   +12.6 ps setup at SS, hold at FF down to  Release 1.1
                                                 +3.8 ps
