@@ -432,6 +432,8 @@ Slice file                             Contents                                 
 ``fcm_slice_func.sdc`` (shift)         constraint set of each mode, with its budget version       ``views-slice`` (``flow/views.mk``)
 ``budget_v2.tcl``                      port budgets, version 2, which both mode files read from   ``views-slice`` (``flow/views.mk``)
                                        their own folder
+``standalone/fcm_slice_func_ss.sdc``   one mode's constraints resolved for one corner, which a    ``views-slice`` (``flow/standalone_sdc.tcl``),
+(shift; tt, ff)                        timer reads with nothing installed (see below)             checked by ``checks/standalone_sdc.tcl``
 ====================================== ========================================================== ============================================
 
 ====================================== ========================================================== ============================================
@@ -444,6 +446,8 @@ Engine file                            Contents                                 
 ``fcm_engine_ss.spef`` (tt, ff)        the top's own extracted parasitics of each corner          ``views-engine`` (``flow/top/8_views.tcl``),
                                                                                                   one session for each corner
 ``fcm_engine_func.sdc`` (shift)        the top's constraints of each mode                         ``views-engine`` (``flow/views.mk``)
+``standalone/fcm_engine_func_ss.sdc``  one mode's constraints resolved for one corner, which a    ``views-engine`` (``flow/standalone_sdc.tcl``),
+(shift; tt, ff)                        timer reads with nothing installed (see below)             checked by ``checks/standalone_sdc.tcl``
 ====================================== ========================================================== ============================================
 
 Each slice timing model is written in an OpenROAD session that has loaded
@@ -463,6 +467,28 @@ and ``views-slice`` prints the version it found and fails on a file that
 selects none. The files source the sign-off command's ``sdc.tcl`` for
 ``at_mean_arrival``, so a tool that reads them needs that command installed.
 
+The standalone SDC files in each views folder's ``standalone/`` need
+nothing installed: one file for each mode and corner
+(``fcm_slice_func_ss.sdc`` to ``fcm_slice_shift_ff.sdc``, and the same six
+for ``fcm_engine``), for a timer or an integrator's flow that has no
+sign-off command. ``flow/standalone_sdc.tcl`` reads the level's final
+database with the corner's Liberty and extraction as the sign-off command's
+timing does, sources the mode's SDC above and writes what the timer then
+holds with ``write_sdc``: the port budgets as numbers, the clocks
+propagated, and each ``at_mean_arrival`` as the ``-reference_pin`` of the
+register that it chose, the one nearest the mean clock arrival at that
+corner (a different register at SS, TT and FF, hence a file for each
+corner). A header names the source files, and a ``set_units`` line checks
+that the reader works in ps and fF, as a session does that reads the kit's
+Liberty first; the engine's files also name the register file's Liberty and
+the slice's timing model of the corner. ``checks/standalone_sdc.tcl`` then
+reads each new file into ``sta`` on the final netlist, with nothing from the
+sign-off command, and the file joins the views only when it gives the
+original's worst setup and hold slack, unconstrained endpoints and every
+endpoint's and port's setup and hold slack to 0.01 ps. Use a file with the
+Liberty and extraction of its own corner; a file is bound to the layout it
+was written from, since its reference register is one of that layout's.
+
 The engine's GDS step checks that the slice GDS merged into the top is the
 slice's hand-off GDS and fails if they differ. The top's sign-off
 (``signoff/fcm_engine.toml``) reads the slice's abstract, models and GDS
@@ -473,7 +499,8 @@ before it runs those checks.
 To write the top's views of a built layout somewhere else, name the folders
 on the command line, for example
 ``make views-engine ENGINE_VIEWS=/tmp/engine_views VIEW_LOGS=/tmp/engine_views/logs``.
-``SLICE_SDC_VIEWS`` moves the slice's SDC files in the same way. The slice's
+``SLICE_SDC_VIEWS`` moves the slice's SDC files in the same way, with their
+standalone files, and ``ENGINE_SDC_VIEWS`` the engine's alone. The slice's
 other views stay where its own flow writes them.
 
 Estimates
@@ -525,3 +552,40 @@ signoff`` wrote both views folders through ``make views``, and a second
 ``make views`` found nothing left to build. The top was built on the
 slice's views of that run, its sign-off read them, and its flat timing read
 the netlists and SPEF files of both folders.
+
+The standalone SDC files came later than release 1.1 and were first written
+from its databases and views: ``make views-slice-standalone
+views-engine-standalone`` with ``SLICE_BUILD_DIR``, ``TOP_DIR`` and
+``ENGINE_VIEWS`` naming release 1.1's build folder, ``SLICE_SDC_VIEWS``,
+``ENGINE_SDC_VIEWS`` and ``VIEW_LOGS`` a scratch folder, and ``make -o`` on
+the databases, netlists, SPEF files and slice models so that nothing of the
+flow ran again (13 min 36 s on four threads). Each file's ``at_mean_arrival``
+chose the register that sign-off's session of that corner had chosen, and
+read into ``sta`` on the final netlist each gave the original's figures, to
+0.01 ps at every endpoint and port:
+
+======================= ============ ============ ============ ================================
+File                    Worst setup  Worst hold   Unconstr.    Slacks compared, setup and hold
+======================= ============ ============ ============ ================================
+``fcm_slice_func_ss``   +9.1 ps      +11.2 ps     0            20,238 endpoint, 476 port
+``fcm_slice_func_tt``   +140.7 ps    +12.9 ps     0            20,238 endpoint, 476 port
+``fcm_slice_func_ff``   +166.9 ps    +9.2 ps      0            20,238 endpoint, 476 port
+``fcm_slice_shift_ss``  +8,833.1 ps  +11.2 ps     0            20,238 endpoint, 476 port
+``fcm_slice_shift_tt``  +8,964.7 ps  +12.9 ps     0            20,238 endpoint, 476 port
+``fcm_slice_shift_ff``  +8,990.9 ps  +9.2 ps      0            20,238 endpoint, 476 port
+``fcm_engine_func_ss``  +46.4 ps     +35.4 ps     0            38,105 endpoint, 894 port
+``fcm_engine_func_tt``  +181.0 ps    +16.9 ps     0            38,105 endpoint, 894 port
+``fcm_engine_func_ff``  +253.7 ps    +3.9 ps      0            38,105 endpoint, 894 port
+``fcm_engine_shift_ss`` +6,144.3 ps  +35.4 ps     2            38,094 endpoint, 894 port
+``fcm_engine_shift_tt`` +6,318.8 ps  +16.9 ps     2            38,094 endpoint, 894 port
+``fcm_engine_shift_ff`` +6,433.4 ps  +3.9 ps      2            38,094 endpoint, 894 port
+======================= ============ ============ ============ ================================
+
+The functional figures at SS and FF equal sign-off's (slice +9.1 ps, +11.2
+and +9.2 ps; top +46.4 ps, +35.4 and +3.9 ps). The check was seen to fail
+on two changed copies: the engine's ``fcm_engine_func_ss.sdc`` with the
+maximum input delay of ``rec_tready`` at 660 instead of 650 ps (worst setup
++36.4 ps against +46.4 ps, the port's and four endpoints' slacks), and the
+slice's ``fcm_slice_func_ss.sdc`` with that of ``snap_credit`` at 270
+instead of 265 ps, which moves no endpoint's worst slack and was caught by
+the port's (+720.5 ps against +725.5 ps).
