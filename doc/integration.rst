@@ -8,11 +8,16 @@ surroundings at its boundary. The ports are listed in the interface
 description (Interface, Slice ports), and the floorplan and clocking in the
 specification (Floorplan, Clocks and modes).
 
-The design is not signed off. The slice passes its own sign-off with 28
-checks. The routed top passes 18 checks but still misses hold at FF by
-5.9 ps on six scan paths, the clock slew limit on 25 pins, setup by 0.6 ps
-on three record outputs and the slew limit on 9 pins, and flat timing fails
-(README, Status). The figures below say which run made them.
+The design is not signed off. In release 1.1 (commit 0c1c034, record
+Release 1.1) the slice passes its own sign-off with 28 checks. The routed
+top passes 27 of its checks, with setup +46.4 ps at SS, hold +35.4 ps at SS
+and +3.9 ps at FF, no pin over the slew or clock slew limits and no router
+marker. Its two open checks, ir and drc, are rows where the sign-off command
+cannot judge a hardened block (its IR solver takes each slice as one node,
+its DRC marks the register-file black box inside the slices), and the
+project's own IR check stands in. Flat timing across both levels passes in
+all eight slice contexts, and every own check passes (README, Status). The
+figures below say which run made them.
 
 Placing the slice
 -----------------
@@ -99,7 +104,9 @@ built grid for the IR-drop checks.
 The specification's static IR-drop limit of 3% per rail is shared between
 the levels, because their drops add. The slice has 1.0%, measured from its
 M6 pins to its cells and macros. The top has 2.0%, measured from the bumps to
-its own cells and to the slices' pins. Every SRAM macro is taken at 1.5 mW.
+its own cells and to the slices' pins. Every SRAM macro draws the power
+that its Liberty gives on the workload plus the specification's 1.5 mW
+estimate (record Power baseline).
 
 ======================== ==================================== ======= ==============================
 Run                      Worst drop                           Limit   Record
@@ -425,6 +432,8 @@ Slice file                             Contents                                 
 ``fcm_slice_func.sdc`` (shift)         constraint set of each mode, with its budget version       ``views-slice`` (``flow/views.mk``)
 ``budget_v2.tcl``                      port budgets, version 2, which both mode files read from   ``views-slice`` (``flow/views.mk``)
                                        their own folder
+``standalone/fcm_slice_func_ss.sdc``   one mode's constraints resolved for one corner, which a    ``views-slice`` (``flow/standalone_sdc.tcl``),
+(shift; tt, ff)                        timer reads with nothing installed (see below)             checked by ``checks/standalone_sdc.tcl``
 ====================================== ========================================================== ============================================
 
 ====================================== ========================================================== ============================================
@@ -437,6 +446,8 @@ Engine file                            Contents                                 
 ``fcm_engine_ss.spef`` (tt, ff)        the top's own extracted parasitics of each corner          ``views-engine`` (``flow/top/8_views.tcl``),
                                                                                                   one session for each corner
 ``fcm_engine_func.sdc`` (shift)        the top's constraints of each mode                         ``views-engine`` (``flow/views.mk``)
+``standalone/fcm_engine_func_ss.sdc``  one mode's constraints resolved for one corner, which a    ``views-engine`` (``flow/standalone_sdc.tcl``),
+(shift; tt, ff)                        timer reads with nothing installed (see below)             checked by ``checks/standalone_sdc.tcl``
 ====================================== ========================================================== ============================================
 
 Each slice timing model is written in an OpenROAD session that has loaded
@@ -456,6 +467,28 @@ and ``views-slice`` prints the version it found and fails on a file that
 selects none. The files source the sign-off command's ``sdc.tcl`` for
 ``at_mean_arrival``, so a tool that reads them needs that command installed.
 
+The standalone SDC files in each views folder's ``standalone/`` need
+nothing installed: one file for each mode and corner
+(``fcm_slice_func_ss.sdc`` to ``fcm_slice_shift_ff.sdc``, and the same six
+for ``fcm_engine``), for a timer or an integrator's flow that has no
+sign-off command. ``flow/standalone_sdc.tcl`` reads the level's final
+database with the corner's Liberty and extraction as the sign-off command's
+timing does, sources the mode's SDC above and writes what the timer then
+holds with ``write_sdc``: the port budgets as numbers, the clocks
+propagated, and each ``at_mean_arrival`` as the ``-reference_pin`` of the
+register that it chose, the one nearest the mean clock arrival at that
+corner (a different register at SS, TT and FF, hence a file for each
+corner). A header names the source files, and a ``set_units`` line checks
+that the reader works in ps and fF, as a session does that reads the kit's
+Liberty first; the engine's files also name the register file's Liberty and
+the slice's timing model of the corner. ``checks/standalone_sdc.tcl`` then
+reads each new file into ``sta`` on the final netlist, with nothing from the
+sign-off command, and the file joins the views only when it gives the
+original's worst setup and hold slack, unconstrained endpoints and every
+endpoint's and port's setup and hold slack to 0.01 ps. Use a file with the
+Liberty and extraction of its own corner; a file is bound to the layout it
+was written from, since its reference register is one of that layout's.
+
 The engine's GDS step checks that the slice GDS merged into the top is the
 slice's hand-off GDS and fails if they differ. The top's sign-off
 (``signoff/fcm_engine.toml``) reads the slice's abstract, models and GDS
@@ -466,25 +499,28 @@ before it runs those checks.
 To write the top's views of a built layout somewhere else, name the folders
 on the command line, for example
 ``make views-engine ENGINE_VIEWS=/tmp/engine_views VIEW_LOGS=/tmp/engine_views/logs``.
-``SLICE_SDC_VIEWS`` moves the slice's SDC files in the same way. The slice's
+``SLICE_SDC_VIEWS`` moves the slice's SDC files in the same way, with their
+standalone files, and ``ENGINE_SDC_VIEWS`` the engine's alone. The slice's
 other views stay where its own flow writes them.
 
 Estimates
 ---------
 
 The SRAM macros have a typical-only Liberty view, which the constraints
-derate by 10%, and every macro is taken at 1.5 mW for power and IR drop.
-Every figure that rests on them is an estimate.
+derate by 10%, and every macro counts for power and IR drop with its
+Liberty's power plus a 1.5 mW estimate. Every figure that rests on them is
+an estimate.
 
 =============================================== ========================================= ==============================
 Figure                                          Value                                     Record
 =============================================== ========================================= ==============================
 Slice setup at SS                               +9.1 ps                                   Release 1.1
 Slice hold at SS and FF                         +11.2 ps and +9.2 ps                      Release 1.1
-Slice power, engine workload                    84.3 mW, its share in the macros          Release 1.1
-                                                not recorded
+Slice power, slice bench workload at TT         84.3 mW, the twelve macros 74.8 mW        Release 1.1, Power baseline
+                                                (Liberty 56.8 mW, estimate 18.0 mW)
 Slice IR drop                                   0.70% (4.87 mV)                           Release 1.1
-Top power, engine workload                      679.2 mW                                  Release 1.1
+Top power at TT                                 679.2 mW, the slices at 84.3 mW each,     Release 1.1, Power baseline
+                                                the top's own cells 5.0 mW
 Top IR drop, own check                          0.93% VDD, 1.57% VSS                      Release 1.1
 Flat timing inside the slices                   +12.6 ps setup at SS, hold at FF down to  Release 1.1
                                                 +3.8 ps
@@ -516,3 +552,40 @@ signoff`` wrote both views folders through ``make views``, and a second
 ``make views`` found nothing left to build. The top was built on the
 slice's views of that run, its sign-off read them, and its flat timing read
 the netlists and SPEF files of both folders.
+
+The standalone SDC files came later than release 1.1 and were first written
+from its databases and views: ``make views-slice-standalone
+views-engine-standalone`` with ``SLICE_BUILD_DIR``, ``TOP_DIR`` and
+``ENGINE_VIEWS`` naming release 1.1's build folder, ``SLICE_SDC_VIEWS``,
+``ENGINE_SDC_VIEWS`` and ``VIEW_LOGS`` a scratch folder, and ``make -o`` on
+the databases, netlists, SPEF files and slice models so that nothing of the
+flow ran again (13 min 36 s on four threads). Each file's ``at_mean_arrival``
+chose the register that sign-off's session of that corner had chosen, and
+read into ``sta`` on the final netlist each gave the original's figures, to
+0.01 ps at every endpoint and port:
+
+======================= ============ ============ ============ ================================
+File                    Worst setup  Worst hold   Unconstr.    Slacks compared, setup and hold
+======================= ============ ============ ============ ================================
+``fcm_slice_func_ss``   +9.1 ps      +11.2 ps     0            20,238 endpoint, 476 port
+``fcm_slice_func_tt``   +140.7 ps    +12.9 ps     0            20,238 endpoint, 476 port
+``fcm_slice_func_ff``   +166.9 ps    +9.2 ps      0            20,238 endpoint, 476 port
+``fcm_slice_shift_ss``  +8,833.1 ps  +11.2 ps     0            20,238 endpoint, 476 port
+``fcm_slice_shift_tt``  +8,964.7 ps  +12.9 ps     0            20,238 endpoint, 476 port
+``fcm_slice_shift_ff``  +8,990.9 ps  +9.2 ps      0            20,238 endpoint, 476 port
+``fcm_engine_func_ss``  +46.4 ps     +35.4 ps     0            38,105 endpoint, 894 port
+``fcm_engine_func_tt``  +181.0 ps    +16.9 ps     0            38,105 endpoint, 894 port
+``fcm_engine_func_ff``  +253.7 ps    +3.9 ps      0            38,105 endpoint, 894 port
+``fcm_engine_shift_ss`` +6,144.3 ps  +35.4 ps     2            38,094 endpoint, 894 port
+``fcm_engine_shift_tt`` +6,318.8 ps  +16.9 ps     2            38,094 endpoint, 894 port
+``fcm_engine_shift_ff`` +6,433.4 ps  +3.9 ps      2            38,094 endpoint, 894 port
+======================= ============ ============ ============ ================================
+
+The functional figures at SS and FF equal sign-off's (slice +9.1 ps, +11.2
+and +9.2 ps; top +46.4 ps, +35.4 and +3.9 ps). The check was seen to fail
+on two changed copies: the engine's ``fcm_engine_func_ss.sdc`` with the
+maximum input delay of ``rec_tready`` at 660 instead of 650 ps (worst setup
++36.4 ps against +46.4 ps, the port's and four endpoints' slacks), and the
+slice's ``fcm_slice_func_ss.sdc`` with that of ``snap_credit`` at 270
+instead of 265 ps, which moves no endpoint's worst slack and was caught by
+the port's (+720.5 ps against +725.5 ps).
