@@ -174,8 +174,9 @@ The mutant check fails: 25 of 30 against a bar of 26. Four of the five
 survivors in the full draw are release 1.1's age survivors (2, 14, 16 and
 23), and the fifth, mutant 8, is new with the gates. No slice bench can
 catch any of them, for the reasons in the table below, so no bench change
-can bring the check back to its bar without a change of the RTL. Until then
-``make ci`` fails in ``ci-slice-function``.
+can bring the check back to its bar without a change of the RTL. At that
+commit ``make ci`` fails in ``ci-slice-function``. The next RTL change, the
+age gates, moved the draw (section After the age gates).
 
 Survivors
 ~~~~~~~~~
@@ -217,6 +218,40 @@ six. The six age survivors were written into copies of this commit's RTL as
 the table describes. The age test fails on each, at ``sample_full`` (1,041
 mismatches for mutant 23, 12,191 to 123,599 for the others), and the meter
 unit test fails on every one but mutant 23.
+
+After the age gates
+~~~~~~~~~~~~~~~~~~~
+
+Commit 28367e1 put the 512 age flip-flops behind one clock gate for each
+group of 16 meters, so the mutants draw from new text in
+``fcm_meter_age``. The same function checks on main at commit 179df18
+(``--out /var/cache/fcm-trial/fn_main``)::
+
+    PASS  coverage     3 of 3 items passed, 48 s
+    PASS  bench        13 of 13 items passed, 48 s
+    PASS  mutants      2 of 2 items passed, 150 s
+
+Lines 553 of 553 and branches 195 of 195 are covered. The full draw caught
+27 of 30 and the control draw 18 of 20, with 2 more proved equivalent.
+
+=========== ============================================ ======================================
+Mutant      Change                                       Disposition
+=========== ============================================ ======================================
+all 9       clock pin of ``u_meter.u_cfg_bank1``'s       as mutant 8 above; the gating test
+            write gate inverted                          catches it
+all 15      bit 1 of a constant inverted in an age       tick-dependent as mutant 2 above;
+            write of group 12                            the age unit test fails on a copy
+all 24      bit 1 of ``group_age + 1`` stuck at 0 in     as mutant 2 above; the age unit test
+            group 11                                     fails on a copy
+control 97  every counter bank enabled on a scanner      as mutant 96 above
+            read
+control 99  ``config_meter == 16 * group + j``           a configuration write sets every other
+            inverted in group 12                         age of group 12 to two; the age unit
+                                                         test fails on a copy
+=========== ============================================ ======================================
+
+The copies for mutants 15, 24 and 99 were written by hand from the
+command's descriptions, so their exact bit may differ from the drawn one.
 
 Engine benches
 ~~~~~~~~~~~~~~
