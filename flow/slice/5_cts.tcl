@@ -63,6 +63,13 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
 
+# Clean up the leaves that the builder left
+# Release 1.1's gated tree of u_meter.s2_clock got one leaf for six registers
+# 21 um east of it and one beside it, which gave them 90 ps of clock slew at
+# TT at sign-off (bound 60 ps).
+set unit [$block getDbUnitsPerMicron]
+source flow/common/clock_leaves.tcl
+
 # Walk the ungated tree by depth
 # The walk follows buffers only, so branches behind clock gates are skipped.
 set depth [dict create [$clock_net getName] 0]
