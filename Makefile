@@ -75,9 +75,10 @@ ci-rest:
 # each level, then the project's own checks on the final layouts. It takes
 # hours and runs outside CI. Every part runs even when an earlier one fails,
 # and the target fails when any did.
-.PHONY: signoff signoff-slice signoff-engine
+.PHONY: signoff signoff-slice signoff-engine-function signoff-engine
 signoff:
 	@failed=""; \
+	$(MAKE) signoff-engine-function || failed="$$failed signoff-engine-function"; \
 	$(MAKE) slice-finish slice-gds slice-final-views || failed="$$failed slice-build"; \
 	$(MAKE) signoff-slice || failed="$$failed signoff-slice"; \
 	$(MAKE) top-finish top-gds signoff/fcm_engine.sources.toml || failed="$$failed engine-build"; \
@@ -90,5 +91,14 @@ signoff:
 signoff-slice:
 	signoff run -j 8 signoff/fcm_slice.toml --record --out build/signoff/fcm_slice
 
+# The top's sign-off is two runs that together hold every check. The function
+# checks read only the sources and run first, on their own: the mutant check
+# builds two proof models of about 14 GB each for nine minutes, and beside the
+# layout checks a 47 GB machine ran out of memory and lost the proofs.
+ENGINE_FUNCTION := lock,design,bench,coverage,mutants
+ENGINE_LAYOUT := gatesim,logic,layout,decks,timing,project
+signoff-engine-function:
+	signoff run -j 8 signoff/fcm_engine.toml --only $(ENGINE_FUNCTION) --record --out build/signoff/fcm_engine_function
+
 signoff-engine:
-	signoff run -j 8 signoff/fcm_engine.toml --record --out build/signoff/fcm_engine
+	signoff run -j 8 signoff/fcm_engine.toml --only $(ENGINE_LAYOUT) --record --out build/signoff/fcm_engine

@@ -77,7 +77,7 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: unit tests, sign-off of sources, benches, coverage and mutants at both levels, the slice through global placement with its floorplan check, and early sign-off at both levels |
-| `make signoff` | both levels from the sources to GDS, the sign-off command at each level (`--record`), then `make checks`; hours, outside CI |
+| `make signoff` | the top's function checks on their own, then both levels from the sources to GDS, the sign-off command at each level (`--record`; the top's holds the remaining checks), then `make checks`; hours, outside CI |
 | `make checks` | the own checks on the final layouts: scan shift, four-state reset, clock insertion and skew, utilization, SLVT share, flat timing, the top's static IR drop with its self-test |
 | `make views` | every hand-off view of both levels (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF by corner, SDC by mode), listed in the integration notes |
 | `make rebudget` | version 2 of the slice port budgets from flat timing of the final views; made once, outside `make checks` |
@@ -96,6 +96,13 @@ verdict when another one fails, and each prints its time. A run of
 slice's function check 176 s, the flow 554 s beside it), with a
 three-thread router run sharing the machine. The proof preparation
 needs about 30 GB of memory, so run CI where that much is free.
+
+In `make signoff` the top's function checks (lock, design, bench, coverage,
+mutants) run first, alone, in `build/signoff/fcm_engine_function`, and the
+top's sign-off after its build holds every other check. Beside the layout
+checks the two proof models of the mutant check took a 47 GB machine out of
+memory (record Mutant proofs at the top). Each of the two runs ends with
+SIGNOFF PARTIAL, so you read the top's verdict from both reports.
 
 `build/` holds every result and is never committed.
 
@@ -169,3 +176,5 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
   slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
   engine time, or change no output (record Benches on the wire stations).
+  At the top no proof ends within the command's 20 s of CPU per proof, so
+  the top's survivors stay undecided (record Mutant proofs at the top).
