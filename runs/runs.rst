@@ -126,3 +126,4 @@ fcm_engine      sign-off     +46.4      0         +3.9       n/a        0       
 .. include:: release-1.0.rst
 .. include:: engine-edge-margin.rst
 .. include:: release-1.1.rst
+.. include:: engine-mutant-proofs.rst
