@@ -94,5 +94,8 @@ signoff:
 signoff-slice:
 	signoff run -j 8 signoff/fcm_slice.toml --record --out build/signoff/fcm_slice
 
+# The top's sign-off runs four tools at a time. Its mutant check builds two
+# proof models of about 14.7 GB each for nine minutes, and at eight the
+# layout checks beside them took a 47 GB machine out of memory.
 signoff-engine:
-	signoff run -j 8 signoff/fcm_engine.toml --record --out build/signoff/fcm_engine
+	signoff run -j 4 signoff/fcm_engine.toml --record --out build/signoff/fcm_engine

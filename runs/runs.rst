@@ -129,3 +129,5 @@ fcm_engine      sign-off     +46.4      0         +3.9       n/a        0       
 .. include:: power-baseline.rst
 
 .. include:: gating-function.rst
+
+.. include:: engine-mutant-proofs.rst

@@ -97,6 +97,11 @@ slice's function check 176 s, the flow 554 s beside it), with a
 three-thread router run sharing the machine. The proof preparation
 needs about 30 GB of memory, so run CI where that much is free.
 
+In `make signoff` the top's sign-off runs four tools at a time instead of
+eight, because its mutant check builds two proof models of about 14.7 GB
+each, and beside the layout checks at eight a 47 GB machine ran out of
+memory (record Mutant proofs at the top).
+
 `build/` holds every result and is never committed.
 
 ## Status
@@ -169,9 +174,5 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
   slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
   engine time, or change no output (record Benches on the wire stations).
-- On the gated macro clocks (RTL of commit 181d597) the slice's mutant
-  check catches 25 of 30 and misses its bar of 26, so `make ci` fails in
-  `ci-slice-function`. The new survivor, a macro write gate on the inverted
-  clock, changes no output, and the gating unit test catches it. The other
-  four are release 1.1's age survivors, which the age unit test catches
-  (record Memory clock gates, function).
+  At the top no proof ends within the command's 20 s of CPU per proof, so
+  the top's survivors stay undecided (record Mutant proofs at the top).
