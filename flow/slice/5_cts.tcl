@@ -157,6 +157,10 @@ foreach side {west east} {
 detailed_placement
 estimate_parasitics -placement
 
+# Stitch the chains again by clock leaf (flow/scan/restitch_by_leaf.tcl)
+set restitch_axis x
+source flow/scan/restitch_by_leaf.tcl
+
 # Time the built tree
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

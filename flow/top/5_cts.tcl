@@ -605,6 +605,11 @@ set mean [mean_clock_arrival core_clk ss]
 set target [expr {$mean - [dict get $slice_latency ss]}]
 report_arrivals aligned ss
 
+# Stitch the top's own flops again by clock leaf (flow/scan/restitch_by_leaf.tcl)
+set restitch_groups {{0 1 2 3} {4}}
+set restitch_axis y
+source flow/scan/restitch_by_leaf.tcl
+
 # Time the built tree
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
