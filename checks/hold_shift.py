@@ -34,11 +34,14 @@ def main():
     parser.add_argument("signoff", help="the level's sign-off output folder")
     parser.add_argument("--below", type=float, default=60.0,
                         help="take endpoints whose estimated slack lies under this many ps (60)")
+    parser.add_argument("--above", type=float, default=-1e9,
+                        help="and over this many ps (none)")
     parser.add_argument("--label", default="")
     arguments = parser.parse_args()
 
     rows = list(csv.DictReader(open(arguments.estimate), delimiter="\t"))
-    print(f"shift: {arguments.label or arguments.estimate}, endpoints estimated under {arguments.below:g} ps")
+    band = f"from {arguments.above:g} to {arguments.below:g} ps" if arguments.above > -1e9 else f"under {arguments.below:g} ps"
+    print(f"shift: {arguments.label or arguments.estimate}, endpoints estimated {band}")
     for corner in ("ss", "ff"):
         extracted = read_signoff(Path(arguments.signoff) / "timing" / "func" / corner.upper() / "sta.tsv")
         kinds = {}
@@ -47,7 +50,7 @@ def main():
             if row[corner] == "-":
                 continue
             estimate = float(row[corner])
-            if estimate >= arguments.below:
+            if estimate >= arguments.below or estimate < arguments.above:
                 continue
             name = row["endpoint"].replace("\\", "")
             if name not in extracted:

@@ -57,13 +57,20 @@ set min_clock_layer M4
 set route_layer_adjustment 0.15
 
 # Repair margins after global routing
-# FF hold slack of 8,469 endpoints moved by -0.9 ps at the median, -12.5 ps
-# at the 0.1% tail and -24.2 ps at worst from global routing to extraction.
+# The hold margin covers the move of hold slack from this stage's estimate
+# to sign-off's extraction, measured on release 1.1 (record Scan chains by
+# clock leaf): at the 8,026 endpoints at FF and 920 at SS that the global
+# routes put under 60 ps it moved by -0.8 and -1.5 ps at the median and
+# -13.9 ps at worst at both corners; at those within 10 ps above the margin,
+# by -9.4 ps at the 0.1% tail at FF and -4.7 ps at the 5% tail at SS. So
+# 14 ps keeps every endpoint measured above 0 ps, and leaves about one in
+# twenty near the margin under the ECO's 10 ps. (The second pass had read
+# -12.5 ps at the 0.1% tail and -24.2 ps at worst, and set 15 ps.)
 # Hold cells keep 20 ps of setup slack clear, and setup repair works to
 # 10 ps, so that neither is undone by the routes that follow. Routed long
 # nets reached 0.4265 ns where slew repair had held them under 0.272 ns, so
 # slew repair here keeps a margin of 30%.
-set route_hold_margin 15
+set route_hold_margin 14
 set route_hold_setup_margin 20
 set route_setup_margin 10
 set route_slew_margin 30
@@ -94,4 +101,8 @@ proc repair_hold {margin max_percent setup_margin} {
 }
 
 # ECO on the routed slice
+# The ECO times the layout on sign-off's own extraction, so its hold margin
+# covers no estimate: it covers the gap to flat timing, in which hold inside
+# slices 2 and 6 read 5.4 ps less than the slice alone in release 1.1 (+3.8
+# against +9.2 ps at FF).
 set eco_hold_margin 10

@@ -633,7 +633,15 @@ report_arrivals repaired ss
 unset_case_analysis [get_ports scan_en]
 
 # Repair hold at both corners
-# The margin covers the gap between estimated and extracted wires.
+# The margin covers the move of hold slack from the placement estimates to
+# sign-off's extraction, measured on release 1.1 at the endpoints that this
+# stage left within 10 ps above its margin (6,468 at FF, none at SS): -9.2
+# ps at the 0.1% tail, and 3 endpoints moved by more than 12 ps, 1 by more
+# than 14 ps. At 15 ps about three end under the hold ECO's 3 ps on
+# extraction, which it repairs. A margin of 17 ps, which covers the 0.1%
+# tail of every endpoint under 60 ps, added 198 buffers here and 25 after
+# global routing, where setup then read -10.5 ps on rec_tready's path into
+# the skid buffer (+11.5 ps worst at 15 ps; record Scan chains by clock leaf).
 set hold_margin 15
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]

@@ -18,6 +18,15 @@ set max_route_layer M7
 set min_clock_layer M4
 set route_slew_margin 30
 set route_setup_margin 20
+# Hold is repaired again on the tree stage's placement estimates, where this
+# stage's own repair has taken slack under the margin (on release 1.1
+# nowhere: 0 cells). From those estimates to extraction the slack moved by
+# -10.1 ps at FF at the 0.1% tail, so an endpoint left at 10 ps stays at or
+# above 0 ps, and the hold ECO lifts any that falls under its 3 ps on
+# extraction. At 17 ps, after a tree stage at 17 ps, it added 25 cells and
+# setup read -10.5 ps on rec_tready's path into the skid buffer (record Scan
+# chains by clock leaf).
+set route_hold_margin 10
 
 if {$route_step eq "global"} {
 
@@ -87,7 +96,7 @@ if {$route_step eq "global"} {
   # Hold is repaired on placement estimates: on the global routes' parasitics
   # its first pass had not ended after ten minutes.
   estimate_parasitics -placement
-  if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
+  if {[catch {repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 5} message]} {
     puts "route: hold repair stopped early, $message"
   }
   join_fences route
