@@ -98,6 +98,17 @@ fcm_engine      global route +30.6      0         +12.2      0          n/a     
 fcm_engine      extracted    +43.3      0         -4.8       n/a        0        n/a       n/a        `release-1.1`_ (before ECO)
 fcm_engine      hold ECO     +43.9      0         +3.9       n/a        0        43,285    6,071      `release-1.1`_
 fcm_engine      sign-off     +46.4      0         +3.9       n/a        0        35,137    5,833      `release-1.1`_ (OPEN, tool rows)
+fcm_slice       clock tree   -291.4     -787,529  -89.7      n/a        n/a      n/a       n/a        `scan-restitch`_ (chains by leaf, no hold repair)
+fcm_slice       global route +3.0       0         +10.7      0          n/a      33,252    4,408      `scan-restitch`_ (m15)
+fcm_slice       global route -0.7       -0.7      +9.4       0          n/a      33,187    4,402      `scan-restitch`_ (m14)
+fcm_slice       detail route n/a        n/a       n/a        0          0        33,187    4,402      `scan-restitch`_ (m14)
+fcm_slice       extracted    -13.1      -35.2     +4.5       0          0        33,187    4,402      `scan-restitch`_ (m14, before ECO)
+fcm_slice       ECO          +10.2      0         +8.2       0          0        33,242    4,409      `scan-restitch`_ (m14)
+fcm_slice       sign-off     +10.2      0         +7.8       n/a        n/a      33,242    4,409      `scan-restitch`_ (m14, timing only)
+fcm_engine      clock tree   -18.5      -18.5     +13.8      n/a        n/a      38,563    5,655      `scan-restitch`_ (chains by leaf)
+fcm_engine      global route +11.5      0         +9.4       1          n/a      39,589    5,803      `scan-restitch`_ (chains by leaf)
+fcm_engine      clock tree   -18.3      -18.3     +15.7      n/a        n/a      38,761    5,669      `scan-restitch`_ (m17, not taken)
+fcm_engine      global route -10.5      -12.8     +13.6      1          n/a      39,803    5,816      `scan-restitch`_ (m17, not taken)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -126,3 +137,4 @@ fcm_engine      sign-off     +46.4      0         +3.9       n/a        0       
 .. include:: release-1.0.rst
 .. include:: engine-edge-margin.rst
 .. include:: release-1.1.rst
+.. include:: scan-restitch.rst
