@@ -383,9 +383,14 @@ are the faults found.
        gates from registers. The wrapper copy that reports a cycle with
        ``ren`` high and ``read_clock_en`` low found none in any bench run or
        pipeline unit test, and it reports tens of thousands in the counter
-       unit test when the scanner's term is left out of the banks' enable. Slice setup at SS on the gate
-       enables is not measured yet. The slack check of the next slice
-       sign-off run measures it. Open.
+       unit test when the scanner's term is left out of the banks' enable.
+       That copy is now ``tests/unit/memories`` (in ``make unit``). Since
+       commit 181d597 the same-row bypass data sits in one gated register
+       for each write-data group. Slice trial g1 (commit 181d597, sign-off
+       with extraction at SS): the worst macro write gate enable has
+       +181.6 ps, the worst read gate enable +298.6 ps, the macro address
+       inputs +7.5 ps and the read data into ``s2_elapsed`` +39.8 ps; the
+       slice's worst setup, +6.7 ps, is elsewhere. Pass.
    * - P2
      - An ICGx1 driving a 25 fF macro clock pin gives a 357 ps edge at SS and
        220 ps at TT, against the 60 ps clock-pin bound at TT and the macro
@@ -393,11 +398,11 @@ are the faults found.
      - serious
      - No gate drives a macro pin. Each gate sits at the trunk level of the
        macro branch and drives a leaf buffer beside its pin.
-     - At commit 179f305 each gate in the wrapper drives its macro pin
-       directly, and the slice's clock-tree stage puts no buffer behind it
-       yet (row P3). Sign-off's clocks and electrical checks and the slice
-       clock check measure it on the first slice built with the stage's
-       change. Open.
+     - Commit 181d597 puts a leaf buffer (BUFx12) 2 um from each macro
+       clock pin behind its gate. In slice trial g1 sign-off's electrical
+       check passed with 0 pins over at every corner, and no macro clock
+       pin was among the clock slew misses (those were six registers of
+       one ``s2_clock`` leaf, fixed in commit 638f6fb). Pass.
    * - P3
      - The slice's clock-tree stage finds the macro clock pins on the ``clk``
        net. Behind gates they hang on gated nets, so the macro branch finds
@@ -409,13 +414,16 @@ are the faults found.
      - The macro branch selects the macro gates by their load, hangs them one
        stage higher with a leaf buffer after each gate, and balances the
        gated pins as before.
-     - The failing case is live at commit 179f305, which changed the RTL but
-       not the stage. ``flow/slice/5_cts.tcl`` still collects the macro clock
-       pins from ``clk``, finds none, and stops on the division when it places
-       the west trunk. CI ends at global placement and never reaches the
-       stage, so only ``make signoff`` meets it. The stage's report of macro
-       pin arrival at SS and FF and slice hold at FF into the macros will
-       cover the fix. Open.
+     - The failing case was live at commit 179f305, which changed the RTL
+       but not the stage. Commit 181d597 rebuilt the macro branch: it finds
+       the 24 gates by their load, takes them off ``clk`` for the build,
+       hangs them under a trunk two levels above the register leaves and
+       reports each macro pin's arrival (``5_cts.macro_clocks.rpt``). At the
+       tree stage of release 1.1 the pins stood at 359.8 to 367.7 ps at SS
+       and 172.5 to 180.3 ps at FF, against a register mean of 305.9 and
+       163.2 ps. In trial g1 they stood at 313.3 to 323.2 ps and 151.1 to
+       155.5 ps against 293.3 and 158.4 ps, and sign-off's hold into the
+       macros at FF was +15.8 ps at worst. Pass.
    * - P4
      - The plan's saving of 20 to 30 mW did not follow from its own rates.
        Counter banks are read on every window miss (about 80% of updates) and
@@ -429,8 +437,11 @@ are the faults found.
        (counter reads 18 to 37% a bank, counter writes 15 to 26%, meter reads
        34 to 45%, state writes 37 to 48%, configuration writes 3%). At
        2.29 mW for a pin that runs every cycle, that estimate puts the macro
-       clocks near 15 mW of the 54.9 mW, in line with the plan. The power
-       check of the next slice sign-off run measures it. Open.
+       clocks near 15 mW of the 54.9 mW, in line with the plan. Slice trial
+       g1's sign-off power check: 43.55 mW, of which the twelve macros take
+       34.68 mW (15.05 mW internal, 18.0 mW added estimate, 1.55 mW
+       leakage), against 84.27 mW and 74.79 mW in release 1.1 (record Slice
+       with gated macro clocks). Pass.
    * - P5
      - With the read clock gated, an idle cycle holds the last read data in
        the macro model instead of returning unknown data. The specification's
@@ -448,8 +459,8 @@ are the faults found.
        ``distance``, slice ``distance`` and slice ``ages`` now see the held
        word. With the wrapper copy that returns random data after every cycle
        without a read, those runs fail on the mutant, and every bench run and
-       both pipeline unit tests pass on the RTL. No test of this form is in
-       the repository yet. Pass.
+       both pipeline unit tests pass on the RTL. That test is now
+       ``tests/unit/memories`` in ``make unit``. Pass.
    * - G1
      - The specification (RTL freeze) gives the reason for the fourth change
        as 84.3 mW at the slice bench's workload, 74.8 mW of it in the twelve
@@ -462,14 +473,15 @@ are the faults found.
      - Write the run record Power baseline with those report lines and the
        split into macro clock pins, macro leakage, the macro estimate and
        standard cells, or cite Release 1.1 and add the split to its record.
-     - The specification (RTL freeze). Open.
+     - The run record Power baseline now gives the split, made by
+       ``checks/power_breakdown.py`` from release 1.1's reports. Closed.
    * - G2
      - The specification (RTL freeze) says that the RTL has changed for two
        reasons since the freeze and then describes four changes, the fourth
        added by commit 179f305. The count was already wrong after the third.
      - low
      - Give the count as four, or drop it.
-     - The specification (RTL freeze). Open.
+     - The specification (RTL freeze) says four. Closed.
    * - G3
      - The interface description (Requests that meet) says that at distance
        5, with the forward blocked by a mark, the read meets the write-back of
@@ -487,7 +499,8 @@ are the faults found.
        write-back and returns the word from before it, which the full start
        leaves unused, and that the read meets the write-back at distance 6.
      - A directed Icarus case on the slice at commit 179f305, with the state
-       bank's enables printed in every cycle. Open.
+       bank's enables printed in every cycle. The interface description
+       now gives distance 5 and distance 6 as rows of their own. Closed.
 
 No fault was found in the other cases. Collisions of one row's read and
 write took the bypass on all twelve macros in both benches, meter forwarding
