@@ -1,0 +1,93 @@
+.. _slice-macro-gates:
+
+Slice with gated macro clocks
+-----------------------------
+
+Release 1.1's slice drew 84.27 mW at the slice bench's workload, 74.79 mW of
+it in the twelve macros, most of that charged on clock edges in cycles
+without a read or a write (record Power baseline). The RTL now runs every
+macro clock behind a clock gate (specification, Memories), and the clock-tree
+stage hangs the 24 macro gates on the register tree with a leaf buffer after
+each (``flow/slice/5_cts.tcl``). This record follows the slice built from
+that RTL through sign-off. Trial g1 is commit 181d597, built in the main
+checkout's ``build/`` with routing on six threads while other runs shared the
+machine; its sign-off reports are kept in
+``/var/cache/fcm-trial/slice-g1``.
+
+Macro branch
+~~~~~~~~~~~~
+
+With the gates in the wrapper, the tree stage found no macro pin on ``clk``
+and its macro branch had no members. It now finds each gate by its load (an
+ICG whose only load is a macro pin), takes the gates off ``clk`` while the
+tree is built, and afterwards connects them to a trunk buffer below each
+half of the macro row, with a BUFx12 leaf buffer 2 um from each pin and the
+gate 2 um further out. With the trunk hung one level higher than before,
+the pins came out 40 ps later than in release 1.1 (395.5 to 415.0 ps at SS)
+and the state macro's read path into ``s2_elapsed`` lost the same; two levels
+higher put them back:
+
+=========================== ======================== ========================
+Tree stage, estimates       Release 1.1              Trial g1
+=========================== ======================== ========================
+Macro pins, SS              359.8 to 367.7 ps        313.3 to 323.2 ps
+Macro pins, FF              172.5 to 180.3 ps        151.1 to 155.5 ps
+Register mean, SS and FF    305.9 and 163.2 ps       293.3 and 158.4 ps
+Functional setup at SS      -73.1 ps                 -63.2 ps
+FF hold, before repair      -90.7 ps                 -91.1 ps
+=========================== ======================== ========================
+
+The first synthesis of the gated RTL had 512 more flip-flops (5,003). Each
+wrapper's same-row bypass register loaded on its own gated write clock, so
+synthesis could no longer share one register among the banks that write the
+same data, as it had shared the ungated ones (256 flip-flops for twelve
+macros). The register now sits in the pipelines, one for each write-data
+group behind one gate (commit 181d597), and synthesis gives 26,979 cells and
+4,491 flip-flops, as in release 1.1.
+
+Sign-off of trial g1
+~~~~~~~~~~~~~~~~~~~~
+
+``make signoff-slice`` gave SIGNOFF FAIL, 27 checks passed and one failed::
+
+    FAIL  clocks       8 of 10 items passed, 299 s
+    fail slew/func/TT 90.066 ps (at most 60), u_meter.s2_stored_committed[5]$_DFF_P_/CLK; 6 of 4491 pins over
+
+The builder's clustering had given one leaf of the gated ``s2_clock`` tree
+six registers 21 um east of its buffer and one beside it, already at the
+tree stage. The top's tree stage cleans such leaves up since record Port
+buffers and the edge margins; that code moved to
+``flow/common/clock_leaves.tcl`` and now runs in both stages (commit
+638f6fb). On the next build it centred 15 buffers and moved 11 far sinks,
+and the farthest sink stood 32.3 um from its buffer.
+
+=========================== ======================== ========================
+Figure                      Release 1.1              Trial g1
+=========================== ======================== ========================
+Power at the workload       84.27 mW                 43.55 mW
+Macros (with 18.0 mW added) 74.79 mW                 34.68 mW
+Standard cells              9.49 mW                  8.87 mW
+Setup at SS                 +9.1 ps                  +6.7 ps
+Hold at SS and FF           +11.2 and +9.2 ps        +15.4 and +6.1 ps
+Clock slew at TT            32.4 ps                  90.1 ps (fail)
+Port skew at SS             26.2 ps                  40.9 ps
+Static IR drop              0.70%                    0.71%
+Cells placed                31,653                   31,287
+Hold cells                  2,195                    2,093
+Detailed route              1,570 s, 14 threads      3,937 s, 6 threads
+ECO route                   674 s, 14 threads        1,623 s, 6 threads
+=========================== ======================== ========================
+
+The power figure sits under the target of 50.6 mW. By class (generated
+with ``checks/power_breakdown.py``): macros 34.68 mW, flip-flops 3.43 mW,
+clock buffers 3.24 mW, repair buffers 0.92 mW, logic 1.14 mW, hold cells
+0.08 mW, clock gates 0.05 mW. The largest group of flip-flops left on the
+free clock was the meter ages (512 flip-flops, 0.56 mW), which commit
+28367e1 put behind sixteen group gates after this trial.
+
+Not checked
+~~~~~~~~~~~
+
+Trial g1 was not taken to the top, and the own checks (scan, four-state,
+clock tree, flat timing) were not run on it. Its route times are not
+comparable with release 1.1's, since fewer threads ran on a busy machine.
