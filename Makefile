@@ -58,19 +58,22 @@ ci-flow: slice-ci
 	$(SIGNOFF) signoff/fcm_engine.toml -D slice_views=$(CI_VIEWS) --early build/fcm_engine/4_1_global.odb \
 		--out build/signoff/ci_engine_early
 
-# CI on twelve cores: the engine's function check on eight, the other parts
-# in turn on four
+# CI on fifteen cores: the engine's function check on eight, the flow on
+# four, and the unit tests then the slice's function check on the rest
 # The engine's mutant check prepares its proofs on one core for about ten
 # minutes before it simulates on all eight, so it starts at once and the
 # other parts run beside it. Every part runs to its verdict when another fails.
 CI_CLOCK = TIMEFORMAT="$@: %0R s"; time
 ci:
-	$(CI_CLOCK) $(MAKE) -k -j 2 --output-sync=target ci-engine-function ci-rest
+	$(CI_CLOCK) $(MAKE) -k -j 3 --output-sync=target ci-engine-function ci-flow-timed ci-rest
 
-.PHONY: ci-rest
+.PHONY: ci-rest ci-flow-timed
+ci-flow-timed:
+	$(CI_CLOCK) $(MAKE) ci-flow
+
 ci-rest:
 	@status=0; \
-	for part in unit ci-slice-function ci-flow; do \
+	for part in unit ci-slice-function; do \
 		TIMEFORMAT="$$part: %0R s"; time $(MAKE) $$part || status=1; \
 	done; \
 	exit $$status
