@@ -69,7 +69,7 @@ slice-eco: $(SLICE_DIR)/6_3_eco.odb
 slice-finish: $(SLICE_DIR)/final.odb $(SLICE_DIR)/reports/7_final.png
 slice-gds: $(SLICE_DIR)/final.gds
 
-$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/slice/5_cts.tcl $(SLICE_COMMON) $(SLICE_SDC)
+$(SLICE_DIR)/5_cts.odb: $(SLICE_DIR)/4_place.odb flow/slice/5_cts.tcl flow/common/clock_ndr.tcl $(SLICE_COMMON) $(SLICE_SDC)
 	$(OPENROAD_RUN) flow/slice/5_cts.tcl > $(SLICE_LOGS)/5_cts.log 2>&1 || (tail -30 $(SLICE_LOGS)/5_cts.log; false)
 	grep -E '^[a-z]+: ' $(SLICE_LOGS)/5_cts.log | grep -v clkbuf_macro
 

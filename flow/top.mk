@@ -68,8 +68,8 @@ top-hold: $(TOP_DIR)/6_4_hold.odb
 top-finish: $(TOP_DIR)/final.odb $(TOP_DIR)/reports/7_final.png
 top-gds: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/top/5_cts.tcl $(TOP_COMMON) $(TOP_SDC) $(TOP_VIEWS)/fcm_slice_ff.lib \
-		$(TOP_VIEWS)/fcm_slice_ss.latency $(TOP_VIEWS)/fcm_slice_ff.latency
+$(TOP_DIR)/5_cts.odb: $(TOP_DIR)/4_place.odb flow/top/5_cts.tcl flow/common/clock_ndr.tcl $(TOP_COMMON) $(TOP_SDC) \
+		$(TOP_VIEWS)/fcm_slice_ff.lib $(TOP_VIEWS)/fcm_slice_ss.latency $(TOP_VIEWS)/fcm_slice_ff.latency
 	$(TOP_OPENROAD) flow/top/5_cts.tcl > $(TOP_LOGS)/5_cts.log 2>&1 || (tail -30 $(TOP_LOGS)/5_cts.log; false)
 	grep -E '^[a-z]+: ' $(TOP_LOGS)/5_cts.log
 

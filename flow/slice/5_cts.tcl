@@ -43,6 +43,7 @@ set start [clock seconds]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
+source flow/common/clock_ndr.tcl
 
 # Walk the ungated tree by depth
 # The walk follows buffers only, so branches behind clock gates are skipped.

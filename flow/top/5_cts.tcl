@@ -245,6 +245,7 @@ clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -macro_clustering_size 8 -macro_clustering_max_diameter 40 \
   -distance_between_buffers 60 -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s, [expr {[llength [$block getInsts]] - $cells_before}] cells"
+source flow/common/clock_ndr.tcl
 
 # Clock buffers that drive registers too far away
 # leaf_reach bounds the distance from a clock buffer to a sink it drives.
