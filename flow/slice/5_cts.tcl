@@ -62,6 +62,7 @@ set start [clock seconds]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 puts "cts: clock_tree_synthesis took [expr {[clock seconds] - $start}] s"
+source flow/common/clock_ndr.tcl
 
 # Clean up the leaves that the builder left
 # Release 1.1's gated tree of u_meter.s2_clock got one leaf for six registers
