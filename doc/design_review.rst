@@ -180,7 +180,8 @@ R9  release 1.1, routed top: floorplan check on ``final.def`` PASS (center     p
 R10 release 1.1, routed top (``make check-band-tracks``): the top's wires use  pass
     0 to 2 of the 427 M6 tracks in the band over each slice, at most 0.5%
 R11 macro derate in the constraints; release 1.1: 2,195 hold cells in the      open
-    routed slice, 4,922 hold buffers in the top at the tree stage
+    routed slice, 4,922 hold buffers in the top at the tree stage; chains by
+    clock leaf on release 1.1's databases: 1,242 and 1,213
 R12 release 1.1, top sign-off, func at SS: APB inputs +3,429.9 ps, outputs     pass
     +3,502.2 ps setup
 N1  meter unit test case ``late tick``; reference model ``test_late_clear``    pass
@@ -195,9 +196,15 @@ the count. With hold repaired once, after global routing, to a margin taken
 from the measured shift to extraction, and with the kit's hold cells, the
 signed-off slice carries 2,055 (run record Slice closure), 1,553 of them on
 shift paths. Release 1.1 carries 2,195 in the routed slice and 4,922 hold
-buffers in the top at the tree stage (record Release 1.1). The power and
-area recovery work is reducing both, and the change that does so gives the
-new figures; the row stays open until then.
+buffers in the top at the tree stage (record Release 1.1). Their
+neighbours along the chains sat on different clock leaves, where the
+derates' pessimism is only partly given back. With the chains stitched
+again by clock leaf after each tree and the slice's margin taken from the
+measured shift to extraction (record Scan chains by clock leaf), release
+1.1's databases give 1,242 hold cells in the routed slice and 1,213 at the
+top's tree stage, and slice trial g3 on main's RTL 1,083 at global route
+(record Slice with gated macro clocks). The row stays open until a release
+is built with the change.
 
 R10 is counted by ``checks/band_tracks.py`` (``make check-band-tracks``,
 outside ``make checks``): on a routed top it counts the distinct M6 tracks

@@ -85,9 +85,26 @@ clock buffers 3.24 mW, repair buffers 0.92 mW, logic 1.14 mW, hold cells
 free clock was the meter ages (512 flip-flops, 0.56 mW), which commit
 28367e1 put behind sixteen group gates after this trial.
 
+Trial g3
+~~~~~~~~
+
+Trial g3 is main after the age gates, the leaf clean-up and the chains
+stitched by clock leaf (commit 034db77, without the clock routing rule of
+932766e), built in the same folder with routing on eight threads. At the
+tree stage the leaf clean-up centred 15 buffers and moved 11 far sinks, and
+the macro pins stood at 337.8 to 360.8 ps at SS against a register mean of
+296.0 ps. Global routing's hold repair added 1,083 cells (trial g1: 2,048),
+and detailed routing took 3,024 s with 0 markers. The routed layout read
+-26.7 ps of setup at SS before the timing ECO, on one path from
+``s0_meter[0]`` through the read-address select into
+``u_meter.u_cfg_bank0`` (``raddr_in[5]``, the last buffer a BUFx2 driving
+31.7 fF), and the ECO's setup repair added no cell for it. The ECO's route
+had not ended when this record was written, so g3's sign-off, power and
+routed hold-cell count are not known.
+
 Not checked
 ~~~~~~~~~~~
 
-Trial g1 was not taken to the top, and the own checks (scan, four-state,
-clock tree, flat timing) were not run on it. Its route times are not
+Neither trial was taken to the top, and the own checks (scan, four-state,
+clock tree, flat timing) were not run on either. Its route times are not
 comparable with release 1.1's, since fewer threads ran on a busy machine.

@@ -24,6 +24,12 @@ standing in. The project's own checks all pass, flat timing across both
 levels in all eight slice contexts included. The design is therefore not
 signed off: the top's verdict is OPEN on those two tool rows (see Status).
 
+Since release 1.1 the slice's RTL gates every macro clock, the meter ages
+and the same-row bypass registers, and the flow stitches the scan chains
+again by clock leaf after each tree. These changes are not released yet:
+the table below is release 1.1's, and section Power and area recovery gives
+the trial figures of the new slice.
+
 ## Targets and results
 
 Every figure is from release 1.1 (commit 0c1c034, `make signoff` from a
@@ -86,16 +92,17 @@ the `signoff` command, which is the project's sign-off (`signoff help`).
 | `make bench` | both testbenches outside sign-off |
 | `make model` | the Murphi models of both pipelines (installs Rumur; outside CI) |
 
-`make ci` runs on twelve cores. The engine's function check starts at once
-on eight of them, because its mutant check first spends seven to ten minutes
-preparing proofs on one core. The unit tests, the slice's function check and
-the flow run one after another on the other four. Every part runs to its
-verdict when another one fails, and each prints its time. A run of
-`.ci/run` on a clean clone of commit 969105a, with an empty HOME, took
-876 s, 816 s of it in the engine's function check (unit tests 145 s, the
-slice's function check 176 s, the flow 554 s beside it), with a
-three-thread router run sharing the machine. The proof preparation
-needs about 30 GB of memory, so run CI where that much is free.
+`make ci` runs on fifteen cores. The engine's function check starts at
+once on eight of them, because its mutant check first spends seven to ten
+minutes preparing proofs on one core. The flow runs beside it on four, and
+the unit tests and then the slice's function check on the rest. Every part
+runs to its verdict when another one fails, and each prints its time. The
+parts were last run one at a time on a clone of commit 2a2941d, on a busy
+machine: the engine's function check 1,031 s (at four jobs, where CI gives
+it eight), the unit tests 255 s, the slice's function check 103 s, and the
+flow 696 s (on commit 7c8f125). A whole `.ci/run` was not run on these
+commits; release 1.1's took 876 s. The proof preparation needs about 30 GB
+of memory, so run CI where that much is free.
 
 In `make signoff` the top's sign-off runs four tools at a time instead of
 eight, because its mutant check builds two proof models of about 14.7 GB
@@ -104,14 +111,41 @@ memory (record Mutant proofs at the top).
 
 `build/` holds every result and is never committed.
 
+## Power and area recovery
+
+The slice's macros drew most of release 1.1's power on clock edges in
+cycles without a read or a write (record Power baseline). Every macro clock
+now runs behind a clock gate (specification, Memories), and the ages and
+bypass registers load only when they change. Slice trial g1 (commit 181d597,
+record Slice with gated macro clocks) reached sign-off with every check but
+one passing:
+
+| Figure | Target | Release 1.1 | Trial g1 |
+|---|---|---|---|
+| Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 43.55 mW |
+| Macros, with the 1.5 mW estimate added to each | none | 74.79 mW | 34.68 mW |
+| Slice setup, hold at SS, FF | met | +9.1, +11.2, +9.2 ps | +6.7, +15.4, +6.1 ps |
+| Slice clock slew at TT | 60 ps | 32.4 ps | 90.1 ps on 6 pins, fixed in 638f6fb |
+| Slice hold cells, routed | at most 1,500 | 2,195 | 2,093 (before the chains were stitched by leaf) |
+
+Stitching the chains by clock leaf after the tree (record Scan chains by
+clock leaf), measured on release 1.1's databases, left 1,242 hold cells in
+the routed slice and 1,213 at the top's tree stage (release 1.1: 2,300 and
+4,922). The clock trees' double-spacing rule is held to the layers' own
+spacing on M1 and M2 at both levels (commit 932766e): on release 1.1's
+databases the top's hold ECO router left 67, 12 and 0 markers after its
+passes instead of 1,013, 946, 939, 5, 3, 3 and 0, with timing within
+1.5 ps. The top has not been built on the gated slice yet.
+
 ## Status
 
 The RTL was frozen at commit b4b36b7 and changed since, in f7d4843 and
 5181f6f to add wire stations in the center channel for the paths that
 crossed the die in one cycle, in 1b24f3c to fix the APB reset during a
 waiting read and `rec_tvalid` in a core reset (review rows W1 and W2), and in
-f8d0c47 (now the last change under `rtl/`) to drive the record outputs' select
-from a register (specification, RTL freeze). The outlines (slice 164.16 x
+f8d0c47 to drive the record outputs' select from a register, and in 179f305,
+181d597 and 28367e1 to gate the slice's macro clocks, bypass registers and
+meter ages for power (specification, RTL freeze). The outlines (slice 164.16 x
 82.08 um, top 723.6 x 203.04 um after the center channel was widened for
 congestion, record Engine, closure floorplan) stand as goals in the sign-off
 configurations.
@@ -144,32 +178,21 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
   from the top's register mean at SS, routed -2.9 to +23.0 ps (bound 35 ps).
   Flat hold at FF inside slices 2 and 6 is +3.8 ps, and the top's own hold
   at FF is +3.9 ps.
-- Hold cells: 2,195 in the slice against the plan's 1,500 (review R11),
-  most on scan shift paths; 4,922 hold buffers in the top at the tree
-  stage, mostly scan, 453 of them on input paths since the input buffers
-  stand beside their ports (record Port buffers and the edge margins).
-- The top's hold ECO routes a handful of new cells for over half an hour
-  (2,067 s for 10 cells in release 1.1). A routed database read back into
-  the detailed router shows markers that its own last pass did not report
-  (about 1,000 on the top). On the slice's routed database of release 1.1,
-  read back with no change and routed for one pass (an OpenROAD session
-  outside the repository), all 218 are metal spacing on M1 and M2, each
-  with a clock net on one side (by name) and VDD or VSS on the other in
-  182. The cause is the double-spacing non-default rules that the tree
-  builder puts on clock nets (64 nets in the slice, 307 at the top,
-  CTS_NDR_*), unmet where those nets reach their pins beside the rails:
-  with the rules taken off the same 64 nets, the same pass on fourteen
-  threads found 0 markers in 104 s (with them, 218 in 15 minutes on three
-  threads). The first three
-  passes keep every net that has wires, so they cannot clear these, yet
-  each covers the whole die (about 11, 11 and 5 minutes on the top of
-  release 1.1); the fourth clears them. Trial t20 ran release 1.1's hold
-  ECO again with the rules' M1 and M2 spacing held to the layers' own
-  (a copy of the stage outside the repository): 88 markers after the first
-  pass instead of 1,013, detailed route 1,497 s instead of 2,067 s, 0
-  markers, setup +43.3 ps and hold +36.8 / +3.2 ps at SS / FF on the
-  stage's own extraction (release 1.1: +43.9, +35.4 / +3.9). The flow is
-  not changed: the trial was not signed off, and the 88 were not traced.
+- Hold cells: release 1.1 carries 2,195 in the slice against the plan's
+  1,500 (review R11), most on scan shift paths, and 4,922 hold buffers in
+  the top at the tree stage, mostly scan. The chains are now stitched again
+  by clock leaf after each tree (record Scan chains by clock leaf): 1,242
+  and 1,213 on release 1.1's databases, and 1,083 at the global route of
+  slice trial g3 (main's RTL). Not yet released.
+- The top's hold ECO routed a handful of new cells for over half an hour in
+  release 1.1 (2,067 s for 10 cells), because the tree builder's
+  double-spacing rules on clock nets cannot be met on M1 and M2 beside the
+  rails, and every such marker on a routed database sends the first router
+  passes over the whole die. Both tree stages now hold those rules to the
+  layers' own spacing on M1 and M2 (`flow/common/clock_ndr.tcl`). Not yet
+  released.
+- The top has not been built on the gated slice, so the top's power,
+  timing and hold cells with it are not measured yet.
 - Two top nets (`beat_second[3]`, `beat_data[22]`) still use M7 over a
   slice for 72 and 52 um, in gcells with capacity to spare.
 - Surviving mutants need a second age tick (2^31 cycles), 2^27 cycles of
