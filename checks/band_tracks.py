@@ -1,11 +1,4 @@
 # M6 tracks that the top's wires use in the band over each slice
-#
-# The slice's abstract leaves M6 free in the south third of its outline, in
-# the slice's own frame (the band, 427 tracks); there the top runs its
-# east-west buses, at most 60% of the tracks (specification, Budgets). This
-# counts, on a routed top, the distinct M6 tracks that the top's signal
-# wires occupy inside each slice's band, and the supply shapes there, which
-# must be none. Run under openroad -python.
 
 import argparse
 import bisect

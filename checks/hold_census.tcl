@@ -1,22 +1,4 @@
 # Hold cell census
-#
-# Counts the cells that hold repair added (instances named holdN, at the top
-# level or inside a module's name) by the kind of endpoint that each one
-# delays: the SI pin of a scan flop (a shift path), the D pin of a flop, an
-# SRAM input, a slice input (at the top), an output port, or another pin.
-# It also walks every scan chain and writes, for each shift pair, whether
-# the two flops share a clock leaf net and how far apart they stand, and,
-# with parasitics, each endpoint's hold slack at SS and FF.
-#
-#   DESIGN_DB   the database
-#   LEVEL       slice or top (the top reads the slice's views, SLICE_VIEWS)
-#   PARASITICS  none (default), placement (the tree stage's estimates),
-#               global (global routes made again in the session), or spef
-#   SPEF        the extracted parasitics, with PARASITICS=spef
-#   OUT         prefix of the files written: OUT.census.txt, OUT.pairs.tsv,
-#               and with parasitics OUT.slack.tsv
-#   REMOVE_HOLD 1 takes the hold cells out before timing, to read the slack
-#               that the repair started from
 
 source flow/common/platform.tcl
 set level $::env(LEVEL)

@@ -1,12 +1,5 @@
 #!/usr/bin/env python3
-"""Hold slack shift from a stage's estimate to sign-off's extraction.
-
-Joins a hold census slack table (checks/hold_census.tcl, OUT.slack.tsv) with
-the per-endpoint hold slack of sign-off's timing runs (timing/func/CORNER/
-sta.tsv in a sign-off output folder) and prints, for each corner, how the
-slack moved (extracted minus estimated) at the endpoints that the estimate
-put under a bound: the median, the tails and the worst, all and by kind.
-"""
+"""Hold slack shift from a stage's estimate to sign-off's extraction."""
 
 import argparse
 import csv

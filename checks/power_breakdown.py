@@ -1,29 +1,5 @@
 #!/usr/bin/env python3
-"""Power of one level's sign-off run, by cell class and by RTL unit, as reStructuredText tables.
-
-It reads what the sign-off command's power check left in its folder (signoff/LEVEL/power):
-instances.tsv (instance, cell, internal, switching and leakage watts of every leaf cell, from
-OpenSTA at the power corner with the simulated activity), power.tcl (the Liberty files of that
-session, for pin directions) and clocks.log (the GROUP lines with which sign-off splits clock,
-sequential and combinational power), and report.json beside the folder (the recorded totals).
-The final gate netlist gives the connections, and the synthesized netlist tells whether
-synthesis kept the RTL hierarchy.
-
-Sign-off adds a fixed power to some instances after OpenSTA (power.macro_mw, or a hardened block's
-own run): give each with --add MASTER=MW, or --add MASTER=REPORT.JSON for that report's power_mw.
-The script fails when its totals differ from report.json by more than 0.001 mW.
-
-Units: a cell's RTL unit comes from its hierarchical name (u_a/u_b/... at a level synthesized
-with hierarchy, u_a.u_b.... for the registers, clock gates and macros of a flattened level),
-cut after the first two module instances, with clock_gate wrappers and generate scopes taken
-into their parent. A clock buffer takes the unit of the clock gate that feeds it (through other
-clock buffers); those between the clock port and the gates are the shared clock tree. Every
-other cell with a flat name goes to the level's own module where synthesis kept the hierarchy; otherwise (flattened synthesis, or cells that the physical flow
-added at the top of a hierarchical netlist) it goes to the unit that takes most of its loads,
-followed forward through such cells to registers, clock gates and named cells (a macro, a block
-or an output port takes no part), failing that to the unit of most of its drivers, and failing
-that (only ports, macros and blocks around it) to the level's own module.
-"""
+"""Power of one level's sign-off run, by cell class and by RTL unit, as reStructuredText tables."""
 
 import argparse
 import collections

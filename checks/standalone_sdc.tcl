@@ -1,15 +1,4 @@
 # A standalone SDC read into sta with nothing from the sign-off command
-#
-# Reads the level's final netlist and the corner's extraction, reads the
-# standalone SDC of flow/standalone_sdc.tcl and compares what it gives with
-# the figures that the original SDC gave in that file's session: the worst
-# setup and hold slack, the unconstrained endpoints, and every endpoint's and
-# every port's setup and hold slack, each to 0.01 ps. The SDC must source
-# nothing.
-#
-# Environment: LEVEL, CORNER, NETLIST, SPEF, SLICE_LIB (for the engine), SDC
-# (the standalone file), FIGURES (the original's), RESULT (this session's
-# figures), GATE_LIBERTY_DIR.
 
 source flow/common/platform.tcl
 source flow/common/standalone_sdc_common.tcl

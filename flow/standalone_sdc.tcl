@@ -1,23 +1,4 @@
 # Standalone SDC of one level, mode and corner
-#
-# The hand-off SDC files source the sign-off command's sdc.tcl for
-# at_mean_arrival and the slice's read budget_v2.tcl beside them. This
-# session reads a level's final database with the corner's Liberty and
-# extraction as the sign-off command's timing does, sources the hand-off SDC
-# and writes what the timer then holds with write_sdc: every value resolved,
-# the port budgets as numbers and each at_mean_arrival as the reference pin
-# that it chose. That register is the one nearest the mean clock arrival at
-# the corner, so each corner has a file of its own.
-#
-# It also writes the original SDC's figures, which checks/standalone_sdc.tcl
-# compares with the standalone file read into sta: the worst setup and hold
-# slack, the unconstrained endpoints and every endpoint's and port's setup and
-# hold slack.
-#
-# Environment: LEVEL (fcm_slice or fcm_engine), MODE, CORNER (ss, tt, ff),
-# DATABASE, SPEF, SDC (the hand-off SDC), SLICE_LIB (the slice's timing model
-# of the corner, for the engine), OUT (the standalone SDC), FIGURES (the
-# original's figures), GATE_LIBERTY_DIR (copies of the sequential Liberty).
 
 source flow/common/platform.tcl
 source flow/common/standalone_sdc_common.tcl

@@ -1,6 +1,4 @@
-# Shared by flow/standalone_sdc.tcl (openroad, the original SDC) and
-# checks/standalone_sdc.tcl (sta, the standalone SDC), so that both time the
-# same way.
+# Standalone SDC timing session
 
 # The kit's Liberty of a corner, both flavours, and the register file's
 # The clock gates' sequential Liberty comes as a copy without the when

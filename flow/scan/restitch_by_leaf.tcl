@@ -1,29 +1,4 @@
 # Scan chains stitched again by clock leaf
-#
-# Sourced by a clock-tree stage once the tree is built. Chains stitched by
-# location at placement run across the tree's leaf nets: on release 1.1 two
-# flops in three along a slice chain, and three in four along the top's,
-# sat on different leaves, and nearly every hold cell on a shift path sat
-# between such a pair (a pair on one leaf needed none). This script takes
-# the level's own scan flops of a group of chains and threads them again,
-# the flops of each leaf net next to each other and the leaves in an order
-# of placement, with each chain's length, ports and clock kept.
-#
-# Expects:
-#   restitch_groups  a list of chain groups, each a list of chain indices
-#                    whose flops share one clock and are ordered together
-#                    (by default one group of every chain)
-#   restitch_axis    x or y: the chains of a group lie side by side along
-#                    this axis; each chain walks out along the other axis in
-#                    one half of its share and back in the other, so that
-#                    both its ends lie at the same side
-#   report_dir       where scan_restitch.rpt is written
-#
-# A chain runs from scan_in[i] to scan_out[i] through buffers, hold cells
-# and, at the top, the slices' chains. Only the flops after the last slice
-# are ordered again; the slices' chains and the wires into them stay.
-# Each flop's SI is joined straight to its predecessor's QN net. Buffers
-# that fed only SI pins and drive nothing afterwards are removed.
 
 namespace eval restitch {
     variable block [ord::get_db_block]
