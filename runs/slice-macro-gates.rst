@@ -98,9 +98,10 @@ and detailed routing took 3,024 s with 0 markers. The routed layout read
 -26.7 ps of setup at SS before the timing ECO, on one path from
 ``s0_meter[0]`` through the read-address select into
 ``u_meter.u_cfg_bank0`` (``raddr_in[5]``, the last buffer a BUFx2 driving
-31.7 fF), and the ECO's setup repair added no cell for it. The ECO's route
-had not ended when this record was written, so g3's sign-off, power and
-routed hold-cell count are not known.
+31.7 fF). The timing ECO resized three cells, added 60 hold cells and
+28 repair buffers, and routed 185 nets again in 2,071 s; on its
+extraction the slice then read +6.2 ps of setup at SS and +21.3 and
++10.0 ps of hold at SS and FF.
 
 Not checked
 ~~~~~~~~~~~
