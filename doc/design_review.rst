@@ -448,7 +448,8 @@ are the faults found.
        g1's sign-off power check: 43.55 mW, of which the twelve macros take
        34.68 mW (15.05 mW internal, 18.0 mW added estimate, 1.55 mW
        leakage), against 84.27 mW and 74.79 mW in release 1.1 (record Slice
-       with gated macro clocks). Pass.
+       with gated macro clocks). Trial g3, with the ages gated too, gave
+       SIGNOFF PASS at 42.61 mW. Pass.
    * - P5
      - With the read clock gated, an idle cycle holds the last read data in
        the macro model instead of returning unknown data. The specification's

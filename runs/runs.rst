@@ -102,6 +102,7 @@ fcm_slice       sign-off     +6.7       0         +6.1       0          0       
 fcm_slice       global route -25.6      -32.5     +3.5       0          n/a      n/a       n/a        `slice-macro-gates`_ (g3)
 fcm_slice       extracted    -26.7      -26.7     -2.5       0          0        n/a       n/a        `slice-macro-gates`_ (g3, before ECO)
 fcm_slice       ECO          +6.2       0         +10.0      0          0        n/a       n/a        `slice-macro-gates`_ (g3)
+fcm_slice       sign-off     +6.2       0         +10.7      0          0        30,490    4,316      `slice-macro-gates`_ (g3, PASS)
 fcm_slice       clock tree   -291.4     -787,529  -89.7      n/a        n/a      n/a       n/a        `scan-restitch`_ (chains by leaf, no hold repair)
 fcm_slice       global route +3.0       0         +10.7      0          n/a      33,252    4,408      `scan-restitch`_ (m15)
 fcm_slice       global route -0.7       -0.7      +9.4       0          n/a      33,187    4,402      `scan-restitch`_ (m14)

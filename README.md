@@ -116,17 +116,20 @@ memory (record Mutant proofs at the top).
 The slice's macros drew most of release 1.1's power on clock edges in
 cycles without a read or a write (record Power baseline). Every macro clock
 now runs behind a clock gate (specification, Memories), and the ages and
-bypass registers load only when they change. Slice trial g1 (commit 181d597,
-record Slice with gated macro clocks) reached sign-off with every check but
-one passing:
+bypass registers load only when they change. Slice trial g3 (commit
+034db77, record Slice with gated macro clocks) gives SIGNOFF PASS. It holds
+every change of this section except the clock routing rule, which came
+later:
 
-| Figure | Target | Release 1.1 | Trial g1 |
+| Figure | Target | Release 1.1 | Trial g3 |
 |---|---|---|---|
-| Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 43.55 mW |
+| Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 42.61 mW |
 | Macros, with the 1.5 mW estimate added to each | none | 74.79 mW | 34.68 mW |
-| Slice setup, hold at SS, FF | met | +9.1, +11.2, +9.2 ps | +6.7, +15.4, +6.1 ps |
-| Slice clock slew at TT | 60 ps | 32.4 ps | 90.1 ps on 6 pins, fixed in 638f6fb |
-| Slice hold cells, routed | at most 1,500 | 2,195 | 2,093 (before the chains were stitched by leaf) |
+| Slice setup, hold at SS, FF | met | +9.1, +11.2, +9.2 ps | +6.2, +21.1, +10.7 ps |
+| Slice clock slew at TT, port skew at SS | 60 ps, 58.8 ps | 32.4 ps, 26.2 ps | 30.4 ps, 45.1 ps |
+| Slice hold cells, routed | at most 1,500 | 2,195 | 1,143 |
+| Slice cells placed | none | 31,653 | 30,490 |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks |
 
 Stitching the chains by clock leaf after the tree (record Scan chains by
 clock leaf), measured on release 1.1's databases, left 1,242 hold cells in
@@ -182,8 +185,8 @@ empty. Open items, the sign-off ones also in `signoff/pending`:
   1,500 (review R11), most on scan shift paths, and 4,922 hold buffers in
   the top at the tree stage, mostly scan. The chains are now stitched again
   by clock leaf after each tree (record Scan chains by clock leaf): 1,242
-  and 1,213 on release 1.1's databases, and 1,083 at the global route of
-  slice trial g3 (main's RTL). Not yet released.
+  and 1,213 on release 1.1's databases, and 1,143 in the routed slice of
+  trial g3 (main's RTL, SIGNOFF PASS). Not yet released.
 - The top's hold ECO routed a handful of new cells for over half an hour in
   release 1.1 (2,067 s for 10 cells), because the tree builder's
   double-spacing rules on clock nets cannot be met on M1 and M2 beside the
