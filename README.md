@@ -135,7 +135,7 @@ Stitching the chains by clock leaf after the tree (record Scan chains by
 clock leaf), measured on release 1.1's databases, left 1,242 hold cells in
 the routed slice and 1,213 at the top's tree stage (release 1.1: 2,300 and
 4,922). The clock trees' double-spacing rule is held to the layers' own
-spacing on M1 and M2 at both levels (commit 932766e): on release 1.1's
+spacing on M1 and M2 at both levels (record Clock routing rule): on release 1.1's
 databases the top's hold ECO router left 67, 12 and 0 markers after its
 passes instead of 1,013, 946, 939, 5, 3, 3 and 0, with timing within
 1.5 ps. The top has not been built on the gated slice yet.
