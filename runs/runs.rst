@@ -150,3 +150,4 @@ fcm_engine      global route -10.5      -12.8     +13.6      1          n/a     
 .. include:: scan-restitch.rst
 .. include:: slice-macro-gates.rst
 .. include:: clock-ndr.rst
+.. include:: slice-power-recovery.rst
