@@ -52,6 +52,50 @@ proc timing_summary {} {
 lassign [timing_summary] before hold_misses
 set slew_misses [sta::max_slew_violation_count]
 puts "hold: before, $hold_misses hold and $slew_misses slew misses"
+
+# Load pins over the slew limit on the extracted wires
+proc slew_miss_loads {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+proc load_driver {pin_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst [file dirname $pin_name]]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set iterm [$inst findITerm [file tail $pin_name]]
+  if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+    return ""
+  }
+  set drivers {}
+  foreach term [[$iterm getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      lappend drivers $term
+    }
+  }
+  if {[llength $drivers] != 1 || [llength [[$iterm getNet] getBTerms]]} {
+    return ""
+  }
+  return [list $iterm [lindex $drivers 0]]
+}
+set extracted_slew_pins {}
+foreach pin_name [slew_miss_loads] {
+  set pair [load_driver $pin_name]
+  if {$pair eq ""} {
+    puts "hold: slew miss at $pin_name is not a load with one cell driver, left to repair_design"
+    continue
+  }
+  dict set extracted_slew_pins $pin_name [[[lindex $pair 1] getInst] getName]
+}
 if {!$hold_misses && !$slew_misses} {
   file copy -force $build_dir/6_3_eco.odb $build_dir/6_4_hold.odb
   file delete $build_dir/6_4_hold.before.spef
@@ -84,6 +128,71 @@ global_route -start_incremental
 est::set_parasitics_src placement
 set cells_before [llength [$block getInsts]]
 repair_design
+
+# Split the routed wires that still break the slew limit
+# repair_design judges wires from placement, and a routed net that runs
+# along two sides of its box on low metal can break the limit although its
+# estimate passes: in the first build of this stage, scan_in[3]'s feed into
+# u_slice0 ran 190 um from the west end through the center channel, with
+# 31.2 fF of wire behind a BUFx16f, and read 326.9 ps at SS against 320 ps.
+# Each load pin that the extracted wires put over the limit, and whose net
+# repair_design left alone, gets a buffer halfway along the two-leg path
+# from its driver. Of the two legs' orders, the one whose halfway point lies
+# off every slice is taken; move_off_slices in join_fences handles the rest.
+proc halfway_location {block x1 y1 x2 y2} {
+  set half [expr {(abs($x2 - $x1) + abs($y2 - $y1)) / 2}]
+  set options {}
+  foreach first {vertical horizontal} {
+    if {$first eq "vertical"} {
+      set leg [expr {abs($y2 - $y1)}]
+      if {$half <= $leg} {
+        set point [list $x1 [expr {$y1 + ($y2 > $y1 ? $half : -$half)}]]
+      } else {
+        set point [list [expr {$x1 + ($x2 > $x1 ? $half - $leg : $leg - $half)}] $y2]
+      }
+    } else {
+      set leg [expr {abs($x2 - $x1)}]
+      if {$half <= $leg} {
+        set point [list [expr {$x1 + ($x2 > $x1 ? $half : -$half)}] $y1]
+      } else {
+        set point [list $x2 [expr {$y1 + ($y2 > $y1 ? $half - $leg : $leg - $half)}]]
+      }
+    }
+    lassign $point x y
+    set inside 0
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]
+          && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return $point
+    }
+    lappend options $point
+  }
+  return [lindex $options 0]
+}
+set split_loads 0
+dict for {pin_name driver_name} $extracted_slew_pins {
+  set pair [load_driver $pin_name]
+  if {$pair eq "" || [[[lindex $pair 1] getInst] getName] ne $driver_name} {
+    puts "hold: slew miss at $pin_name was on a net that repair_design changed"
+    continue
+  }
+  lassign $pair iterm driver
+  lassign [$driver getAvgXY] found x1 y1
+  lassign [$iterm getAvgXY] found x2 y2
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [halfway_location $block $x1 $y1 $x2 $y2] x y
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $pin_name] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name split_slew_$split_loads -net_name split_slew_net_$split_loads
+  puts "hold: split the wire to $pin_name at ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}]) um"
+  incr split_loads
+}
+puts "hold: $split_loads routed wires split for slew"
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set cells_before [llength [$block getInsts]]
 set_case_analysis 0 [get_ports scan_en]
@@ -139,6 +248,13 @@ foreach corner {ss ff} {
   read_spef -corner $corner $build_dir/6_4_hold.after.spef
 }
 lassign [timing_summary] after hold_misses
-puts "hold: after, $hold_misses hold and [sta::max_slew_violation_count] slew misses"
+set slew_misses [sta::max_slew_violation_count]
+puts "hold: after, $hold_misses hold and $slew_misses slew misses"
+if {$slew_misses} {
+  report_check_types -max_slew -violators -digits 1
+  file delete $build_dir/6_4_hold.before.spef $build_dir/6_4_hold.after.spef
+  file rename -force $build_dir/6_4_hold.odb $build_dir/6_4_hold.failed.odb
+  error "hold: $slew_misses pins over the slew limit on the extracted wires"
+}
 
 file delete $build_dir/6_4_hold.before.spef $build_dir/6_4_hold.after.spef
