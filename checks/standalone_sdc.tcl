@@ -27,6 +27,10 @@ if {[catch {
   if {$level eq "fcm_engine"} { read_liberty $::env(SLICE_LIB) }
   read_verilog $::env(NETLIST)
   link_design $level
+  set unmapped [standalone_unmapped_cells]
+  if {[llength $unmapped]} {
+    fail "[llength $unmapped] cells of $::env(NETLIST) have no Liberty view, first: [join [lrange $unmapped 0 4] {, }]"
+  }
   read_standalone_spef $::env(SPEF)
   read_sdc $sdc
   if {[namespace exists ::clock_arrival] || [llength [info commands at_mean_arrival]]} {

@@ -15,6 +15,10 @@ if {[catch {
   foreach library [standalone_libraries $corner] { read_liberty $library }
   if {$level eq "fcm_engine"} { read_liberty $::env(SLICE_LIB) }
   read_db $::env(DATABASE)
+  set unmapped [standalone_unmapped_cells]
+  if {[llength $unmapped]} {
+    error "[llength $unmapped] cells of $::env(DATABASE) have no Liberty view, first: [join [lrange $unmapped 0 4] {, }]"
+  }
   read_standalone_spef $::env(SPEF)
 
   # As in the sign-off session: the tree is built, a latency set on a pin

@@ -5,11 +5,12 @@
 # condition on the clock arc, as the sign-off command and the flat timing
 # check read it, so that registers behind a gate with a constant enable are
 # still timed.
+# Every flavour is read, since the top's timing ECO swaps drivers to SLVT.
 proc standalone_libraries {corner} {
   set gate_dir $::env(GATE_LIBERTY_DIR)
   file mkdir $gate_dir
   set found {}
-  foreach vt $::vt_flavours {
+  foreach vt {RVT LVT SLVT} {
     foreach library [cell_libs $corner $vt] {
       if {[string match *_SEQ_* [file tail $library]]} {
         set copy $gate_dir/[file tail $library]
@@ -31,6 +32,19 @@ proc standalone_libraries {corner} {
   }
   lappend found $::macro_lib
   return $found
+}
+
+# Instances of the linked netlist whose cell has no Liberty view
+# The linker makes such a cell a black box, which cuts every path through it.
+proc standalone_unmapped_cells {} {
+  set missing {}
+  foreach inst [get_cells *] {
+    set cell [get_property $inst ref_name]
+    if {![llength [get_lib_cells -quiet */$cell]]} {
+      lappend missing "[get_full_name $inst] ($cell)"
+    }
+  }
+  return $missing
 }
 
 # Parasitics, with the file's own divider
