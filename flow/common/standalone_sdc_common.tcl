@@ -34,15 +34,27 @@ proc standalone_libraries {corner} {
   return $found
 }
 
-# Instances of the linked netlist whose cell has no Liberty view
+# Instances of the linked design whose cell has no Liberty view
 # The linker makes such a cell a black box, which cuts every path through it.
+# In a database, cells with only supply pins (taps, fill, decap) have none
+# and need none.
 proc standalone_unmapped_cells {} {
+  set database [expr {[llength [info commands ord::db_has_tech]] && [ord::db_has_tech]}]
   set missing {}
   foreach inst [get_cells *] {
     set cell [get_property $inst ref_name]
-    if {![llength [get_lib_cells -quiet */$cell]]} {
-      lappend missing "[get_full_name $inst] ($cell)"
+    if {[llength [get_lib_cells -quiet */$cell]]} continue
+    if {$database} {
+      set master [[ord::get_db] findMaster $cell]
+      if {$master ne "NULL"} {
+        set signal 0
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] ni {POWER GROUND}} { set signal 1 }
+        }
+        if {!$signal} continue
+      }
     }
+    lappend missing "[get_full_name $inst] ($cell)"
   }
   return $missing
 }
