@@ -161,8 +161,9 @@ Results
 -------
 
 These are the runs of the covering tests as they stand, with the command
-that gave each. Rows R9 to R12 read the routed layouts and the sign-off runs
-of release 1.1 (commit 0c1c034, record Release 1.1).
+that gave each. Rows R9, R10 and R12 read the routed layouts and the
+sign-off runs of release 1.1 (commit 0c1c034, record Release 1.1), and row
+R11 those of release 1.2 (commit fbd73cc, record Release 1.2).
 
 === ========================================================================== ======
 Row Run                                                                        Result
@@ -179,9 +180,9 @@ R9  release 1.1, routed top: floorplan check on ``final.def`` PASS (center     p
     channel 21.6 um); ``make check-utilization``: center channel 27.2%
 R10 release 1.1, routed top (``make check-band-tracks``): the top's wires use  pass
     0 to 2 of the 427 M6 tracks in the band over each slice, at most 0.5%
-R11 macro derate in the constraints; release 1.1: 2,195 hold cells in the      open
-    routed slice, 4,922 hold buffers in the top at the tree stage; chains by
-    clock leaf on release 1.1's databases: 1,242 and 1,213
+R11 macro derate in the constraints; release 1.2: 1,146 hold cells in the      pass
+    routed slice (plan 1,500), 1,193 hold buffers in the top at the tree
+    stage (release 1.1: 2,195 and 4,922)
 R12 release 1.1, top sign-off, func at SS: APB inputs +3,429.9 ps, outputs     pass
     +3,502.2 ps setup
 N1  meter unit test case ``late tick``; reference model ``test_late_clear``    pass
@@ -203,8 +204,10 @@ again by clock leaf after each tree and the slice's margin taken from the
 measured shift to extraction (record Scan chains by clock leaf), release
 1.1's databases give 1,242 hold cells in the routed slice and 1,213 at the
 top's tree stage, and slice trial g3 on main's RTL 1,083 at global route
-(record Slice with gated macro clocks). The row stays open until a release
-is built with the change.
+(record Slice with gated macro clocks). Release 1.2, built with the change,
+carries 1,146 hold cells in the routed slice (1,083 from the global-route
+repair, 63 from the timing ECO) and 1,193 hold buffers in the top at the tree
+stage (record Release 1.2), both within the plan.
 
 R10 is counted by ``checks/band_tracks.py`` (``make check-band-tracks``,
 outside ``make checks``): on a routed top it counts the distinct M6 tracks
@@ -430,7 +433,10 @@ are the faults found.
        and 172.5 to 180.3 ps at FF, against a register mean of 305.9 and
        163.2 ps. In trial g1 they stood at 313.3 to 323.2 ps and 151.1 to
        155.5 ps against 293.3 and 158.4 ps, and sign-off's hold into the
-       macros at FF was +15.8 ps at worst. Pass.
+       macros at FF was +15.8 ps at worst. At the tree stage of release 1.2
+       (record Release 1.2) they stood at 337.8 to 360.8 ps at SS and 164.0
+       to 174.9 ps at FF, against a register mean of 296.0 and 159.9 ps, and
+       the slice signed off with hold +10.3 ps at FF. Pass.
    * - P4
      - The plan's saving of 20 to 30 mW did not follow from its own rates.
        Counter banks are read on every window miss (about 80% of updates) and
@@ -449,7 +455,8 @@ are the faults found.
        34.68 mW (15.05 mW internal, 18.0 mW added estimate, 1.55 mW
        leakage), against 84.27 mW and 74.79 mW in release 1.1 (record Slice
        with gated macro clocks). Trial g3, with the ages gated too, gave
-       SIGNOFF PASS at 42.61 mW. Pass.
+       SIGNOFF PASS at 42.61 mW, and release 1.2 at 42.60 mW (macros
+       34.68 mW; record Release 1.2). Pass.
    * - P5
      - With the read clock gated, an idle cycle holds the last read data in
        the macro model instead of returning unknown data. The specification's

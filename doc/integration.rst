@@ -8,16 +8,17 @@ surroundings at its boundary. The ports are listed in the interface
 description (Interface, Slice ports), and the floorplan and clocking in the
 specification (Floorplan, Clocks and modes).
 
-The design is not signed off. In release 1.1 (commit 0c1c034, record
-Release 1.1) the slice passes its own sign-off with 28 checks. The routed
-top passes 27 of its checks, with setup +46.4 ps at SS, hold +35.4 ps at SS
-and +3.9 ps at FF, no pin over the slew or clock slew limits and no router
-marker. Its two open checks, ir and drc, are rows where the sign-off command
-cannot judge a hardened block (its IR solver takes each slice as one node,
-its DRC marks the register-file black box inside the slices), and the
-project's own IR check stands in. Flat timing across both levels passes in
-all eight slice contexts, and every own check passes (README, Status). The
-figures below say which run made them.
+The design is not signed off. In release 1.2 (commit fbd73cc, record
+Release 1.2) the slice passes its own sign-off with 28 checks at 42.6 mW.
+The routed top passes 27 of its checks, with setup +25.9 ps at SS, hold
++39.1 ps at SS and +5.9 ps at FF, no pin over the slew or clock slew limits
+and no router marker. Its two open checks, ir and drc, are rows where the
+sign-off command cannot judge a hardened block (its IR solver takes each
+slice as one node, its DRC marks the register-file black box inside the
+slices), and the project's own IR check stands in. Every own check passes
+but flat timing across both levels, which misses hold at FF by 3.6 ps on
+one path into ``u_slice4`` (README, Status). The figures below say which
+run made them.
 
 Placing the slice
 -----------------
@@ -111,22 +112,22 @@ estimate (record Power baseline).
 ======================== ==================================== ======= ==============================
 Run                      Worst drop                           Limit   Record
 ======================== ==================================== ======= ==============================
-Slice, routed, sign-off  0.70% (4.87 mV), the worse rail      1.0%    Release 1.1
-Top, routed, own check   VDD 0.93% (6.50 mV),                 2.0%    Release 1.1
-                         VSS 1.57% (10.98 mV)
+Slice, routed, sign-off  0.54% (3.80 mV), the worse rail      1.0%    Release 1.2
+Top, routed, own check   VDD 0.95% (6.67 mV),                 2.0%    Release 1.2
+                         VSS 0.85% (5.96 mV)
 ======================== ==================================== ======= ==============================
 
 The top's own check (``make check-ir-engine``) spreads each slice's current,
-84.30 mW from the slice's sign-off report, over the 176 to 187 grid nodes on
-its M6 pins. On the layout of record Engine, rebuilt on the slice of version
-2 it passes. The worst drops are on the south slices' VSS pins, 10.38 to
-10.99 mV (``u_slice4`` worst), against 6.63 to 7.10 mV on the north slices'
-VSS and 4.18 to 6.50 mV on the VDD pins of both rows. The worst of the top's
-own cells read 6.23 mV on VDD (a wire-station register) and 10.11 mV on VSS
-(an output buffer). Added to the slice's worst (0.71%), the two levels use
-at most 2.28% of the 3%. The sign-off command's own figure for the top
-(6.95% and 8.21%) comes from a solver that takes each slice as one node, and
-it stands in the pending list as a limit of the tool.
+42.60 mW from the slice's sign-off report, over the 176 to 187 grid nodes on
+its M6 pins. On release 1.2 it passes. The worst drops at the slices' pins
+are on the south slices' VSS pins, 5.27 to 5.56 mV (``u_slice4`` worst),
+against 3.36 to 3.59 mV on the north slices' VSS and 2.12 to 3.29 mV on the
+VDD pins of both rows. The worst of the top's own cells read 6.67 mV on VDD
+(a wire-station register, ``u_wire_station_12_north``) and 5.96 mV on VSS
+(a slew repair buffer). Added to the slice's worst (0.54%), the two levels
+use at most 1.49% of the 3%. The sign-off command's own figure for the top
+(3.51% and 4.15%) comes from a solver that takes each slice as one node,
+and it stands in the pending list as a limit of the tool.
 
 Clock
 -----
@@ -175,34 +176,34 @@ ports).
 
 The top of release 1.1 (record Release 1.1) was built at commit 0c1c034,
 with the slices balanced by the register mean and the far-sink buffers of
-the tree stage fed one level higher (commit 37e39b2).
+the tree stage fed one level higher (commit 37e39b2). Release 1.2's top
+(record Release 1.2) was built in the same way on the gated slice.
 
 ``make check-clock-engine`` holds the arrival at each instance to the
 top. For every slice and corner it adds the arrival at the ``clk`` pin to
 the slice's register mean latency and compares the sum with the mean
 arrival at the top's registers. The bound is 35 ps. It also bounds the
 top's own register skew to a tenth of the period (117.6 ps). The check
-prints one line for each instance, and on release 1.1 it passes. Functional
-and shift mode read the same figures.
+prints one line for each instance, and on release 1.2 it passes. The
+figures below are functional mode's.
 
 ============================================= ======================= ======================= =============================
 Figure                                        SS                      FF                      Record
 ============================================= ======================= ======================= =============================
-Slices' ``clk`` pins                          616.8 to 642.7 ps       369.3 to 382.1 ps       own check, release 1.1
-Slices from the top's register mean           -2.9 to +23.0 ps        +0.4 to +13.2 ps        own check, release 1.1
-Top's ``core_clk`` registers                  846.5 to 935.3 ps,      494.0 to 541.5 ps,      own check, release 1.1
-                                              mean 897.7 ps           mean 521.4 ps
-Top's register skew                           88.8 ps                 47.5 ps                 own check, release 1.1
-Worst slew in the top's tree                  133.1 ps                107.2 ps                own check, release 1.1
-Worst slew at a register's clock pin          41.8 ps                 30.8 ps                 own check, release 1.1
+Slices' ``clk`` pins                          638.4 to 670.2 ps       385.4 to 402.0 ps       own check, release 1.2
+Slices from the top's register mean           -2.1 to +29.8 ps        +4.3 to +20.8 ps        own check, release 1.2
+Top's ``core_clk`` registers                  864.6 to 952.4 ps,      506.4 to 554.5 ps,      own check, release 1.2
+                                              mean 912.4 ps           mean 532.1 ps
+Top's register skew                           87.8 ps                 48.1 ps                 own check, release 1.2
+Worst slew in the top's tree                  138.6 ps                111.7 ps                own check, release 1.2
+Worst slew at a register's clock pin          40.8 ps                 31.7 ps                 own check, release 1.2
 ============================================= ======================= ======================= =============================
 
-Per instance at SS, ``u_slice0`` and ``u_slice4`` see their clock earliest
-(-2.9 and -2.1 ps from the top's mean) and ``u_slice2`` and ``u_slice6``
-latest (+21.2 and +23.0 ps). The north and south slice of each column
-match to within 1.8 ps. The tree stage's estimates had the slices at -17.3
-to +14.5 ps; routing moved each against the top's registers by -2.6 to
-+18.8 ps, the four western slices most (release 1.0: -3.3 to +18.7 ps). On trial t15, before the far-sink buffers were fed one level higher,
+Per instance at SS on release 1.2, ``u_slice5`` sees its clock earliest
+(-2.1 ps from the top's mean) and ``u_slice1`` latest (+29.8 ps); the
+other six stand at +8.0 to +19.5 ps. The tree stage's estimates had the
+slices at -16.2 to +14.8 ps. On release 1.1 they stood at -2.9 to +23.0 ps
+(tree stage -17.3 to +14.5 ps). On trial t15, before the far-sink buffers were fed one level higher,
 the top's register skew was 142.8 ps at SS, over the bound; on the earlier
 layout (t14h) the check, then reading the model's midpoint, put the slices
 at -18.5 to +10.9 ps.
@@ -514,16 +515,16 @@ an estimate.
 =============================================== ========================================= ==============================
 Figure                                          Value                                     Record
 =============================================== ========================================= ==============================
-Slice setup at SS                               +9.1 ps                                   Release 1.1
-Slice hold at SS and FF                         +11.2 ps and +9.2 ps                      Release 1.1
-Slice power, slice bench workload at TT         84.3 mW, the twelve macros 74.8 mW        Release 1.1, Power baseline
-                                                (Liberty 56.8 mW, estimate 18.0 mW)
-Slice IR drop                                   0.70% (4.87 mV)                           Release 1.1
-Top power at TT                                 679.2 mW, the slices at 84.3 mW each,     Release 1.1, Power baseline
+Slice setup at SS                               +8.6 ps                                   Release 1.2
+Slice hold at SS and FF                         +20.9 ps and +10.3 ps                     Release 1.2
+Slice power, slice bench workload at TT         42.6 mW, the twelve macros 34.7 mW        Release 1.2
+                                                (estimate 18.0 mW of it)
+Slice IR drop                                   0.54% (3.80 mV)                           Release 1.2
+Top power at TT                                 345.8 mW, the slices at 42.6 mW each,     Release 1.2
                                                 the top's own cells 5.0 mW
-Top IR drop, own check                          0.93% VDD, 1.57% VSS                      Release 1.1
-Flat timing inside the slices                   +12.6 ps setup at SS, hold at FF down to  Release 1.1
-                                                +3.8 ps
+Top IR drop, own check                          0.95% VDD, 0.85% VSS                      Release 1.2
+Flat timing inside the slices                   +8.6 ps setup at SS, hold at FF down to   Release 1.2
+                                                -3.6 ps (``u_slice4``, a listed miss)
 =============================================== ========================================= ==============================
 
 Every slice port is registered, so no arc of the slice's timing models
@@ -552,6 +553,13 @@ signoff`` wrote both views folders through ``make views``, and a second
 ``make views`` found nothing left to build. The top was built on the
 slice's views of that run, its sign-off read them, and its flat timing read
 the netlists and SPEF files of both folders.
+
+Release 1.2 (record Release 1.2) built every view through ``make signoff``
+and ``make views`` at commit fbd73cc, the standalone SDC files included:
+each of the twelve timed as its original to 0.01 ps at every endpoint and
+port (functional mode: slice +8.6 ps setup and +20.9 / +10.3 ps hold at SS
+and FF, top +25.9 ps and +39.1 / +5.9 ps), with the SLVT Liberty read and
+no cell left without a view. The table below is release 1.1's.
 
 The standalone SDC files came later than release 1.1 and were first written
 from its databases and views: ``make views-slice-standalone

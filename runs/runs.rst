@@ -114,6 +114,15 @@ fcm_engine      clock tree   -18.5      -18.5     +13.8      n/a        n/a     
 fcm_engine      global route +11.5      0         +9.4       1          n/a      39,589    5,803      `scan-restitch`_ (chains by leaf)
 fcm_engine      clock tree   -18.3      -18.3     +15.7      n/a        n/a      38,761    5,669      `scan-restitch`_ (m17, not taken)
 fcm_engine      global route -10.5      -12.8     +13.6      1          n/a      39,803    5,816      `scan-restitch`_ (m17, not taken)
+fcm_slice       global route -25.6      -32.5     +3.5       0          n/a      n/a       n/a        `release-1.2`_
+fcm_slice       extracted    -30.8      -30.8     -2.4       0          0        n/a       n/a        `release-1.2`_ (before ECO)
+fcm_slice       ECO          +8.6       0         +10.3      0          0        n/a       n/a        `release-1.2`_
+fcm_slice       sign-off     +8.6       0         +10.3      0          0        30,493    4,316      `release-1.2`_ (PASS)
+fcm_engine      clock tree   -18.5      -18.5     +13.6      n/a        n/a      38,546    5,654      `release-1.2`_
+fcm_engine      global route +16.0      0         +9.6       0          n/a      39,582    5,802      `release-1.2`_
+fcm_engine      extracted    +26.9      0         -1.3       n/a        0        n/a       n/a        `release-1.2`_ (before ECO)
+fcm_engine      hold ECO     +26.9      0         +5.9       n/a        0        39,586    5,803      `release-1.2`_
+fcm_engine      sign-off     +25.9      0         +5.9       n/a        0        31,438    5,565      `release-1.2`_ (OPEN, tool rows)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -151,3 +160,4 @@ fcm_engine      global route -10.5      -12.8     +13.6      1          n/a     
 .. include:: slice-macro-gates.rst
 .. include:: clock-ndr.rst
 .. include:: slice-power-recovery.rst
+.. include:: release-1.2.rst
