@@ -92,6 +92,51 @@ read_constraints $func_sdc
 # Write the timing model
 write_timing_model -library_name fcm_slice_$view -cell_name $design $view_dir/fcm_slice_$view.lib
 
+# Measure each input's setup and hold with the derates in force
+# write_timing_model sets the derates aside, so its setup and hold values at
+# an input leave out 5% of the slice's own clock and data paths, while the
+# top derates only its own cells. In release 1.2 the top's sign-off read
+# u_slice4/upd_valid +7.6 ps at FF on the model and flat timing -3.6 ps on
+# the same path; the model's hold value was 124.3 ps against 134.9 ps
+# derated. Each value is measured again here from an input delay of zero at
+# the clock's ideal edge, with no uncertainty, since the top adds its own.
+set period [get_property [get_clocks core_clk] period]
+set_clock_uncertainty -setup 0 [get_clocks core_clk]
+set_clock_uncertainty -hold 0 [get_clocks core_clk]
+set data_inputs {}
+foreach port [all_inputs] {
+    set terminal [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {[get_full_name $port] eq "clk" || $terminal eq "NULL" || [$terminal getSigType] ne "SIGNAL"} {
+        continue
+    }
+    lappend data_inputs [get_full_name $port]
+    set_input_delay 0 -clock core_clk $port
+}
+set derated [dict create]
+foreach port_name $data_inputs {
+    foreach edge {rise fall} {
+        foreach side {min max} {
+            set worst ""
+            foreach path_end [find_timing_paths -${edge}_from [get_ports $port_name] -path_delay $side \
+                                  -group_path_count 1000 -endpoint_path_count 1] {
+                if {[[get_property $path_end endpoint] is_top_level_port]} {
+                    continue
+                }
+                set slack [get_property $path_end slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            if {$worst ne ""} {
+                set check [expr {$side eq "min" ? "hold" : "setup"}]
+                set value [expr {$side eq "min" ? -$worst : $period - $worst}]
+                dict set derated $port_name $check $edge $value
+            }
+        }
+    }
+}
+puts "views: measured the derated setup and hold of [dict size $derated] data inputs"
+
 # Bound the edge at every data input
 # The model's setup and hold constraints are single values, written at the
 # ideal edge that this session puts on the ports, while the first cell behind
@@ -108,8 +153,35 @@ set output {}
 set group ""
 set pin_name ""
 set bounded 0
+set check ""
+set edge ""
+set replaced 0
+set largest_change 0.0
 for {set index 0} {$index < [llength $lines]} {incr index} {
     set line [lindex $lines $index]
+
+    # Put the derated value in place of each setup and hold value
+    if {[regexp {^\s*timing\(\)} $line]} {
+        set check ""
+    }
+    regexp {^\s*timing_type : (setup|hold)_rising;} $line -> check
+    regexp {^\s*(rise|fall)_constraint\(scalar\)} $line -> edge
+    if {$check ne "" && [regexp {^(\s*)values\("([-0-9.eE+]+)"\);} $line -> indent model_value]} {
+        if {![dict exists $derated $pin_name $check $edge]} {
+            error "views: no derated $check value for a $edge edge at $pin_name"
+        }
+        set value [dict get $derated $pin_name $check $edge]
+        if {$value < $model_value - 0.01} {
+            error "views: derated $check value $value ps at $pin_name ($edge) is below the model's $model_value ps"
+        }
+        if {$value - $model_value > $largest_change} {
+            set largest_change [expr {$value - $model_value}]
+            set largest_at "$pin_name $check $edge"
+        }
+        set line [format {%svalues("%.5f");} $indent $value]
+        incr replaced
+    }
+
     lappend output $line
     if {[regexp {^\s*(pin|bus)\("([^"]+)"\)} $line -> group pin_name]} {
         continue
@@ -125,6 +197,16 @@ for {set index 0} {$index < [llength $lines]} {incr index} {
 if {$bounded == 0} {
     error "views: found no data input in $model_file"
 }
+set measured 0
+dict for {port_name checks} $derated {
+    dict for {check edges} $checks {
+        incr measured [dict size $edges]
+    }
+}
+if {$replaced != $measured} {
+    error "views: $measured derated setup and hold values measured, $replaced found in $model_file"
+}
+puts [format "views: %d setup and hold values derated, the largest by +%.1f ps (%s)" $replaced $largest_change $largest_at]
 set channel [open $model_file w]
 puts -nonewline $channel [join $output \n]
 close $channel
