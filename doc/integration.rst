@@ -8,17 +8,16 @@ surroundings at its boundary. The ports are listed in the interface
 description (Interface, Slice ports), and the floorplan and clocking in the
 specification (Floorplan, Clocks and modes).
 
-The design is not signed off. In release 1.2 (commit fbd73cc, record
-Release 1.2) the slice passes its own sign-off with 28 checks at 42.6 mW.
-The routed top passes 27 of its checks, with setup +25.9 ps at SS, hold
-+39.1 ps at SS and +5.9 ps at FF, no pin over the slew or clock slew limits
+The design is not signed off. In release 1.2.1 (commit 457c769, record
+Release 1.2.1) the slice passes its own sign-off with 28 checks at 42.6 mW.
+The routed top passes 27 of its checks, with setup +18.4 ps at SS, hold
++39.2 ps at SS and +5.2 ps at FF, no pin over the slew or clock slew limits
 and no router marker. Its two open checks, ir and drc, are rows where the
 sign-off command cannot judge a hardened block (its IR solver takes each
 slice as one node, its DRC marks the register-file black box inside the
-slices), and the project's own IR check stands in. Every own check passes
-but flat timing across both levels, which misses hold at FF by 3.6 ps on
-one path into ``u_slice4`` (README, Status). The figures below say which
-run made them.
+slices), and the project's own IR check stands in. Every own check passes,
+flat timing across both levels in all eight contexts included (README,
+Status). The figures below say which run made them.
 
 Placing the slice
 -----------------
@@ -455,6 +454,17 @@ Each slice timing model is written in an OpenROAD session that has loaded
 its own corner only. With several corners loaded, the fast model would take
 the slow clock-to-output delays and hide hold misses at the top.
 
+``write_timing_model`` measures with the derates set aside, and a timer
+that reads the model derates the model's delay arcs but never its setup
+and hold values. The view stage therefore measures every data input's
+setup and hold again with the slice's derates (1.05 late, 0.95 early) in
+force and writes those values into the model. The derated values are
+larger by 5% of the slice's own clock and data paths behind the pin, up to
+25.0 ps at SS. You must not apply a derate of your own to the model's
+check arcs. Before this step the top read hold at ``u_slice4/upd_valid``
+10.6 ps better than flat timing did (record Derates in the slice's timing
+views).
+
 The kit has one set of extraction rules, so each level's SPEF files hold
 the same extraction under the name of each corner. The engine's SPEF holds
 only the top's own wires. To time both levels flat, read both netlists, link
@@ -515,16 +525,16 @@ an estimate.
 =============================================== ========================================= ==============================
 Figure                                          Value                                     Record
 =============================================== ========================================= ==============================
-Slice setup at SS                               +8.6 ps                                   Release 1.2
-Slice hold at SS and FF                         +20.9 ps and +10.3 ps                     Release 1.2
-Slice power, slice bench workload at TT         42.6 mW, the twelve macros 34.7 mW        Release 1.2
+Slice setup at SS                               +8.6 ps                                   Release 1.2.1
+Slice hold at SS and FF                         +20.9 ps and +10.3 ps                     Release 1.2.1
+Slice power, slice bench workload at TT         42.6 mW, the twelve macros 34.7 mW        Release 1.2.1
                                                 (estimate 18.0 mW of it)
-Slice IR drop                                   0.54% (3.80 mV)                           Release 1.2
-Top power at TT                                 345.8 mW, the slices at 42.6 mW each,     Release 1.2
+Slice IR drop                                   0.54% (3.80 mV)                           Release 1.2.1
+Top power at TT                                 345.8 mW, the slices at 42.6 mW each,     Release 1.2.1
                                                 the top's own cells 5.0 mW
-Top IR drop, own check                          0.95% VDD, 0.85% VSS                      Release 1.2
-Flat timing inside the slices                   +8.6 ps setup at SS, hold at FF down to   Release 1.2
-                                                -3.6 ps (``u_slice4``, a listed miss)
+Top IR drop, own check                          0.94% VDD, 0.85% VSS                      Release 1.2.1
+Flat timing inside the slices                   +8.6 ps setup at SS, hold at FF down to   Release 1.2.1
+                                                +7.6 ps (``u_slice4``)
 =============================================== ========================================= ==============================
 
 Every slice port is registered, so no arc of the slice's timing models
@@ -553,6 +563,12 @@ signoff`` wrote both views folders through ``make views``, and a second
 ``make views`` found nothing left to build. The top was built on the
 slice's views of that run, its sign-off read them, and its flat timing read
 the netlists and SPEF files of both folders.
+
+Release 1.2.1 (record Release 1.2.1) built every view from a clean
+checkout of commit 457c769, within the run of ``make signoff``, and all
+twelve standalone SDC files timed as their originals at every endpoint and
+port (functional mode: slice as in release 1.2, top +18.4 ps setup and
++39.2 / +5.2 ps hold at SS and FF, 0 unconstrained endpoints).
 
 Release 1.2 (record Release 1.2) built every view through ``make signoff``
 and ``make views`` at commit fbd73cc, the standalone SDC files included:

@@ -123,6 +123,12 @@ fcm_engine      global route +16.0      0         +9.6       0          n/a     
 fcm_engine      extracted    +26.9      0         -1.3       n/a        0        n/a       n/a        `release-1.2`_ (before ECO)
 fcm_engine      hold ECO     +26.9      0         +5.9       n/a        0        39,586    5,803      `release-1.2`_
 fcm_engine      sign-off     +25.9      0         +5.9       n/a        0        31,438    5,565      `release-1.2`_ (OPEN, tool rows)
+fcm_slice       sign-off     +8.6       0         +10.3      0          0        30,493    4,316      `release-1.2.1`_ (PASS)
+fcm_engine      clock tree   -18.5      -18.5     +13.6      n/a        n/a      n/a       n/a        `release-1.2.1`_
+fcm_engine      global route +17.2      0         +9.9       0          n/a      39,587    5,803      `release-1.2.1`_
+fcm_engine      extracted    +19.9      0         -2.5       n/a        0        n/a       n/a        `release-1.2.1`_ (before ECO)
+fcm_engine      hold ECO     +19.9      0         +5.2       n/a        0        39,592    5,804      `release-1.2.1`_
+fcm_engine      sign-off     +18.4      0         +5.2       n/a        0        31,444    5,566      `release-1.2.1`_ (OPEN, tool rows)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -161,3 +167,5 @@ fcm_engine      sign-off     +25.9      0         +5.9       n/a        0       
 .. include:: clock-ndr.rst
 .. include:: slice-power-recovery.rst
 .. include:: release-1.2.rst
+.. include:: slice-view-derates.rst
+.. include:: release-1.2.1.rst

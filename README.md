@@ -13,32 +13,31 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 ![Routed slice: twelve macros along the north edge, pipeline logic between them and the ports on the south edge](runs/fcm_slice_route.png)
 
-Release 1.2 (commit fbd73cc) was built by `make signoff` and `make views`
-(record Release 1.2): a clean clone of commit 75a0acc ran the whole flow;
-after the top's sign-off failed on one slew pin, the clone was brought to
-fbc1250, whose only change is the top's hold and slew ECO, and `make
-signoff` rebuilt the top from that stage; then, brought to fbd73cc, whose
-further changes touch only the standalone SDC scripts, `make views` rebuilt
-those files. The slice passes the full sign-off (`SIGNOFF PASS`, 28 checks)
-at 42.6 mW, half of release 1.1's 84.3 mW. The top is routed with no router
-marker, after a global route with no overflow, and gives `SIGNOFF OPEN`: 27
-checks pass, and the two open ones are rows where the command cannot judge a
-hardened block (its IR solver takes each slice as one node, its DRC marks
-the register-file black box inside the slices), with the project's own IR
-check standing in. The top draws 345.8 mW (release 1.1: 679.2 mW). The
-project's own checks pass except one: flat timing across both levels misses
-hold at FF by 3.6 ps on one endpoint inside `u_slice4` (see Status). The
-design is therefore not signed off.
+Release 1.2.1 (commit 457c769) was built by one `make signoff` from a clean
+clone (record Release 1.2.1). It is release 1.2 with the slice's timing
+views carrying the derates in every input's setup and hold value, which
+mends release 1.2's one flat-timing miss (record Derates in the slice's
+timing views). The slice passes the full sign-off (`SIGNOFF PASS`, 28
+checks) at 42.6 mW, half of release 1.1's 84.3 mW. The top is routed with
+no router marker, after a global route with no overflow, and gives
+`SIGNOFF OPEN`: 27 checks pass, and the two open ones are rows where the
+command cannot judge a hardened block (its IR solver takes each slice as
+one node, its DRC marks the register-file black box inside the slices),
+with the project's own IR check standing in. The top draws 345.8 mW
+(release 1.1: 679.2 mW). Every own check passes, flat timing across both
+levels included. The design is not signed off while the top's two tool
+rows stay open (see Status).
 
 ## Targets and results
 
-Every figure in the Release 1.2 column is from release 1.2 (commit fbd73cc,
-record Release 1.2): the slice's and the top's sign-off runs
+Every figure in the Release 1.2.1 column is from release 1.2.1 (commit
+457c769, record Release 1.2.1): the slice's and the top's sign-off runs
 (`signoff run ... --record`) and `make checks` on the same layouts. The
 Release 1.1 column gives release 1.1's figures (commit 0c1c034, record
-Release 1.1) for power, cells and hold cells.
+Release 1.1) for power, cells and hold cells. The slice of release 1.2.1
+gave exactly release 1.2's sign-off figures.
 
-| Target | Required | Release 1.2 | Release 1.1 | Run |
+| Target | Required | Release 1.2.1 | Release 1.1 | Run |
 |---|---|---|---|---|
 | Throughput | 1 update per cycle | 1.0 | | engine bench `+test=workload`, top sign-off |
 | Request to result | at most 16 cycles | 16 | | top sign-off, `bench_result_latency_cycles` |
@@ -50,18 +49,18 @@ Release 1.1) for power, cells and hold cells.
 | Slice power, slice bench workload at TT | at most 50.6 mW (40% below release 1.1) | 42.60 mW: the twelve macros 34.68 mW (their Liberty's power with gated clocks plus the 1.5 mW estimate added to each), the standard cells 7.93 mW | 84.27 mW: macros 74.79 mW, standard cells 9.49 mW | slice sign-off (records Power baseline, Release 1.2) |
 | Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | | slice sign-off |
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks | | slice sign-off |
-| Top setup at SS, extracted | met | +25.9 ps (`rec_tready` to the skid buffer) | | top sign-off |
-| Top hold at SS and FF, extracted | met | +39.1 ps at SS, +5.9 ps at FF | | top sign-off |
-| Top clock slew | 60 ps at TT | 34.1 ps | | top sign-off (clocks) |
-| Top port skew | 58.8 ps | 43.3 ps at SS | | top sign-off (clocks) |
-| Top slew | 0.32 ns, and 80 ps at the slices' data inputs | 0 pins over at every corner; worst 67.6 ps at `u_slice1/scan_in[0]` at SS | | top sign-off (electrical) |
+| Top setup at SS, extracted | met | +18.4 ps (`rec_tready` to the skid buffer) | | top sign-off |
+| Top hold at SS and FF, extracted | met | +39.2 ps at SS, +5.2 ps at FF | | top sign-off |
+| Top clock slew | 60 ps at TT | 34.5 ps | | top sign-off (clocks) |
+| Top port skew | 58.8 ps | 43.0 ps at SS | | top sign-off (clocks) |
+| Top slew | 0.32 ns, and 80 ps at the slices' data inputs | 0 pins over at every corner; worst 66.2 ps at `u_slice1/scan_in[0]` at SS | | top sign-off (electrical) |
 | Top global route | no overflow | 0 congested gcells | | top global route stage |
 | Top routing, LVS | clean | 0 router markers, LVS clean | | top sign-off |
-| Top DRC | no class beyond a stock block's | only M4.W.3 (2,036) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | | top sign-off |
+| Top DRC | no class beyond a stock block's | only M4.W.3 (1,992) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | | top sign-off |
 | Top sign-off | SIGNOFF PASS | OPEN: 27 passed, ir and drc open on their tool rows | | top sign-off |
-| Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 864.6 to 952.4 ps at SS (skew 87.8 ps against 117.6 ps); slices -2.1 to +29.8 ps from the top's mean at SS, +4.3 to +20.8 ps at FF (35 ps) | | `make check-clock-engine` |
-| Flat timing, 8 contexts, extracted | met | **FAIL (listed miss)**: hold at FF in `u_slice4` -3.6 ps on one endpoint (`u_station4/_3047_` to `u_slice4/s0_valid`); `u_slice0` +1.8 ps, the other six +6.6 to +10.3 ps; setup +8.6 ps in every slice at SS, hold at SS +17.1 ps at least; top +8.1 ps setup, +39.1 / +5.9 ps hold | | `make check-flat-timing` |
-| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.95% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | | `make check-ir-engine` |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 863.8 to 949.3 ps at SS (skew 85.5 ps against 117.6 ps); slices +1.7 to +33.5 ps from the top's mean at SS, +0.2 to +23.6 ps at FF (35 ps) | | `make check-clock-engine` |
+| Flat timing, 8 contexts, extracted | met | PASS in all eight contexts: setup +8.6 ps in every slice at SS, hold at SS +32.9 ps in every slice, hold at FF +7.6 ps at worst (`u_slice4`), the other seven +10.3 ps; top +4.9 ps setup, +39.2 / +5.2 ps hold | release 1.2: hold at FF -3.6 ps in `u_slice4` (listed miss) | `make check-flat-timing` |
+| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | | `make check-ir-engine` |
 | SLVT share per level | at most 35% | slice 0 cells, top 1 cell (0.0%) | | `make check-slvt` |
 | Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
 | Top utilization | at most 70% in each region | center channel 26.1%, east end 57.7%, west end 14.9% | | `make check-utilization` |
@@ -69,8 +68,8 @@ Release 1.1) for power, cells and hold cells.
 | Slice clock tree | own bounds in `checks/clock_tree.tcl` | register skew 98.7 ps at SS, 52.7 ps at FF; PASS | | `make check-clock-slice` |
 | Slice cells | plan 24,000 | 27,272 at synthesis, 30,493 placed and routed (taps and hold cells included) | 27,203 and 31,653 | slice sign-off |
 | Slice hold cells, routed | plan 1,500 (review R11) | 1,146 (1,118 HB4xp67, 28 BUFx2) | 2,195 | `final.odb`, by instance name |
-| Top hold buffers at the tree stage | at most 2,461 (half of release 1.1's) | 1,193 | 4,922 | top clock-tree stage |
-| Top cells of its own | plan 14,000 | 24,970 at synthesis (with the wire stations), 31,438 routed | 24,970 at synthesis, 35,137 routed | top sign-off |
+| Top hold buffers at the tree stage | at most 2,461 (half of release 1.1's) | 1,197 | 4,922 | top clock-tree stage |
+| Top cells of its own | plan 14,000 | 24,970 at synthesis (with the wire stations), 31,444 routed | 24,970 at synthesis, 35,137 routed | top sign-off |
 | Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | | both sign-off runs |
 | Mutants, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | | slice sign-off |
 | Mutants, engine | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | | top sign-off |
@@ -114,7 +113,9 @@ eight, because its mutant check built two proof models of about 14.7 GB
 each in release 1.1, and beside the layout checks at eight a 47 GB machine ran out of
 memory (record Mutant proofs at the top). In release 1.2 the two models
 peaked at 7.0 and 5.7 GB, and the machine kept at least 28.6 GiB free over
-the top's sign-off (74 min at four tools; record Release 1.2).
+the top's sign-off (74 min at four tools; record Release 1.2). In release
+1.2.1 the top's sign-off took 89 min with `make views` beside it, and the
+machine kept at least 17.1 GiB free (record Release 1.2.1).
 
 `build/` holds every result and is never committed.
 
@@ -127,17 +128,18 @@ the meter ages and the bypass registers load only when they change (record
 Slice with gated macro clocks). The chains are stitched again by clock leaf
 after each tree (record Scan chains by clock leaf), and the clock trees'
 double-spacing rule is held to the layers' own spacing on M1 and M2 (record
-Clock routing rule). Release 1.2 against release 1.1:
+Clock routing rule). Release 1.2.1, whose only change on release 1.2 is
+in the slice's timing views, against release 1.1:
 
-| Figure | Target | Release 1.1 | Release 1.2 |
+| Figure | Target | Release 1.1 | Release 1.2.1 |
 |---|---|---|---|
 | Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 42.60 mW |
 | Macros, with the 1.5 mW estimate added to each | none | 74.79 mW | 34.68 mW |
 | Top power at TT | none | 679.2 mW | 345.8 mW |
 | Slice hold cells, routed | at most 1,500 | 2,195 | 1,146 |
-| Top hold buffers at the tree stage | at most 2,461 | 4,922 | 1,193 |
+| Top hold buffers at the tree stage | at most 2,461 | 4,922 | 1,197 |
 | Slice cells placed | none | 31,653 | 30,493 |
-| Top hold ECO, detailed route | none | 2,067 s for 10 cells | 1,322 s for 4 cells |
+| Top hold ECO, detailed route | none | 2,067 s for 10 cells | 1,833 s for 5 cells |
 | Slice setup, hold at SS, FF | met | +9.1, +11.2, +9.2 ps | +8.6, +20.9, +10.3 ps |
 | Slice clock slew at TT, port skew at SS | 60 ps, 58.8 ps | 32.4 ps, 26.2 ps | 30.2 ps, 45.7 ps |
 
@@ -161,19 +163,19 @@ configurations.
 Version 2 of the slice port budgets, made once from flat timing of the
 closure layouts, is in force (integration notes, Port budgets).
 
-Release 1.2 is commit fbd73cc (record Release 1.2). A clean clone of
-commit 75a0acc ran `make signoff` from 18:39 UTC on 26 December 2026; the
-top's sign-off failed on one pin over the slew limit and was stopped at
-21:50. Commit fbc1250 mended the top's hold and slew ECO, and `make signoff`
-ran again in the same folder from 21:50, rebuilding the top from that stage;
-it ended after 9,467 s with the own checks failing on flat timing. Commits
-bf827af and fbd73cc then mended the standalone SDC sessions, and `make
-views` rebuilt those files and nothing else. Every figure in
-the Release 1.2 column above comes from those runs. Verdict: not signed off.
-The slice gives SIGNOFF PASS; the top gives SIGNOFF OPEN, with only its ir
-and drc checks open on their 'tool:' rows; `make checks` passes every own
-check but flat timing, which misses hold at FF in `u_slice4` by 3.6 ps.
-`signoff run --release` was not run, since `signoff/pending` is not empty.
+Release 1.2.1 is commit 457c769 (record Release 1.2.1). A clean clone of
+it ran `make signoff` from 01:41 UTC on 27 December 2026 and ended after
+19,388 s (5 h 23 min) with rc 0. Every figure in the Release 1.2.1 column above
+comes from that run. Verdict: not signed off. The slice gives SIGNOFF PASS;
+the top gives SIGNOFF OPEN, with only its ir and drc checks open on their
+'tool:' rows; `make checks` passes every own check, flat timing in all
+eight contexts included. `signoff run --release` was not run, since
+`signoff/pending` is not empty.
+
+Release 1.2 is commit fbd73cc (record Release 1.2). Its slice is release
+1.2.1's, and its top, built on the slice's views without the derates in
+their input constraints, missed flat timing by 3.6 ps at FF on one path
+into `u_slice4`.
 
 Release 1.1 is commit 0c1c034 (record Release 1.1); its README gives its
 figures. To build it, clone the repository, `git checkout 0c1c034`, link
@@ -182,32 +184,23 @@ cores). Release 1.0 is commit 943e501 (record Release 1.0).
 
 Open items, the sign-off ones also in `signoff/pending`:
 
-- Flat timing (listed miss): hold at FF inside `u_slice4` is -3.6 ps on
-  one endpoint, from the top's `u_station4/_3047_` through the slice's
-  `upd_valid` input to `s0_valid` (`u_slice0` +1.8 ps, release 1.1 +3.8 ps
-  at worst). The top's sign-off, which reads the slice's timing model, gives
-  the top +5.9 ps at FF. In the flat session the launching register's clock
-  arrives at 481.6 ps and the capturing one at 594.3 ps with 31.0 ps of
-  common path given back, against a data path of 88.5 ps (record Release
-  1.2). Flat timing derates the slice's own clock path, which the model's
-  single-value hold constraint cannot carry; that this accounts for the gap
-  is an inference, not traced. Not mended in this release; a hold margin at
-  the slices' data inputs in the top's hold ECO is the next step.
 - Tool rows: sign-off's IR solver takes each slice as one node (3.51% and 4.15%),
   and its DRC marks the register-file black box inside each slice
-  (M4.W.3 2,036, M4.S.2 6), all markers inside the slices' outlines. The project's own
-  IR check stands in (0.95% and 0.85%, PASS).
+  (M4.W.3 1,992, M4.S.2 6), all markers inside the slices' outlines. The project's own
+  IR check stands in (0.94% and 0.85%, PASS).
 - The slice's timing model has single-value input constraints written at
   an ideal edge; its data inputs carry an 80 ps max_transition that the
   top's repair and sign-off hold (commit 943e501, record The edge at the
-  slices' inputs).
+  slices' inputs). The values carry the slice's derates since commit 457c769;
+  on release 1.2's top they came within 0.9 ps of flat timing, the rest
+  being the input edge (record Derates in the slice's timing views).
 - The balance of the slices' registers against the top's rests on the tree
   stage's estimates: at the tree stage the slices stood -16.2 to +14.8 ps
   from the top's register mean at SS, routed -2.1 to +29.8 ps (bound 35 ps).
-  - The top's hold and slew ECO routed four new cells for 1,322 s
-  (release 1.1: 2,067 s for 10): the router's first pass still works over
-  the whole die, with 93 markers after it in the first step's build. Its
-  cause was not traced further in this release.
+- The top's hold and slew ECO routed five new cells for 1,833 s in
+  release 1.2.1 (release 1.2: 1,322 s for 4, release 1.1: 2,067 s for 10):
+  the router's first pass still works over the whole die. Its cause was not
+  traced further.
 - The slice's port skew rose from 26.2 ps (release 1.1) to 45.7 ps at SS,
   against the bound of 58.8 ps: the gated macro branches and the re-stitched
   chains change the tree's leaves. Not traced further.
