@@ -13,7 +13,7 @@ set_clock_uncertainty -setup 35 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
 # Hold test_mode low because it only selects the reset synchronizer bypass that
-# shift mode uses. scan_en stays free so that shift paths get hold repair here too.
+# shift mode uses.
 set_case_analysis 0 [get_ports test_mode]
 
 # Drivers and loads
@@ -59,9 +59,11 @@ set_output_delay {*}$core_outside -max 470 $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 
 # Scan enable, north edge
-# Hold scan_en low because it changes only around shift, which the shift
-# mode times at the 10 ns shift clock. Without this its 7,000 loads would be
-# timed as a single-cycle path at 850 MHz, which never occurs.
+# Hold scan_en low because it is low throughout functional operation: it
+# rises only for shift, and the shift constraints time it from its port to
+# every SE pin and clock gate test enable at the 10 ns shift clock. The
+# flow's hold repair leaves it free, with this input delay, so that it also
+# repairs the scan_en paths (a hold check does not depend on the period).
 set_case_analysis 0 [get_ports scan_en]
 set_input_delay {*}$core_outside -max 470 [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]

@@ -12,8 +12,11 @@ create_clock -name apb_clk -period 10000 [get_ports apb_pclk]
 set_clock_uncertainty -setup 35 [get_clocks apb_clk]
 set_clock_uncertainty -hold 8 [get_clocks apb_clk]
 
-# Hold the shift controls high. test_mode also bypasses both reset synchronizers.
-set_case_analysis 1 [get_ports scan_en]
+# Hold test_mode high: it is a static test setting, raised before the first
+# shift and held through the whole scan test, and it bypasses both reset
+# synchronizers. scan_en is free and timed like the scan inputs, from its
+# port to every SE pin and clock gate test enable at the 10 ns shift clock;
+# with it free, both the SI and the D path of every scan flip-flop are timed.
 set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
@@ -36,7 +39,7 @@ if {[llength $register_file]} {
 
 # Core ports, west and east edges
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {req_valid req_data[*] rec_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_inputs [get_ports {req_valid req_data[*] rec_tready scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
 set core_outputs [get_ports {req_ready res_valid res_data[*] rec_tvalid rec_tdata[*] rec_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]

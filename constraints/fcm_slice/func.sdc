@@ -88,10 +88,12 @@ set_output_delay {*}$outside -max [dict get $output_budget snapshot max] [get_po
 set_output_delay {*}$outside -min [dict get $output_budget snapshot min] [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
 
 # Scan
-# scan_en is low throughout functional mode, where the top holds it at 0,
-# so it is held at 0 here too; the shift constraints time it at 10 ns. The
-# timing views keep it free, so that the top's shift mode sees its arcs, and
-# the flow frees it for hold repair, so that shift paths are repaired too.
+# scan_en is held at 0 here because it is low throughout functional
+# operation: it rises only for shift, and the shift constraints time it
+# from its port to every SE pin and clock gate test enable. The timing views
+# keep it free, so that the top's shift mode sees its arcs, and the flow's
+# hold repair leaves it free, so that it repairs the shift paths into SI and
+# the scan_en paths too (a hold check does not depend on the period).
 set_input_delay {*}$outside -max [dict get $input_budget scan max] [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$outside -min [dict get $input_budget scan min] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max [dict get $output_budget scan max] [get_ports scan_out[*]]

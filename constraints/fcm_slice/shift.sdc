@@ -6,8 +6,10 @@ set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Shift mode
-# Hold scan_en high so that every flop shifts and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is free and timed like scan_in: from its port to the SE pin of
+# every scan flip-flop and to the test enable of every clock gate, at the
+# 10 ns shift clock. With it free, both the SI and the D path of every scan
+# flip-flop are timed here.
 
 # Derates
 set_timing_derate -early -cell_delay 0.95
@@ -93,7 +95,7 @@ set_output_delay {*}$outside -max [dict get $output_budget snapshot max] [get_po
 set_output_delay {*}$outside -min [dict get $output_budget snapshot min] [get_ports {snap_valid snap_second snap_flow[*] snap_data[*]}]
 
 # Scan
-set_input_delay {*}$outside -max [dict get $input_budget scan max] [get_ports scan_in[*]]
-set_input_delay {*}$outside -min [dict get $input_budget scan min] [get_ports scan_in[*]]
+set_input_delay {*}$outside -max [dict get $input_budget scan max] [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min [dict get $input_budget scan min] [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max [dict get $output_budget scan max] [get_ports scan_out[*]]
 set_output_delay {*}$outside -min [dict get $output_budget scan min] [get_ports scan_out[*]]

@@ -56,15 +56,16 @@ read_constraints $func_sdc
 est::set_parasitics_src placement
 set_wire_rc -signal -resistance [expr {1.5 * 3.23151e-2}] -capacitance [expr {1.5 * 1.73323e-1}]
 
-# Judge timing with scan_en at its functional value
-# Sign-off holds it constant in both modes, and the shift paths into SI
-# stay timed with it at 0.
+# Judge setup with scan_en at its functional value, as sign-off's
+# functional mode holds it at 0, and hold with it free, so that the hold
+# summary also holds the scan_en paths that sign-off's shift mode times.
 proc timing_summary {} {
     set_case_analysis 0 [get_ports scan_en]
-    set lines [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
+    set lines [slack_summary ss max]
     set setup_misses [sta::endpoint_violation_count max]
-    set hold_misses [sta::endpoint_violation_count min]
     unset_case_analysis [get_ports scan_en]
+    set lines [concat $lines [slack_summary ss min] [slack_summary ff min]]
+    set hold_misses [sta::endpoint_violation_count min]
     return [list $lines $setup_misses $hold_misses]
 }
 lassign [timing_summary] before setup_misses hold_misses

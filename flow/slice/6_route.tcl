@@ -62,8 +62,9 @@ if {$route_step eq "global"} {
     puts "route: global route took [expr {[clock seconds] - $start}] s"
 
     # Repair on routed wires
-    # Timing is judged and repaired with scan_en at its functional value, as
-    # sign-off holds it constant in both modes. Slew repair sees its net.
+    # Setup is judged and repaired with scan_en at its functional value, as
+    # sign-off's functional mode holds it at 0; hold repair leaves it free
+    # (settings), and slew repair sees its net.
     estimate_parasitics -global_routing
     set_case_analysis 0 [get_ports scan_en]
     set before [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]

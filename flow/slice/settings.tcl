@@ -92,19 +92,19 @@ set macro_branch_skip 3
 # among them. Hold repair alone may use them: the repair picks HB4xp67,
 # about 43 ps at FF, and on the same tree and margin needed 1,927 cells
 # where BUFx2 needed 2,920.
-# scan_en is held at 0 as in the functional constraints. Sign-off holds it
-# constant in both modes and never times its paths to the SE pins, while
-# the shift paths into SI stay timed either way.
+# scan_en is left free, with the functional constraints' input delay, so
+# that the repair sees its paths to the SE pins and clock gate test enables,
+# which sign-off's shift mode times; a hold check does not depend on the
+# period, so these are the shift mode's hold checks. The shift paths into SI
+# are timed either way.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 proc repair_hold {margin max_percent setup_margin} {
     set block [ord::get_db_block]
     set before [llength [$block getInsts]]
-    set_case_analysis 0 [get_ports scan_en]
     unset_dont_use $::hold_cells
     repair_timing -hold -hold_margin $margin -setup_margin $setup_margin -max_buffer_percent $max_percent
     set_dont_use $::hold_cells
-    unset_case_analysis [get_ports scan_en]
     return [expr {[llength [$block getInsts]] - $before}]
 }
 

@@ -41,12 +41,16 @@ read_constraints constraints/$design/func.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Judge timing with scan_en at its functional value, as sign-off does
+# Judge setup with scan_en at its functional value, as sign-off's
+# functional mode holds it at 0, and hold with it free, so that the hold
+# summary also holds the scan_en paths that sign-off's shift mode times (a
+# hold check does not depend on the period).
 proc timing_summary {} {
   set_case_analysis 0 [get_ports scan_en]
-  set lines [concat [clock_slack hold ss max] [clock_slack hold ss min] [clock_slack hold ff min]]
-  set misses [sta::endpoint_violation_count min]
+  set lines [clock_slack hold ss max]
   unset_case_analysis [get_ports scan_en]
+  set lines [concat $lines [clock_slack hold ss min] [clock_slack hold ff min]]
+  set misses [sta::endpoint_violation_count min]
   return [list $lines $misses]
 }
 lassign [timing_summary] before hold_misses
@@ -195,11 +199,9 @@ dict for {pin_name driver_name} $extracted_slew_pins {
 puts "hold: $split_loads routed wires split for slew"
 set design_cells [expr {[llength [$block getInsts]] - $cells_before}]
 set cells_before [llength [$block getInsts]]
-set_case_analysis 0 [get_ports scan_en]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 3 -setup_margin 10 -max_buffer_percent 1
 set_dont_use $hold_cells
-unset_case_analysis [get_ports scan_en]
 set added [expr {[llength [$block getInsts]] - $cells_before}]
 puts "hold: slew repair added $design_cells cells, hold repair $added"
 
