@@ -74,7 +74,7 @@ reason = "held in the APB domain from the request's rise until the acknowledge r
 [[crossing]]
 scheme = "qualified"
 from = ["response_data", "response_retry"]
-reason = "held in the core domain from the acknowledge's rise until the request falls; the APB side loads them only when the synchronized acknowledge finishes the command"
+reason = "held in the core domain from the acknowledge's rise until the request falls, and through a core reset, since neither has a reset and only the next command's start changes them; the APB side loads them only when the synchronized acknowledge finishes the command"
 
 # Reserved record bits (specification, Record format)
 [[allow]]

@@ -228,10 +228,10 @@ module fcm_cmd_core (
   end
 
   // Hold the result for the APB side
+  // The result has no reset, because the APB side can take it after a core
+  // reset has cleared the acknowledge that it has already synchronized.
   always_ff @(posedge clk) begin
-    if (!core_reset_n)
-      response_retry <= 1'b0;
-    else if (start)
+    if (start)
       response_retry <= 1'b0;
     else if (finish && (state == READ_LOW))
       response_retry <= 1'b1;
