@@ -60,9 +60,10 @@ you reset the receiver with ``rst_n``, no record moves during the reset.
 APB registers
 -------------
 
-The APB slave decodes ``apb_paddr[11:2]``. Every transfer completes without
-wait states once the APB domain is out of reset. ``prdata`` is zero for
-writes and for reads that fail.
+The APB slave decodes ``apb_paddr[11:2]``. ``pready`` is low at the first
+three rising edges of ``apb_pclk`` after ``apb_presetn`` rises and high from
+the fourth, and from then on every transfer completes without wait states.
+``prdata`` is zero for writes and for reads that fail.
 
 ======== ========== ====== =========== ==========================================
 Offset   Name       Access Reset       Fields
@@ -85,8 +86,10 @@ Offset   Name       Access Reset       Fields
 
 Unused register bits read as zero and ignore writes. Writing COMMAND sets
 ``busy``, clears ``retry`` and starts the command on the core side. When the
-command finishes, read data is placed in DATA_LO and DATA_HI (reads only),
-``retry`` is set if a read found no idle slot, and ``busy`` falls.
+command's acknowledge arrives, read data is loaded into DATA_LO and DATA_HI
+(reads only) and ``retry`` is set if a read found no idle slot. ``busy``
+falls two or three ``apb_pclk`` cycles later, once the request and the
+acknowledge are both low. Read the results after ``busy`` reads 0.
 
 Slice ports
 -----------
@@ -130,9 +133,11 @@ In ``snap_data`` the count is in bits [63:0] and the half of the time in bits
 [95:64]. The two beats of a snapshot leave in consecutive cycles.
 
 A configuration write is two command beats in consecutive cycles: code 0 with
-the low word, then code 1 with the high word, for the same meter. The write is
-applied in the cycle after the second beat reaches S1's side of the slice. A
-read is one beat. Its response is two beats in consecutive cycles, low word
+the low word, then code 1 with the high word, for the same meter. With the
+second beat on ``cmd_valid`` in cycle *x*, the write is applied in cycle
+*x* + 2 (W). An update on ``upd_valid`` in cycles *x* - 5 to *x* - 1 is
+marked, and one in cycle *x* or later uses the new configuration. A read is
+one beat. Its response is two beats in consecutive cycles, low word
 then high word, or one beat with ``rsp_retry`` high and zero data. Only one
 command is outstanding at a time.
 

@@ -43,6 +43,7 @@ SDC clock    Port         Mode func             Mode shift
 ``apb_clk``  ``apb_pclk`` 8 ns, asynchronous    10 ns
 ============ ============ ===================== ========
 
+``apb_pclk`` may run at any frequency up to 125 MHz, asynchronous to ``clk``.
 The slice has ``core_clk`` only. Uncertainty is 35 ps for setup and 8 ps for
 hold in both modes. Cell and net delays are derated by 5% early and late, and
 the SRAM macros by 10%, because their Liberty view is typical only. Timing is
@@ -235,7 +236,8 @@ Bits      Field         Meaning
 [63:42]   last          meter time of the last update, time units
 ========= ============= =====================================================
 
-The reserved bit fills the configuration word to the macro's 64 bits.
+The reserved bit fills the configuration word to the macro's 64 bits. A rate
+of 0 needs a burst size of 0 (cir = 0 with cbs = 0, pir = 0 with pbs = 0).
 
 Time unit and age
 ~~~~~~~~~~~~~~~~~
@@ -264,8 +266,8 @@ time, which fills both buckets.
 
 A configuration write sets the age to 2. A core reset sets every age to 2
 and clears every configuration word, so a meter that was never configured has
-burst sizes of zero: it colors an update of zero bytes by its input color and
-any longer one red.
+burst sizes of zero: it colors an update of zero bytes green and any longer
+one red.
 
 Update rule
 ~~~~~~~~~~~
@@ -347,8 +349,8 @@ C4      write the result into the window entry found by flow index, or
         allocate one and evict the victim to its banks' write ports
 ======= ============================================================
 
-An entry that an update in C1 to C3 or a scanner lookup has matched is held
-and is never evicted. The victim is the oldest entry by allocation that is not
+An entry that an update in C1 to C3 has matched, or that holds the flow for
+which the scanner waits, is held and is never evicted. The victim is the oldest entry by allocation that is not
 held, and a hit does not renew an entry. The scanner starts its lookups at
 least two cycles apart and holds one entry at a time, so at most four entries
 are held at once and a window of six always has a victim. Even a scanner with
@@ -512,8 +514,10 @@ read acknowledged, with data     *c* + 10 + 2\ *k* + *w*
 read acknowledged, with retry    *c* + 71 + 2\ *k*
 ================================ ============================================
 
-The acknowledge then crosses to the APB domain through its synchronizer
-before ``busy`` falls.
+The acknowledge then crosses to the APB domain through its synchronizer.
+Retry and the data registers are loaded when it arrives, and ``busy`` falls
+two or three ``apb_pclk`` cycles later, once the request and the acknowledge
+are both low. Read them after ``busy`` reads 0.
 
 Resets
 ------
@@ -575,10 +579,11 @@ running, most often a read that waits for an idle slot. It then waits with
 ``busy`` high, and the core side starts it in the cycle in which the dropped
 command would have been acknowledged (see `Configuration and status`_).
 
-A transfer that starts in the first cycle after ``apb_presetn`` rises may see
-the domain still in reset. It then waits in its access phase with ``pready``
-low, and ``prdata`` and ``pslverr`` are loaded while it waits, so the transfer
-completes with correct data once ``pready`` rises.
+``pready`` is low at the first three rising edges of ``apb_pclk`` after
+``apb_presetn`` rises and high from the fourth. A transfer that starts in
+either of the first two cycles after the rise therefore waits in its access
+phase, and ``prdata`` and ``pslverr`` are loaded while it waits, so the
+transfer completes with correct data once ``pready`` rises.
 
 Test
 ----
