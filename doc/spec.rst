@@ -558,7 +558,11 @@ low for at least nine cycles at every register it reaches, which also clears
 the three-cycle stall path and the ready path before either is used again.
 
 While the core domain is in reset, an APB command waits with ``busy`` high and
-is carried out once the clear has finished. The APB side keeps working.
+is carried out once the clear has finished. The APB side keeps working. A
+command that has finished when the reset comes ends with its own result,
+retry included, if its acknowledge has already reached the APB side's
+synchronizer. Otherwise it is carried out again after the clear, so a
+configuration write is then applied a second time.
 
 APB reset
 ~~~~~~~~~

@@ -8,18 +8,24 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 rtl="${RTL_DIR:-$root/rtl}"
 build="${OUT_DIR:-$root/build/unit/top}"
 
-slice=$root/tests/unit/top/fcm_slice_standin.sv
-plusargs=
-benches="top_smoke_tb top_reset_tb"
+# Each bench is named with the slice it runs on
+standin=$root/tests/unit/top/fcm_slice_standin.sv
+benches="top_smoke_tb:standin top_reset_tb:standin top_retry_reset_tb:real"
 if [ "$1" = "--real-slice" ]; then
-  slice="$rtl/slice/*.sv"
-  plusargs=+real_slice
   build=$build/real
-  benches=top_smoke_tb
+  benches=top_smoke_tb:real
 fi
 
 failed=
-for bench in $benches; do
+for entry in $benches; do
+  bench=${entry%:*}
+  if [ "${entry#*:}" = real ]; then
+    slice="$rtl/slice/*.sv"
+    plusargs=+real_slice
+  else
+    slice=$standin
+    plusargs=
+  fi
   work=$build/$bench
   mkdir -p "$work"
   echo "$bench: building in $work"
