@@ -80,7 +80,8 @@ check-slvt:
 	set -o pipefail; $(CHECK_OPENROAD) -threads 1 -python checks/slvt_share.py --slice $(CHECK_SLICE_DB) \
 		--top $(CHECK_TOP_DB) 2>&1 | tee $(CHECK_LOGS)/$@.log
 
-# Flat timing of both levels in all eight contexts, on the hand-off views
+# Flat timing of both levels in all eight contexts, in functional and shift
+# mode, on the hand-off views
 check-flat-timing:
 	@mkdir -p $(CHECK_LOGS)
 	set -o pipefail; SLICE_VIEWS=$(CHECK_SLICE_VIEWS) ENGINE_VIEWS=$(CHECK_ENGINE_VIEWS) bash checks/flat_timing.sh 2>&1 \

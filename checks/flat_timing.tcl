@@ -1,11 +1,12 @@
 # Flat timing across both levels
 
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set stage $::env(STAGE)
 set result_file $::env(RESULT_FILE)
 set report_dir $::env(REPORT_DIR)
 set slice_count 8
-puts "flat timing: corner $corner, $stage netlists"
+puts "flat timing: $mode mode, corner $corner, $stage netlists"
 
 # Exit non-zero on any error
 proc fail {message} {
@@ -177,7 +178,7 @@ if {[catch {
           incr failing
         }
       }
-      puts $results [format "%s\t%s\t%s\t%.3f\t%.3f\t%d" $corner $check $context $worst $total $failing]
+      puts $results [format "%s\t%s\t%s\t%s\t%.3f\t%.3f\t%d" $mode $corner $check $context $worst $total $failing]
       puts [format "flat timing: %-8s %-5s WNS %8.1f ps  TNS %10.1f ps  %d failing endpoints" \
               $context $check $worst $total $failing]
 
@@ -188,6 +189,80 @@ if {[catch {
     }
   }
   close $results
+
+  # Count the endpoints timed from scan_en in each context
+  # Shift mode leaves scan_en free, so every SE pin and clock gate test enable
+  # must have a constrained path from the port. The counts are written for
+  # every context, zero included, and judged by the caller.
+  if {$mode eq "shift"} {
+    set scan_enable [get_ports -quiet scan_en]
+    if {![llength $scan_enable]} {
+      fail "the engine has no scan_en port"
+    }
+    set scan_results [open $::env(SCAN_RESULT_FILE) w]
+    foreach check $checks {
+      set side [expr {$check eq "setup" ? "max" : "min"}]
+      step "$check paths from scan_en"
+      set endpoint_slack [dict create]
+      set worst {}
+      set worst_report ""
+      set ends [find_timing_paths -from $scan_enable -path_delay $side -sort_by_slack \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+      foreach end $ends {
+        set slack [get_property $end slack]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} {
+          continue
+        }
+        set pin [get_full_name [get_property $end endpoint]]
+        if {![dict exists $endpoint_slack $pin] || $slack < [dict get $endpoint_slack $pin]} {
+          dict set endpoint_slack $pin $slack
+        }
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+          sta::redirect_string_begin
+          sta::report_path_end $end
+          set worst_report [sta::redirect_string_end]
+        }
+      }
+
+      # Sort the endpoints into contexts
+      set counts [dict create]
+      set context_worst [dict create]
+      foreach {context args_from args_to} $contexts {
+        dict set counts $context 0
+        dict set context_worst $context none
+      }
+      dict for {pin slack} $endpoint_slack {
+        if {![regexp {^(u_slice[0-9]+)/} $pin -> context]} {
+          set context top
+        }
+        if {![dict exists $counts $context]} {
+          fail "scan_en endpoint $pin is in no context"
+        }
+        dict incr counts $context
+        set least [dict get $context_worst $context]
+        if {$least eq "none" || $slack < $least} {
+          dict set context_worst $context $slack
+        }
+      }
+      foreach {context args_from args_to} $contexts {
+        set least [dict get $context_worst $context]
+        if {$least ne "none"} {
+          set least [format %.3f $least]
+        }
+        puts $scan_results [format "%s\t%s\t%s\t%d\t%s" $corner $check $context [dict get $counts $context] $least]
+      }
+      puts [format "flat timing: scan_en %-5s %d timed endpoints (%s), worst slack %s" $check \
+              [dict size $endpoint_slack] [join [lmap {context count} $counts {list $context $count}] ", "] \
+              [expr {$worst eq "" ? "none" : [format "%.1f ps" $worst]}]]
+
+      # Keep the worst path from scan_en
+      set report [open $report_dir/${check}_scan_en.rpt w]
+      puts $report $worst_report
+      close $report
+    }
+    close $scan_results
+  }
 
 } message]} {
   fail "$message"

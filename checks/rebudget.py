@@ -326,7 +326,8 @@ def table_lines(rows, inputs, commit, untimed):
     lines.append(rule)
     for port in untimed:
         lines += [""] + textwrap.wrap(f"``{port}`` is held at a constant in functional mode, so it has no timed "
-                                      "path in either level and takes its group's budget.", 78)
+                                      "path in the functional flat timing of either level and takes its group's "
+                                      "budget. Shift mode times it.", 78)
     return lines
 
 

@@ -258,7 +258,8 @@ inputs from a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF, so the
 station's driver must be at least that strong and the wire and station input
 at most that load. The timing models leave the port driving cell out,
 because on ``clk`` it would be counted into every arc. In functional mode
-``scan_en`` is held at 0, and shift mode times it at 10 ns.
+``scan_en`` is held at 0. In shift mode it is free, with the scan group's
+budget, and is timed at 10 ns to every SE pin and clock gate test enable.
 
 Each input's setup and hold constraint in the timing model is a single
 value, written at an ideal edge, while the first cell behind some inputs
@@ -358,7 +359,8 @@ scan     output min 0   +182.8 +207.2 +190.5 +101.6 +78.8  +193.2 +142.9 +184.8 
 ======== ========== === ====== ====== ====== ====== ====== ====== ====== ====== ====== ==== =========
 
 ``scan_en`` is held at a constant in functional mode, so it has no timed path
-in either level and takes its group's budget.
+in the functional flat timing of either level and takes its group's budget.
+Shift mode times it.
 
 .. rebudget-version-2-end
 
@@ -367,8 +369,8 @@ Scan chains and resets
 
 The slice has four scan chains (``scan_in[3:0]`` to ``scan_out[3:0]``), all
 on ``core_clk``, with ``scan_en`` on the scan flip-flops and on the test
-enable of every clock gate. In shift mode ``scan_en`` is held at 1 and the
-clock runs at 10 ns.
+enable of every clock gate. In shift mode the clock runs at 10 ns and
+``scan_en`` is timed from its port like the scan inputs.
 
 The top has five chains, with their pins on the north edge above the west
 end. Chains 0 to 3 run from ``scan_in[i]`` through chain *i* of
@@ -542,8 +544,10 @@ The kit has one set of extraction rules, so each level's SPEF files hold
 the same extraction under the name of each corner. The engine's SPEF holds
 only the top's own wires. To time both levels flat, read both netlists, link
 ``fcm_engine``, read the engine's SPEF and then the slice's once for each
-instance with ``-path u_sliceN``. ``checks/flat_timing.sh`` does this at SS
-and FF.
+instance with ``-path u_sliceN``. ``checks/flat_timing.sh`` does this in
+functional and in shift mode, with setup at SS and hold at SS and FF, and in
+shift mode it also counts the endpoints timed from ``scan_en`` in each context
+and fails if a context has none.
 
 In a flat session, read the engine's standalone SDC of the corner
 (``standalone/fcm_engine_func_ss.sdc`` at SS), not ``fcm_engine_func.sdc``.
@@ -554,8 +558,9 @@ own registers. In a flat session they include the slices' registers, whose
 mean lies later, so the reference moves to a later register and every port
 path of the top reads that much worse. The standalone file names the
 sign-off register with ``-reference_pin``, and ``checks/flat_timing.sh``
-reads it for the final views (``TOP_SDC`` names another file) and prints
-each reference register with its clock arrival. The figures below are from
+reads the file of each mode for the final views (``TOP_SDC`` and
+``TOP_SHIFT_SDC`` name other functional and shift files) and prints each
+reference register with its clock arrival. The figures below are from
 release 1.2.1 at SS, with the worst top path from ``rec_tready`` into
 ``u_skid_buffer``.
 
