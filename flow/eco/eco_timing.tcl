@@ -29,11 +29,13 @@ foreach corner {ss ff} {
 }
 
 # Read the mode's constraints
-# read_constraints frees scan_en for the flow's repair, so it is held again
-# at the mode's value, as sign-off does.
+# read_constraints frees scan_en for the flow's repair, so functional mode
+# holds it at 0 again, as sign-off does. Shift mode times it free.
 set ::clock_tree_built 1
 read_constraints constraints/$design/$mode.sdc
-set_case_analysis [expr {$mode eq "shift"}] [get_ports scan_en]
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Report the worst paths and the slack summary
 set summary [concat [slack_summary ss max] [slack_summary ss min] [slack_summary ff min]]
