@@ -60,6 +60,12 @@ from = ["rst_n", "apb_presetn"]
 modes = ["func"]
 reason = "each reset is asserted at its pin and released through a two-flop synchronizer in its own domain; rst_n has a second one in the skid buffer, which holds rec_tvalid low from the moment rst_n is asserted"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "apb_presetn"]
+modes = ["shift"]
+reason = "in shift mode test_mode takes both reset synchronizers out of the path and scan_en is free, so each reset reaches its registers' capture paths directly as a tester input; the tester changes it only between shifts, and the shift constraints bound it to one shift period with no hold check"
+
 # Command handshake between the APB and core clocks
 [[crossing]]
 scheme = "synchroniser"
