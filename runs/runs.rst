@@ -136,6 +136,14 @@ fcm_engine      hold ECO     +19.9      0         +5.2       n/a        0       
 fcm_slice       sign-off     +16.4      0         +0.6       n/a        41       30,067    4,363      `eco-base-trial`_ (FAIL: ECO wires)
 fcm_engine      hold ECO     +13.8      0         +4.6       n/a        0        n/a       n/a        `eco-base-trial`_ (6 nets, 44 s)
 fcm_slice       sign-off     +13.2      0         +6.8       n/a        0        30,067    4,363      `eco-base-trial`_ (PASS, whole-die ECO)
+fcm_slice       global route +0.6       0         -4.2       0          n/a      n/a       n/a        `release-1.3`_
+fcm_slice       ECO          +13.2      0         +7.3       0          0        32,716    4,440      `release-1.3`_ (290 nets, 1,321 s)
+fcm_slice       sign-off     +13.2      0         +6.8       n/a        0        30,067    4,363      `release-1.3`_ (PASS)
+fcm_engine      clock tree   -18.6      -18.6     +13.9      n/a        n/a      n/a       n/a        `release-1.3`_
+fcm_engine      global route +16.8      0         +9.3       0          n/a      39,686    n/a        `release-1.3`_
+fcm_engine      extracted    +26.5      0         -1.8       n/a        0        n/a       n/a        `release-1.3`_ (before ECO)
+fcm_engine      hold ECO     +26.5      0         +5.2       n/a        0        39,690    5,821      `release-1.3`_ (11 nets, 217 s)
+fcm_engine      sign-off     +25.8      0         +5.2       n/a        n/a      n/a       n/a        `release-1.3`_ (unfinished: drc, ir, mutants)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst
@@ -180,3 +188,4 @@ fcm_slice       sign-off     +13.2      0         +6.8       n/a        0       
 .. include:: engine-slice-clock-balance.rst
 .. include:: eco-routing.rst
 .. include:: eco-base-trial.rst
+.. include:: release-1.3.rst

@@ -15,15 +15,15 @@ fcm_engine,synth_cells,24970
 fcm_engine,timed_endpoints,38157
 fcm_engine,wire_length_um,435914
 fcm_slice,bench_updates_per_cycle,1
-fcm_slice,cell_area_um2,4315.9
+fcm_slice,cell_area_um2,4363.2
 fcm_slice,core_area_um2,13227
 fcm_slice,die_area_um2,13474.3
 fcm_slice,excepted_endpoints,0
-fcm_slice,exceptions,2
-fcm_slice,hold_slack_ns,0.010308
+fcm_slice,exceptions,1
+fcm_slice,hold_slack_ns,0.006845
 fcm_slice,period_ns,1.176
-fcm_slice,power_mw,42.6048
-fcm_slice,setup_slack_ns,0.008558
+fcm_slice,power_mw,42.7552
+fcm_slice,setup_slack_ns,0.013243
 fcm_slice,synth_cells,27272
-fcm_slice,timed_endpoints,20324
-fcm_slice,wire_length_um,247283
+fcm_slice,timed_endpoints,24886
+fcm_slice,wire_length_um,251585

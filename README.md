@@ -13,66 +13,65 @@ review) are in `doc/`, and the run records (Runs) in `runs/`.
 
 ![Routed slice: twelve macros along the north edge, pipeline logic between them and the ports on the south edge](runs/fcm_slice_route.png)
 
-Release 1.2.1 (commit 457c769) was built by one `make signoff` from a clean
-clone (record Release 1.2.1). It is release 1.2 with the slice's timing
-views carrying the derates in every input's setup and hold value, which
-mends release 1.2's one flat-timing miss (record Derates in the slice's
-timing views). The slice passes the full sign-off (`SIGNOFF PASS`, 28
-checks) at 42.6 mW, half of release 1.1's 84.3 mW. The top is routed with
-no router marker, after a global route with no overflow, and gives
-`SIGNOFF OPEN`: 27 checks pass, and the two open ones are rows where the
-command cannot judge a hardened block (its IR solver takes each slice as
-one node, its DRC marks the register-file black box inside the slices),
-with the project's own IR check standing in. The top draws 345.8 mW
-(release 1.1: 679.2 mW). Every own check passes, flat timing across both
-levels included. The design is not signed off while the top's two tool
-rows stay open (see Status).
+Release 1.3 (commit e385047) was built from a clean clone (record Release
+1.3). On release 1.2.1 it adds spare-cell islands at both levels for
+metal-only changes, shares the slice's write-mask ties and aims the top's
+tree at each slice column's measured shift, and it makes two corrections:
+a core reset no longer turns a retried APB read into a good one carrying an
+earlier command's word (`response_retry` keeps its value through the
+reset), and `scan_en` is timed in shift mode at both levels. The slice
+passes the full sign-off (`SIGNOFF PASS`, 28 checks) at 42.76 mW. The top
+is routed with no router marker, after a global route with no overflow.
+Its sign-off run had passed 22 checks, with mutants, ir and drc still
+running, when the session ended, so the top has no verdict on this release
+(see Status). Every own check that finished passes, flat timing in both
+modes included. The design is not signed off.
 
 ## Targets and results
 
-Every figure in the Release 1.2.1 column is from release 1.2.1 (commit
-457c769, record Release 1.2.1): the slice's and the top's sign-off runs
-(`signoff run ... --record`) and `make checks` on the same layouts. The
-Release 1.1 column gives release 1.1's figures (commit 0c1c034, record
-Release 1.1) for power, cells and hold cells. The slice of release 1.2.1
-gave exactly release 1.2's sign-off figures.
+Every figure in the Release 1.3 column is from release 1.3 (commit
+e385047, record Release 1.3): the slice's sign-off run (`signoff run ...
+--record`), the top's sign-off run as far as it got, the census of the
+final databases (`checks/cell_census.py`) and `make checks` on the same
+layouts. The Release 1.2.1 column gives release 1.2.1's figures (commit
+457c769, record Release 1.2.1); its README gives release 1.1's.
 
-| Target | Required | Release 1.2.1 | Release 1.1 | Run |
+| Target | Required | Release 1.3 | Release 1.2.1 | Run |
 |---|---|---|---|---|
-| Throughput | 1 update per cycle | 1.0 | | engine bench `+test=workload`, top sign-off |
-| Request to result | at most 16 cycles | 16 | | top sign-off, `bench_result_latency_cycles` |
-| Slice setup at SS, extracted | met | +8.6 ps | | slice sign-off |
-| Slice hold at SS and FF, extracted | met | +20.9 ps at SS, +10.3 ps at FF | | slice sign-off |
-| Slice slew | 0.32 ns | 0 pins over at every corner, worst 0.3055 ns at SS | | slice sign-off (electrical) |
-| Slice clock slew and port skew | 60 ps at TT, 58.8 ps | 30.2 ps, 45.7 ps at SS | | slice sign-off (clocks) |
-| Slice static IR drop | 1.0% (share of 3%) | 0.54% (3.80 mV) | | slice sign-off |
-| Slice power, slice bench workload at TT | at most 50.6 mW (40% below release 1.1) | 42.60 mW: the twelve macros 34.68 mW (their Liberty's power with gated clocks plus the 1.5 mW estimate added to each), the standard cells 7.93 mW | 84.27 mW: macros 74.79 mW, standard cells 9.49 mW | slice sign-off (records Power baseline, Release 1.2) |
-| Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | | slice sign-off |
-| Slice sign-off | SIGNOFF PASS | PASS, 28 checks | | slice sign-off |
-| Top setup at SS, extracted | met | +18.4 ps (`rec_tready` to the skid buffer) | | top sign-off |
-| Top hold at SS and FF, extracted | met | +39.2 ps at SS, +5.2 ps at FF | | top sign-off |
-| Top clock slew | 60 ps at TT | 34.5 ps | | top sign-off (clocks) |
-| Top port skew | 58.8 ps | 43.0 ps at SS | | top sign-off (clocks) |
-| Top slew | 0.32 ns, and 80 ps at the slices' data inputs | 0 pins over at every corner; worst 66.2 ps at `u_slice1/scan_in[0]` at SS | | top sign-off (electrical) |
-| Top global route | no overflow | 0 congested gcells | | top global route stage |
-| Top routing, LVS | clean | 0 router markers, LVS clean | | top sign-off |
-| Top DRC | no class beyond a stock block's | only M4.W.3 (1,992) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | | top sign-off |
-| Top sign-off | SIGNOFF PASS | OPEN: 27 passed, ir and drc open on their tool rows | | top sign-off |
-| Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 863.8 to 949.3 ps at SS (skew 85.5 ps against 117.6 ps); slices +1.7 to +33.5 ps from the top's mean at SS, +0.2 to +23.6 ps at FF (35 ps) | | `make check-clock-engine` |
-| Flat timing, 8 contexts, extracted | met | PASS in all eight contexts: setup +8.6 ps in every slice at SS, hold at SS +32.9 ps in every slice, hold at FF +7.6 ps at worst (`u_slice4`), the other seven +10.3 ps; top +4.9 ps setup (+18.4 ps with the check reading the sign-off reference register from the standalone SDC, as sign-off), +39.2 / +5.2 ps hold | release 1.2: hold at FF -3.6 ps in `u_slice4` (listed miss) | `make check-flat-timing` |
-| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | | `make check-ir-engine` |
-| SLVT share per level | at most 35% | slice 0 cells, top 1 cell (0.0%) | | `make check-slvt` |
-| Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
-| Top utilization | at most 70% in each region | center channel 26.1%, east end 57.7%, west end 14.9% | | `make check-utilization` |
-| Top power at TT | none | 345.8 mW: the top's own cells 5.0 mW on the engine bench's workload, and the eight slices at their own run's 42.60 mW each (340.8 mW, on the slice bench's workload) | 679.2 mW: the top's own cells 5.0 mW, the slices 674.2 mW | top sign-off |
-| Slice clock tree | own bounds in `checks/clock_tree.tcl` | register skew 98.7 ps at SS, 52.7 ps at FF; PASS | | `make check-clock-slice` |
-| Slice cells | plan 24,000 | 27,272 at synthesis, 30,493 placed and routed (taps and hold cells included) | 27,203 and 31,653 | slice sign-off |
-| Slice hold cells, routed | plan 1,500 (review R11) | 1,146 (1,118 HB4xp67, 28 BUFx2) | 2,195 | `final.odb`, by instance name |
-| Top hold buffers at the tree stage | at most 2,461 (half of release 1.1's) | 1,197 | 4,922 | top clock-tree stage |
-| Top cells of its own | plan 14,000 | 24,970 at synthesis (with the wire stations), 31,444 routed | 24,970 at synthesis, 35,137 routed | top sign-off |
-| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | | both sign-off runs |
-| Mutants, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | | slice sign-off |
-| Mutants, engine | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | | top sign-off |
+| Throughput | 1 update per cycle | 1.0 (engine bench workload in the top's sign-off bench check, which passed) | 1.0 | top sign-off (bench) |
+| Request to result | at most 16 cycles | 16 (the top's sign-off bench check, which passed) | 16 | top sign-off (bench) |
+| Slice setup at SS, extracted | met | +13.2 ps | +8.6 ps | slice sign-off |
+| Slice hold at SS and FF, extracted | met | +24.8 ps at SS, +6.8 ps at FF | +20.9 ps at SS, +10.3 ps at FF | slice sign-off |
+| Slice slew | 0.32 ns | 0 pins over at every corner, worst 0.2989 ns at SS | 0 pins over at every corner, worst 0.3055 ns at SS | slice sign-off (electrical) |
+| Slice clock slew and port skew | 60 ps at TT, 58.8 ps | 33.3 ps, 30.0 ps at SS (shift mode, where every register is a port register through `scan_en`: 38.7 ps against 500 ps) | 30.2 ps, 45.7 ps at SS | slice sign-off (clocks) |
+| Slice static IR drop | 1.0% (share of 3%) | 0.60% (4.17 mV) | 0.54% (3.80 mV) | slice sign-off |
+| Slice power, slice bench workload at TT | at most 50.6 mW (40% below release 1.1) | 42.76 mW (+0.36%): the twelve macros 34.68 mW, the standard cells 8.08 mW | 42.60 mW: the twelve macros 34.68 mW (their Liberty's power with gated clocks plus the 1.5 mW estimate added to each), the standard cells 7.93 mW | slice sign-off (records Power baseline, Release 1.2) |
+| Slice routing, DRC, LVS | clean | 0 markers, DRC and LVS pass | 0 markers, DRC and LVS pass | slice sign-off |
+| Slice sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | slice sign-off |
+| Top setup at SS, extracted | met | +25.8 ps (`rec_tready` to the skid buffer), read from the sign-off's timing session, whose check passed | +18.4 ps (`rec_tready` to the skid buffer) | top sign-off |
+| Top hold at SS and FF, extracted | met | +34.5 ps at SS, +5.2 ps at FF; in shift mode, from `scan_en`, +89.0 ps at SS and +45.8 ps at FF on 8,979 endpoints | +39.2 ps at SS, +5.2 ps at FF | top sign-off |
+| Top clock slew | 60 ps at TT | clocks check passed (16 of 16 items); figure in the report written at the run's end, not reached | 34.5 ps | top sign-off (clocks) |
+| Top port skew | 58.8 ps | clocks check passed (16 of 16 items); figure in the report written at the run's end, not reached | 43.0 ps at SS | top sign-off (clocks) |
+| Top slew | 0.32 ns, and 80 ps at the slices' data inputs | electrical check passed (13 of 13 items) | 0 pins over at every corner; worst 66.2 ps at `u_slice1/scan_in[0]` at SS | top sign-off (electrical) |
+| Top global route | no overflow | 0 congested gcells | 0 congested gcells | top global route stage |
+| Top routing, LVS | clean | 0 router markers; routing and LVS checks passed | 0 router markers, LVS clean | top sign-off |
+| Top DRC | no class beyond a stock block's | not finished at the stop (131 of 307 windows run) | only M4.W.3 (1,992) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | top sign-off |
+| Top sign-off | SIGNOFF PASS | not finished at the stop: 22 checks passed (crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench, coverage and the rest); mutants, ir and drc still running | OPEN: 27 passed, ir and drc open on their tool rows | top sign-off |
+| Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 864.9 to 936.9 ps at SS (skew 72.0 ps against 117.6 ps); slices -3.9 to +7.0 ps from the top's mean at SS, -7.0 to +6.0 ps at FF (35 ps) | PASS: registers 863.8 to 949.3 ps at SS (skew 85.5 ps against 117.6 ps); slices +1.7 to +33.5 ps from the top's mean at SS, +0.2 to +23.6 ps at FF (35 ps) | `make check-clock-engine` |
+| Flat timing, 8 contexts, extracted | met | PASS in all nine contexts in both modes: functional setup +13.2 ps in every slice at SS, hold at SS +34.6 ps at worst, at FF +10.8 ps in every slice; top +25.8 ps setup, +34.5 / +5.2 ps hold; shift mode the same hold, and from `scan_en` 4,562 endpoints in each slice and 8,971 in the top, hold +179.8 ps at worst in a slice (FF) and +45.8 ps in the top (FF) | PASS in all eight contexts: setup +8.6 ps in every slice at SS, hold at SS +32.9 ps in every slice, hold at FF +7.6 ps at worst (`u_slice4`), the other seven +10.3 ps; top +4.9 ps setup (+18.4 ps with the check reading the sign-off reference register from the standalone SDC, as sign-off), +39.2 / +5.2 ps hold | `make check-flat-timing` |
+| Top static IR drop | 2.0% (share of 3%) | @@IR@@ | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | `make check-ir-engine` |
+| SLVT share per level | at most 35% | slice 0 cells, top 1 cell (0.0%) | slice 0 cells, top 1 cell (0.0%) | `make check-slvt` |
+| Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
+| Top utilization | at most 70% in each region | center channel 26.2%, east end 57.6%, west end 15.1% | center channel 26.1%, east end 57.7%, west end 14.9% | `make check-utilization` |
+| Top power at TT | none | power check passed; figure in the report written at the run's end, not reached | 345.8 mW: the top's own cells 5.0 mW on the engine bench's workload, and the eight slices at their own run's 42.60 mW each (340.8 mW, on the slice bench's workload) | top sign-off |
+| Slice clock tree | own bounds in `checks/clock_tree.tcl` | register skew 77.0 ps at SS, 46.9 ps at FF; PASS | register skew 98.7 ps at SS, 52.7 ps at FF; PASS | `make check-clock-slice` |
+| Slice cells | plan 24,000 | 27,272 at synthesis, 30,067 placed and routed (taps, hold cells and 475 spares included) | 27,272 at synthesis, 30,493 placed and routed (taps and hold cells included) | slice sign-off |
+| Slice hold cells, routed | plan 1,500 (review R11) | 993 | 1,146 (1,118 HB4xp67, 28 BUFx2) | `final.odb`, by instance name |
+| Top hold buffers at the tree stage | at most 2,461 (half of release 1.1's) | 1,124 | 1,197 | top clock-tree stage |
+| Top cells of its own | plan 14,000 | 24,988 at synthesis (with the wire stations), 31,542 routed (the SLVT check's count) | 24,970 at synthesis (with the wire stations), 31,444 routed | top sign-off |
+| Coverage, both levels | 90% lines and branches | slice 100% and 100%; top coverage check passed | 100% and 100% at both levels | both sign-off runs |
+| Mutants, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | slice sign-off |
+| Mutants, engine | 26 of 30, 14 of 20 | not finished at the stop; the same check on the sources passed (2 of 2 items) in a separate run of 43b8985 | 28 of 30, 18 of 20 | top sign-off; `make ci-engine-function` |
 
 The figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, so timing and power through the macros are estimates.
@@ -140,19 +139,20 @@ Slice with gated macro clocks). The chains are stitched again by clock leaf
 after each tree (record Scan chains by clock leaf), and the clock trees'
 double-spacing rule is held to the layers' own spacing on M1 and M2 (record
 Clock routing rule). Release 1.2.1, whose only change on release 1.2 is
-in the slice's timing views, against release 1.1:
+in the slice's timing views, and release 1.3, with the spare islands,
+against release 1.1:
 
-| Figure | Target | Release 1.1 | Release 1.2.1 |
-|---|---|---|---|
-| Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 42.60 mW |
-| Macros, with the 1.5 mW estimate added to each | none | 74.79 mW | 34.68 mW |
-| Top power at TT | none | 679.2 mW | 345.8 mW |
-| Slice hold cells, routed | at most 1,500 | 2,195 | 1,146 |
-| Top hold buffers at the tree stage | at most 2,461 | 4,922 | 1,197 |
-| Slice cells placed | none | 31,653 | 30,493 |
-| Top hold ECO, detailed route | none | 2,067 s for 10 cells | 1,833 s for 5 cells |
-| Slice setup, hold at SS, FF | met | +9.1, +11.2, +9.2 ps | +8.6, +20.9, +10.3 ps |
-| Slice clock slew at TT, port skew at SS | 60 ps, 58.8 ps | 32.4 ps, 26.2 ps | 30.2 ps, 45.7 ps |
+| Figure | Target | Release 1.1 | Release 1.2.1 | Release 1.3 |
+|---|---|---|---|---|
+| Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 42.60 mW | 42.76 mW |
+| Macros, with the 1.5 mW estimate added to each | none | 74.79 mW | 34.68 mW | 34.68 mW |
+| Top power at TT | none | 679.2 mW | 345.8 mW | not reached (sign-off unfinished) |
+| Slice hold cells, routed | at most 1,500 | 2,195 | 1,146 | 993 |
+| Top hold buffers at the tree stage | at most 2,461 | 4,922 | 1,197 | 1,124 |
+| Slice cells placed | none | 31,653 | 30,493 | 30,067 (475 spares) |
+| Top hold ECO, detailed route | none | 2,067 s for 10 cells | 1,833 s for 5 cells | 217 s for 4 cells (11 nets, 4 threads) |
+| Slice setup, hold at SS, FF | met | +9.1, +11.2, +9.2 ps | +8.6, +20.9, +10.3 ps | +13.2, +24.8, +6.8 ps |
+| Slice clock slew at TT, port skew at SS | 60 ps, 58.8 ps | 32.4 ps, 26.2 ps | 30.2 ps, 45.7 ps | 33.3 ps, 30.0 ps |
 
 Power recovery by sizing in the slice's timing ECO was tried and gave
 0.05% of the standard cells' power, so it is not in the flow (record Power
@@ -166,13 +166,27 @@ crossed the die in one cycle, in 1b24f3c to fix the APB reset during a
 waiting read and `rec_tvalid` in a core reset (review rows W1 and W2), and in
 f8d0c47 to drive the record outputs' select from a register, and in 179f305,
 181d597 and 28367e1 to gate the slice's macro clocks, bypass registers and
-meter ages for power (specification, RTL freeze). The outlines (slice 164.16 x
+meter ages for power, and in e390767 so that `response_retry` keeps its
+value through a core reset (specification, RTL freeze). The outlines (slice 164.16 x
 82.08 um, top 723.6 x 203.04 um after the center channel was widened for
 congestion, record Engine, closure floorplan) stand as goals in the sign-off
 configurations.
 
 Version 2 of the slice port budgets, made once from flat timing of the
 closure layouts, is in force (integration notes, Port budgets).
+
+Release 1.3 is commit e385047 (record Release 1.3). A clean clone built
+the slice from 20:40 UTC on 27 December 2026 and the top from 22:41, and
+the slice's sign-off gave SIGNOFF PASS. The top's first sign-off run
+failed its crossings check, because with `scan_en` free in shift mode the
+resets' capture paths are searched there and had no entry; the entry was
+added (commit e385047, scheme other, shift mode) and the run restarted at
+00:52 UTC. When the session ended at about 02:35 it had passed 22 checks
+(crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench,
+coverage and the rest), and its mutant, ir and drc checks (the drc at 131
+of 307 windows) were still running, so the top has no verdict on release
+1.3. `make checks` on the release's layouts: see the Targets table and the
+record.
 
 Release 1.2.1 is commit 457c769 (record Release 1.2.1). A clean clone of
 it ran `make signoff` from 01:41 UTC on 27 December 2026 and ended after
@@ -195,6 +209,11 @@ cores). Release 1.0 is commit 943e501 (record Release 1.0).
 
 Open items, the sign-off ones also in `signoff/pending`:
 
+- The top's sign-off of release 1.3 did not finish (above). Its build
+  folder holds the final layout; `make signoff-engine` then `make checks`
+  on it, or `make signoff` from a clean clone of e385047 (about six hours),
+  gives the verdict.
+
 - Tool rows: sign-off's IR solver takes each slice as one node (3.51% and 4.15%),
   and its DRC marks the register-file black box inside each slice
   (M4.W.3 1,992, M4.S.2 6), all markers inside the slices' outlines. The project's own
@@ -205,25 +224,13 @@ Open items, the sign-off ones also in `signoff/pending`:
   slices' inputs). The values carry the slice's derates since commit 457c769;
   on release 1.2's top they came within 0.9 ps of flat timing, the rest
   being the input edge (record Derates in the slice's timing views).
-- Release 1.3 (an ECO-ready base) is not built yet. Its flow changes are in
-  (spare islands at both levels, shared write-mask ties, column targets for
-  the slices' clock balance, ECO routing of only the changed nets, the
-  metal-only ECO stage in `flow/eco.mk`), and trial r13 measured them
-  (record ECO-ready base, first trial): 25 slice islands and 12 top islands,
-  772 slice ties down to 52, slice power 42.76 mW (+0.37%), slice port skew
-  29.7 ps (release 1.2.1 45.7 ps, record Slice port skew), the top's hold ECO
-  routed in 44 s for 3 cells, and the routed slices -0.7 to +11.0 ps from the
-  top's register mean at SS (release 1.2.1 +1.7 to +33.5 ps). With its
-  timing ECO routed in scratch sessions the trial slice failed sign-off's
-  routing, drc, lvs and parasitics checks (the router does not check corner
-  and end-of-line spacing against held special wires); routed on the whole
-  die again, it gave SIGNOFF PASS at 42.76 mW, +13.2 ps setup and +24.8 /
-  +6.8 ps hold. The slice's ECO now routes on the whole die, the top's in
-  scratch windows with a check after each round. The metal-only ECO trial
-  on that slice (17 gates and 2 flip-flops from five islands, 45 nets routed
-  in 1,901 s) passed sign-off's frozen check (14 of 14, no cell added,
-  moved or resized), its routing check and its timing at +12.5 ps setup
-  and +23.8 / +8.1 ps hold.
+- The metal-only ECO stage (`flow/eco.mk`, `flow/eco/`, `flow/eco_trial/`,
+  `signoff/fcm_slice_eco_trial.toml`) is outside `make signoff` and CI. Its
+  trial ran at commit 3b20f7d on trial r13's slice (record ECO-ready base,
+  first trial): 17 gates and 2 flip-flops from five islands, 45 nets routed
+  in 1,901 s, sign-off's frozen check 14 of 14, routing 5 of 5, timing at
+  +12.5 ps setup and +23.8 / +8.1 ps hold. It was not run on release 1.3's
+  slice, whose census and spare map equal trial r13's.
 - The flat timing check reads the engine's standalone SDC of each corner
   for the final views, so the top's port budgets count from sign-off's
   reference register (record Flat timing at the top's ports, section Release 1.2.1: the reference taken from the standalone SDC); on release
