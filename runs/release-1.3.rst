@@ -142,11 +142,12 @@ paths from both resets are searched in shift mode, where ``test_mode``
 bypasses their synchronizers, and the reset's entry covers the functional
 mode only. It was stopped after 8 minutes, commit e385047 added an entry of
 scheme other for shift mode with its reason, and the run started again at
-00:52 UTC. By 02:35 it had passed 22 checks: lock, size, design, equiv,
+00:52 UTC. By 02:35 it had passed 23 checks: lock, size, design, equiv,
 structure, crossings (9 of 9), placement, parasitics, electrical, slack (39
 of 39), corners, rtl, bench, coverage, grid, constrained, clocks (16 of
-16), exceptions, sdc, lvs, power, macros, routing and gatesim. Its
-mutant, ir and drc checks were still running (the drc at 131 of 307
+16), exceptions, sdc, lvs, power, macros, routing, gatesim and mutants (28 of
+30 and 18 of 20, survivors 4, 10, 92 and 104 as in release 1.2.1). Its
+ir and drc checks were still running (the drc at 131 of 307
 windows after 61 minutes) when the session ended, which ended the run, so
 the verdict, the figures of its report (clock slew, port skew, power) and
 the ir and drc rows' new marker counts are not known. Read from the
@@ -158,7 +159,8 @@ the paths from ``scan_en`` hold by +89.0 ps at SS and +45.8 ps at FF over
 Own checks
 ~~~~~~~~~~
 
-``make checks`` on the final layouts and views, beside the top's sign-off:
+``make checks`` on the final layouts and views, beside the top's sign-off;
+its last target, the IR self-test, had not started at the stop:
 
 =============================== ======= ===========================================================
 Check                           Verdict Figures
@@ -175,7 +177,9 @@ clock tree, engine              PASS    top's registers 864.9 to 936.9 ps at SS 
 utilization                     PASS    center channel 26.2%, east end 57.6%, west end 15.1%
 SLVT share                      PASS    slice 0 cells, top 1 cell
 flat timing                     PASS    both modes, every context (below)
-top IR drop, own check          @@IRV@@ @@IRF@@
+top IR drop, own check          PASS    VDD 0.94% (6.60 mV), VSS 0.93% (6.54 mV); PSM with each slice
+                                        at one node 3.47% and 4.05%
+top IR drop, self-test          not run still queued in ``make checks`` at the stop
 =============================== ======= ===========================================================
 
 Flat timing per mode and context (ps), from ``checks/flat_timing.sh``::

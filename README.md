@@ -22,7 +22,7 @@ earlier command's word (`response_retry` keeps its value through the
 reset), and `scan_en` is timed in shift mode at both levels. The slice
 passes the full sign-off (`SIGNOFF PASS`, 28 checks) at 42.76 mW. The top
 is routed with no router marker, after a global route with no overflow.
-Its sign-off run had passed 22 checks, with mutants, ir and drc still
+Its sign-off run had passed 23 checks, with ir and drc still
 running, when the session ended, so the top has no verdict on this release
 (see Status). Every own check that finished passes, flat timing in both
 modes included. The design is not signed off.
@@ -56,10 +56,10 @@ layouts. The Release 1.2.1 column gives release 1.2.1's figures (commit
 | Top global route | no overflow | 0 congested gcells | 0 congested gcells | top global route stage |
 | Top routing, LVS | clean | 0 router markers; routing and LVS checks passed | 0 router markers, LVS clean | top sign-off |
 | Top DRC | no class beyond a stock block's | not finished at the stop (131 of 307 windows run) | only M4.W.3 (1,992) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | top sign-off |
-| Top sign-off | SIGNOFF PASS | not finished at the stop: 22 checks passed (crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench, coverage and the rest); mutants, ir and drc still running | OPEN: 27 passed, ir and drc open on their tool rows | top sign-off |
+| Top sign-off | SIGNOFF PASS | not finished at the stop: 23 checks passed (crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench, coverage, mutants and the rest); ir and drc still running | OPEN: 27 passed, ir and drc open on their tool rows | top sign-off |
 | Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 864.9 to 936.9 ps at SS (skew 72.0 ps against 117.6 ps); slices -3.9 to +7.0 ps from the top's mean at SS, -7.0 to +6.0 ps at FF (35 ps) | PASS: registers 863.8 to 949.3 ps at SS (skew 85.5 ps against 117.6 ps); slices +1.7 to +33.5 ps from the top's mean at SS, +0.2 to +23.6 ps at FF (35 ps) | `make check-clock-engine` |
 | Flat timing, 8 contexts, extracted | met | PASS in all nine contexts in both modes: functional setup +13.2 ps in every slice at SS, hold at SS +34.6 ps at worst, at FF +10.8 ps in every slice; top +25.8 ps setup, +34.5 / +5.2 ps hold; shift mode the same hold, and from `scan_en` 4,562 endpoints in each slice and 8,971 in the top, hold +179.8 ps at worst in a slice (FF) and +45.8 ps in the top (FF) | PASS in all eight contexts: setup +8.6 ps in every slice at SS, hold at SS +32.9 ps in every slice, hold at FF +7.6 ps at worst (`u_slice4`), the other seven +10.3 ps; top +4.9 ps setup (+18.4 ps with the check reading the sign-off reference register from the standalone SDC, as sign-off), +39.2 / +5.2 ps hold | `make check-flat-timing` |
-| Top static IR drop | 2.0% (share of 3%) | @@IR@@ | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | `make check-ir-engine` |
+| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.94% (VDD), 0.93% (VSS), PASS; PSM's one-node slice model reads 3.47% and 4.05% (sign-off's ir check unfinished); self-test not reached | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | `make check-ir-engine` |
 | SLVT share per level | at most 35% | slice 0 cells, top 1 cell (0.0%) | slice 0 cells, top 1 cell (0.0%) | `make check-slvt` |
 | Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
 | Top utilization | at most 70% in each region | center channel 26.2%, east end 57.6%, west end 15.1% | center channel 26.1%, east end 57.7%, west end 14.9% | `make check-utilization` |
@@ -71,7 +71,7 @@ layouts. The Release 1.2.1 column gives release 1.2.1's figures (commit
 | Top cells of its own | plan 14,000 | 24,988 at synthesis (with the wire stations), 31,542 routed (the SLVT check's count) | 24,970 at synthesis (with the wire stations), 31,444 routed | top sign-off |
 | Coverage, both levels | 90% lines and branches | slice 100% and 100%; top coverage check passed | 100% and 100% at both levels | both sign-off runs |
 | Mutants, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | slice sign-off |
-| Mutants, engine | 26 of 30, 14 of 20 | not finished at the stop; the same check on the sources passed (2 of 2 items) in a separate run of 43b8985 | 28 of 30, 18 of 20 | top sign-off; `make ci-engine-function` |
+| Mutants, engine | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 4, 10, 92 and 104, as in release 1.2.1) | 28 of 30, 18 of 20 | top sign-off |
 
 The figures rest on the SRAM macros' typical-only Liberty with a 10%
 derate, so timing and power through the macros are estimates.
@@ -181,9 +181,9 @@ the slice's sign-off gave SIGNOFF PASS. The top's first sign-off run
 failed its crossings check, because with `scan_en` free in shift mode the
 resets' capture paths are searched there and had no entry; the entry was
 added (commit e385047, scheme other, shift mode) and the run restarted at
-00:52 UTC. When the session ended at about 02:35 it had passed 22 checks
+00:52 UTC. When the session ended at about 02:35 it had passed 23 checks
 (crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench,
-coverage and the rest), and its mutant, ir and drc checks (the drc at 131
+coverage, mutants and the rest), and its ir and drc checks (the drc at 131
 of 307 windows) were still running, so the top has no verdict on release
 1.3. `make checks` on the release's layouts: see the Targets table and the
 record.
