@@ -101,7 +101,7 @@ slice's cell census equals trial r13's class by class, although trial
 r13's hold repair held ``scan_en`` at 0 and this one left it free.
 
 Cells by class (``checks/cell_census.py``, fill left out)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ================== ============= ============= ============
 Class              Slice 1.2.1   Slice 1.3     Top 1.3
@@ -135,7 +135,9 @@ power 42.76 mW (macros 34.68 mW; release 1.2.1 42.60 mW, +0.36%), 30,067
 cells placed, mutants 27 of 30 and 18 of 20, coverage 100% and 100%. The
 sign-off took 615 s at eight tools.
 
-``fcm_engine``: no verdict. The first run, at commit 43b8985, failed
+``fcm_engine``: SIGNOFF OPEN, 27 checks passed, ir and drc open on their
+'tool:' rows (not applicable: frozen, antenna, rebuilt, faults, record);
+the run is on the second build (below). The first run, at commit 43b8985, failed
 crossings in shift mode (``305 crossings with no [[crossing]] entry``, from
 ``rst_n`` and ``apb_presetn``), because with ``scan_en`` free the capture
 paths from both resets are searched in shift mode, where ``test_mode``
@@ -148,19 +150,70 @@ of 39), corners, rtl, bench, coverage, grid, constrained, clocks (16 of
 16), exceptions, sdc, lvs, power, macros, routing, gatesim and mutants (28 of
 30 and 18 of 20, survivors 4, 10, 92 and 104 as in release 1.2.1). Its
 ir and drc checks were still running (the drc at 131 of 307
-windows after 61 minutes) when the session ended, which ended the run, so
-the verdict, the figures of its report (clock slew, port skew, power) and
-the ir and drc rows' new marker counts are not known. Read from the
-run's own timing sessions: setup +25.8 ps at SS (``rec_tready`` to
-``u_skid_buffer``), hold +34.5 ps at SS and +5.2 ps at FF; in shift mode
-the paths from ``scan_en`` hold by +89.0 ps at SS and +45.8 ps at FF over
-8,979 endpoints, and their setup has 5,050.0 ps to spare.
+windows after 61 minutes) when the session ended, which ended the run.
+Read from that run's own timing sessions: setup +25.8 ps at SS
+(``rec_tready`` to ``u_skid_buffer``), hold +34.5 ps at SS and +5.2 ps at
+FF; in shift mode the paths from ``scan_en`` hold by +89.0 ps at SS and
++45.8 ps at FF over 8,979 endpoints, and their setup has 5,050.0 ps to
+spare.
+
+Second build and the top's verdict
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The machine was replaced, and the build folder with it. The same clone of
+e385047, with ``build/`` linked to an empty folder, ran ``make slice-finish
+slice-gds slice-final-views``, then ``make top-finish top-gds
+signoff/fcm_engine.sources.toml``, from 03:20 UTC on 28 December 2026 with
+routing on fourteen threads and nothing else running: the slice's final
+database at 04:26, the top's at 05:35, the top's GDS at 05:37 (2 h 17 min
+in all; slice detailed route 29 min, top 42 min). Every stage figure that
+the flow prints equals the first build's (the table above: 1,124 hold
+buffers at the top's tree stage, -18.6 ps setup there, 1,020 repair cells
+and +16.8 ps after global route, the ECO's +26.5 ps and -1.8 ps at FF, 0
+hold and 0 slew misses after the hold ECO, 0 router markers at both
+levels), and ``checks/cell_census.py`` gives the same count in every class
+for both final databases (slice 32,716, top 39,690 without fill).
+
+A top sign-off started at 05:37 beside the slice's, before the slice's
+report existed, so its power check took each slice at its Liberty's power
+alone (its note said so) and its ir check read 0.53% on VDD with 5.0 mW in
+all. That run was stopped at 06:04 and not used. The slice's sign-off
+(``make signoff-slice``, eight tools) gave SIGNOFF PASS, 28 checks, with
+the same figures as the first build's (42.76 mW, +13.2 ps setup, +24.8 /
++6.8 ps hold). ``make check-ir-engine check-ir-engine-selftest`` then ran on
+the second build. The top's sign-off (``make signoff-engine``, four tools)
+ran from 06:05 to 07:37 UTC::
+
+    SIGNOFF OPEN fcm_engine (not signed off): 27 passed; open: ir, drc;
+    not applicable: frozen, antenna, rebuilt, faults, record
+    OPEN  ir     fail drop/VDD: 3.5241 % (at most 2), 24.7 mV at u_slice5
+                 fail drop/VSS: 4.1641 % (at most 2), 29.1 mV at u_slice5
+    OPEN  drc    fail rule/M4.S.2: 6; fail rule/M4.W.3: 2036
+                 note: the deck ran on 307 of the die's 1533 windows
+    PASS  power  note: each fcm_slice counts with the 42.76 mW of its own run
+    PASS  mutants 2 of 2 items passed, 3704 s (survivors 4, 10, 92, 104)
+
+Its figures: setup +25.8 ps at SS, hold +34.5 ps at SS and +5.2 ps at FF;
+in shift mode setup +5,050.0 ps at SS; clock slew 37.6 ps at TT
+(``u_record_builder/u_south_buffer``, 0 of 9,008 pins over); port skew
+37.2 ps at SS over 575 port registers in functional mode (22.2 ps at TT,
+14.2 ps at FF) and 41.2 ps over 8,857 in shift mode (bound 500 ps); power
+347.04 mW at TT (the top's own cells 5.00 mW, the eight slices 342.04 mW);
+coverage 100% of lines and branches; mutants 28 of 30 and 18 of 20;
+31,542 placed cells of its own, 226,145 cells at both levels; 47,255 timed
+endpoints and 19 exceptions. The 2,036 M4.W.3 and 6 M4.S.2 markers were
+counted against the eight slices' placed outlines in ``final.odb``: every
+one lies inside a slice (M4.W.3 160, 252, 312, 233, 234, 346, 233 and 266
+in ``u_slice0`` to ``u_slice7``; M4.S.2 all in ``u_slice0``). Both open
+checks fail only on their 'tool:' rows, whose figures now name this
+release.
 
 Own checks
 ~~~~~~~~~~
 
-``make checks`` on the final layouts and views, beside the top's sign-off;
-its last target, the IR self-test, had not started at the stop:
+``make checks`` on the first build's final layouts and views, beside the
+top's sign-off; its last target, the IR self-test, had not started at the
+stop. The IR check and its self-test ran on the second build:
 
 =============================== ======= ===========================================================
 Check                           Verdict Figures
@@ -178,8 +231,10 @@ utilization                     PASS    center channel 26.2%, east end 57.6%, we
 SLVT share                      PASS    slice 0 cells, top 1 cell
 flat timing                     PASS    both modes, every context (below)
 top IR drop, own check          PASS    VDD 0.94% (6.60 mV), VSS 0.93% (6.54 mV); PSM with each slice
-                                        at one node 3.47% and 4.05%
-top IR drop, self-test          not run still queued in ``make checks`` at the stop
+                                        at one node 3.47% and 4.05%; the same on the second build
+top IR drop, self-test          PASS    second build: fed from one bump point in ten, the grid
+                                        reads 20.85 mV (2.98%) on VDD and 21.65 mV (3.09%) on VSS,
+                                        over the limit and above the full grid on every net
 =============================== ======= ===========================================================
 
 Flat timing per mode and context (ps), from ``checks/flat_timing.sh``::
@@ -224,5 +279,7 @@ constraints changed: 24,886 timed endpoints (release 1.2.1 20,324) and one
 timing exception instead of two, the case analysis on ``scan_en`` in shift
 mode being gone.
 
-Not done: the top's sign-off verdict and figures (above), ``signoff run
---release``, and the metal-only ECO trial on this release's slice.
+Not done: ``signoff run --release`` (``signoff/pending`` is not empty),
+the rest of ``make checks`` on the second build (its layouts equal the
+first build's by every stage figure and the census, not byte for byte, which
+was not compared), and the metal-only ECO trial on this release's slice.

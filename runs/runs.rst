@@ -143,7 +143,7 @@ fcm_engine      clock tree   -18.6      -18.6     +13.9      n/a        n/a     
 fcm_engine      global route +16.8      0         +9.3       0          n/a      39,686    n/a        `release-1.3`_
 fcm_engine      extracted    +26.5      0         -1.8       n/a        0        n/a       n/a        `release-1.3`_ (before ECO)
 fcm_engine      hold ECO     +26.5      0         +5.2       n/a        0        39,690    5,821      `release-1.3`_ (11 nets, 217 s)
-fcm_engine      sign-off     +25.8      0         +5.2       n/a        n/a      n/a       n/a        `release-1.3`_ (unfinished: drc, ir)
+fcm_engine      sign-off     +25.8      0         +5.2       n/a        0        31,542    5,583      `release-1.3`_ (OPEN, tool rows)
 =============== ============ ========== ========= ========== ========== ======== ========= ========== ==============================
 
 .. include:: slice-window-depth.rst

@@ -1,19 +1,19 @@
 name,figure,value
 fcm_engine,bench_result_latency_cycles,16
 fcm_engine,bench_updates_per_cycle,1
-fcm_engine,cell_area_um2,5566.25
+fcm_engine,cell_area_um2,5583.05
 fcm_engine,core_area_um2,144923
 fcm_engine,die_area_um2,146920
-fcm_engine,excepted_endpoints,1568
-fcm_engine,exceptions,20
-fcm_engine,hold_slack_ns,0.005226
+fcm_engine,excepted_endpoints,1804
+fcm_engine,exceptions,19
+fcm_engine,hold_slack_ns,0.005237
 fcm_engine,max_delays_ns,19.176
 fcm_engine,period_ns,1.176
-fcm_engine,power_mw,345.796
-fcm_engine,setup_slack_ns,0.018439
-fcm_engine,synth_cells,24970
-fcm_engine,timed_endpoints,38157
-fcm_engine,wire_length_um,435914
+fcm_engine,power_mw,347.037
+fcm_engine,setup_slack_ns,0.025803
+fcm_engine,synth_cells,24961
+fcm_engine,timed_endpoints,47255
+fcm_engine,wire_length_um,438216
 fcm_slice,bench_updates_per_cycle,1
 fcm_slice,cell_area_um2,4363.2
 fcm_slice,core_area_um2,13227

@@ -21,18 +21,19 @@ a core reset no longer turns a retried APB read into a good one carrying an
 earlier command's word (`response_retry` keeps its value through the
 reset), and `scan_en` is timed in shift mode at both levels. The slice
 passes the full sign-off (`SIGNOFF PASS`, 28 checks) at 42.76 mW. The top
-is routed with no router marker, after a global route with no overflow.
-Its sign-off run had passed 23 checks, with ir and drc still
-running, when the session ended, so the top has no verdict on this release
-(see Status). Every own check that finished passes, flat timing in both
-modes included. The design is not signed off.
+is routed with no router marker, after a global route with no overflow,
+and its sign-off gives `SIGNOFF OPEN`: 27 checks pass, and only ir and drc
+are open, on their 'tool:' rows (see Status). Every own check passes, flat
+timing in both modes and the top's IR drop with its self-test included.
+The design is not signed off.
 
 ## Targets and results
 
 Every figure in the Release 1.3 column is from release 1.3 (commit
 e385047, record Release 1.3): the slice's sign-off run (`signoff run ...
---record`), the top's sign-off run as far as it got, the census of the
-final databases (`checks/cell_census.py`) and `make checks` on the same
+--record`), the top's sign-off run on a second build of the same commit
+(whose stage figures and census equal the first build's), the census of
+the final databases (`checks/cell_census.py`) and `make checks` on the
 layouts. The Release 1.2.1 column gives release 1.2.1's figures (commit
 457c769, record Release 1.2.1); its README gives release 1.1's.
 
@@ -50,26 +51,26 @@ layouts. The Release 1.2.1 column gives release 1.2.1's figures (commit
 | Slice sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | slice sign-off |
 | Top setup at SS, extracted | met | +25.8 ps (`rec_tready` to the skid buffer), read from the sign-off's timing session, whose check passed | +18.4 ps (`rec_tready` to the skid buffer) | top sign-off |
 | Top hold at SS and FF, extracted | met | +34.5 ps at SS, +5.2 ps at FF; in shift mode, from `scan_en`, +89.0 ps at SS and +45.8 ps at FF on 8,979 endpoints | +39.2 ps at SS, +5.2 ps at FF | top sign-off |
-| Top clock slew | 60 ps at TT | clocks check passed (16 of 16 items); figure in the report written at the run's end, not reached | 34.5 ps | top sign-off (clocks) |
-| Top port skew | 58.8 ps | clocks check passed (16 of 16 items); figure in the report written at the run's end, not reached | 43.0 ps at SS | top sign-off (clocks) |
+| Top clock slew | 60 ps at TT | 37.6 ps (`u_record_builder/u_south_buffer`), 0 of 9,008 pins over | 34.5 ps | top sign-off (clocks) |
+| Top port skew | 58.8 ps | 37.2 ps at SS over 575 port registers (shift mode, every register a port register through `scan_en`: 41.2 ps against 500 ps) | 43.0 ps at SS | top sign-off (clocks) |
 | Top slew | 0.32 ns, and 80 ps at the slices' data inputs | electrical check passed (13 of 13 items) | 0 pins over at every corner; worst 66.2 ps at `u_slice1/scan_in[0]` at SS | top sign-off (electrical) |
 | Top global route | no overflow | 0 congested gcells | 0 congested gcells | top global route stage |
 | Top routing, LVS | clean | 0 router markers; routing and LVS checks passed | 0 router markers, LVS clean | top sign-off |
-| Top DRC | no class beyond a stock block's | not finished at the stop (131 of 307 windows run) | only M4.W.3 (1,992) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | top sign-off |
-| Top sign-off | SIGNOFF PASS | not finished at the stop: 23 checks passed (crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench, coverage, mutants and the rest); ir and drc still running | OPEN: 27 passed, ir and drc open on their tool rows | top sign-off |
+| Top DRC | no class beyond a stock block's | only M4.W.3 (2,036) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | only M4.W.3 (1,992) and M4.S.2 (6), all inside the slices' outlines, on the register-file black box (pending, tool) | top sign-off |
+| Top sign-off | SIGNOFF PASS | OPEN: 27 passed, ir and drc open on their tool rows | OPEN: 27 passed, ir and drc open on their tool rows | top sign-off |
 | Top clock tree | own bounds in `checks/clock_tree.tcl` | PASS: registers 864.9 to 936.9 ps at SS (skew 72.0 ps against 117.6 ps); slices -3.9 to +7.0 ps from the top's mean at SS, -7.0 to +6.0 ps at FF (35 ps) | PASS: registers 863.8 to 949.3 ps at SS (skew 85.5 ps against 117.6 ps); slices +1.7 to +33.5 ps from the top's mean at SS, +0.2 to +23.6 ps at FF (35 ps) | `make check-clock-engine` |
 | Flat timing, 8 contexts, extracted | met | PASS in all nine contexts in both modes: functional setup +13.2 ps in every slice at SS, hold at SS +34.6 ps at worst, at FF +10.8 ps in every slice; top +25.8 ps setup, +34.5 / +5.2 ps hold; shift mode the same hold, and from `scan_en` 4,562 endpoints in each slice and 8,971 in the top, hold +179.8 ps at worst in a slice (FF) and +45.8 ps in the top (FF) | PASS in all eight contexts: setup +8.6 ps in every slice at SS, hold at SS +32.9 ps in every slice, hold at FF +7.6 ps at worst (`u_slice4`), the other seven +10.3 ps; top +4.9 ps setup (+18.4 ps with the check reading the sign-off reference register from the standalone SDC, as sign-off), +39.2 / +5.2 ps hold | `make check-flat-timing` |
-| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.94% (VDD), 0.93% (VSS), PASS; PSM's one-node slice model reads 3.47% and 4.05% (sign-off's ir check unfinished); self-test not reached | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | `make check-ir-engine` |
+| Top static IR drop | 2.0% (share of 3%) | own check with each slice's current spread over its pins: 0.94% (VDD), 0.93% (VSS), PASS; its self-test, fed from one bump point in ten, fails as it must (2.98% and 3.09%); sign-off's one-node slice model reads 3.52% and 4.16% (pending, tool) | own check with each slice's current spread over its pins: 0.94% (VDD), 0.85% (VSS); sign-off's one-node slice model reads 3.51% and 4.15% (pending, tool) | `make check-ir-engine` |
 | SLVT share per level | at most 35% | slice 0 cells, top 1 cell (0.0%) | slice 0 cells, top 1 cell (0.0%) | `make check-slvt` |
 | Scan shift and four-state reset | pass | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | pass at both levels on the routed netlists (5 top chains, 4 slice chains) | `make check-scan-engine check-fourstate-engine check-scan-slice check-fourstate-slice` |
 | Top utilization | at most 70% in each region | center channel 26.2%, east end 57.6%, west end 15.1% | center channel 26.1%, east end 57.7%, west end 14.9% | `make check-utilization` |
-| Top power at TT | none | power check passed; figure in the report written at the run's end, not reached | 345.8 mW: the top's own cells 5.0 mW on the engine bench's workload, and the eight slices at their own run's 42.60 mW each (340.8 mW, on the slice bench's workload) | top sign-off |
+| Top power at TT | none | 347.0 mW: the top's own cells 5.0 mW on the engine bench's workload, and the eight slices at their own run's 42.76 mW each (342.0 mW, on the slice bench's workload) | 345.8 mW: the top's own cells 5.0 mW on the engine bench's workload, and the eight slices at their own run's 42.60 mW each (340.8 mW, on the slice bench's workload) | top sign-off |
 | Slice clock tree | own bounds in `checks/clock_tree.tcl` | register skew 77.0 ps at SS, 46.9 ps at FF; PASS | register skew 98.7 ps at SS, 52.7 ps at FF; PASS | `make check-clock-slice` |
 | Slice cells | plan 24,000 | 27,272 at synthesis, 30,067 placed and routed (taps, hold cells and 475 spares included) | 27,272 at synthesis, 30,493 placed and routed (taps and hold cells included) | slice sign-off |
 | Slice hold cells, routed | plan 1,500 (review R11) | 993 | 1,146 (1,118 HB4xp67, 28 BUFx2) | `final.odb`, by instance name |
 | Top hold buffers at the tree stage | at most 2,461 (half of release 1.1's) | 1,124 | 1,197 | top clock-tree stage |
-| Top cells of its own | plan 14,000 | 24,988 at synthesis (with the wire stations), 31,542 routed (the SLVT check's count) | 24,970 at synthesis (with the wire stations), 31,444 routed | top sign-off |
-| Coverage, both levels | 90% lines and branches | slice 100% and 100%; top coverage check passed | 100% and 100% at both levels | both sign-off runs |
+| Top cells of its own | plan 14,000 | 24,961 at synthesis by sign-off's count (24,988 in the flow's synthesis report), with the wire stations; 31,542 routed (the SLVT check's count) | 24,970 at synthesis (with the wire stations), 31,444 routed | top sign-off |
+| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | 100% and 100% at both levels | both sign-off runs |
 | Mutants, slice | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | 27 of 30, 18 of 20 | slice sign-off |
 | Mutants, engine | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 (survivors 4, 10, 92 and 104, as in release 1.2.1) | 28 of 30, 18 of 20 | top sign-off |
 
@@ -146,7 +147,7 @@ against release 1.1:
 |---|---|---|---|---|
 | Slice power, slice bench workload at TT | at most 50.6 mW | 84.27 mW | 42.60 mW | 42.76 mW |
 | Macros, with the 1.5 mW estimate added to each | none | 74.79 mW | 34.68 mW | 34.68 mW |
-| Top power at TT | none | 679.2 mW | 345.8 mW | not reached (sign-off unfinished) |
+| Top power at TT | none | 679.2 mW | 345.8 mW | 347.0 mW |
 | Slice hold cells, routed | at most 1,500 | 2,195 | 1,146 | 993 |
 | Top hold buffers at the tree stage | at most 2,461 | 4,922 | 1,197 | 1,124 |
 | Slice cells placed | none | 31,653 | 30,493 | 30,067 (475 spares) |
@@ -180,13 +181,22 @@ the slice from 20:40 UTC on 27 December 2026 and the top from 22:41, and
 the slice's sign-off gave SIGNOFF PASS. The top's first sign-off run
 failed its crossings check, because with `scan_en` free in shift mode the
 resets' capture paths are searched there and had no entry; the entry was
-added (commit e385047, scheme other, shift mode) and the run restarted at
-00:52 UTC. When the session ended at about 02:35 it had passed 23 checks
-(crossings, slack, clocks, electrical, routing, lvs, power, gatesim, bench,
-coverage, mutants and the rest), and its ir and drc checks (the drc at 131
-of 307 windows) were still running, so the top has no verdict on release
-1.3. `make checks` on the release's layouts: see the Targets table and the
-record.
+added (commit e385047, scheme other, shift mode) and the run restarted;
+it was ended with its session before its ir and drc checks finished. The
+same clone of e385047, with an empty build folder on a replaced machine,
+built both levels again from 03:20 UTC on 28 December 2026 in 2 h 17 min
+(slice 1 h 7 min, top 1 h 8 min, routing on fourteen threads, nothing else
+running), with every stage figure and the census of both final
+databases equal to the first build's. On it the
+slice's sign-off gave SIGNOFF PASS again with the same figures, and the
+top's sign-off (`make signoff-engine`, 06:05 to 07:37 UTC) gave SIGNOFF
+OPEN: 27 checks passed, and only ir (3.52% and 4.16%) and drc (M4.W.3
+2,036, M4.S.2 6, all inside the slices' outlines) failed, both on their
+'tool:' rows. Verdict: not signed off. `make checks` on the first build's
+layouts passes every own check but the IR self-test, which was not
+recorded there; on the second build the IR check read the same figures
+and its self-test passed. `signoff run --release` was
+not run, since `signoff/pending` is not empty.
 
 Release 1.2.1 is commit 457c769 (record Release 1.2.1). A clean clone of
 it ran `make signoff` from 01:41 UTC on 27 December 2026 and ended after
@@ -209,15 +219,11 @@ cores). Release 1.0 is commit 943e501 (record Release 1.0).
 
 Open items, the sign-off ones also in `signoff/pending`:
 
-- The top's sign-off of release 1.3 did not finish (above). Its build
-  folder holds the final layout; `make signoff-engine` then `make checks`
-  on it, or `make signoff` from a clean clone of e385047 (about six hours),
-  gives the verdict.
-
-- Tool rows: sign-off's IR solver takes each slice as one node (3.51% and 4.15%),
-  and its DRC marks the register-file black box inside each slice
-  (M4.W.3 1,992, M4.S.2 6), all markers inside the slices' outlines. The project's own
-  IR check stands in (0.94% and 0.85%, PASS).
+- Tool rows: sign-off's IR solver takes each slice as one node (3.52% and
+  4.16% on release 1.3), and its DRC marks the register-file black box
+  inside each slice (M4.W.3 2,036, M4.S.2 6 on release 1.3), all markers
+  inside the slices' outlines. The project's own IR check stands in (0.94%
+  and 0.93%, PASS).
 - The slice's timing model has single-value input constraints written at
   an ideal edge; its data inputs carry an 80 ps max_transition that the
   top's repair and sign-off hold (commit 943e501, record The edge at the
