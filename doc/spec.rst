@@ -43,7 +43,7 @@ SDC clock    Port         Mode func             Mode shift
 ``apb_clk``  ``apb_pclk`` 8 ns, asynchronous    10 ns
 ============ ============ ===================== ========
 
-``apb_pclk`` may run at any frequency up to 125 MHz, asynchronous to ``clk``.
+``apb_pclk`` may run at any frequency from 12.5 MHz to 125 MHz, asynchronous to ``clk``.
 The slice has ``core_clk`` only. Uncertainty is 35 ps for setup and 8 ps for
 hold in both modes. Cell and net delays are derated by 5% early and late, and
 the SRAM macros by 10%, because their Liberty view is typical only. Timing is
